@@ -1,0 +1,68 @@
+// ============================================================================
+// sfb_reset_tree.sv: core reset synchronizer and registered reset tree
+// ============================================================================
+
+module sfb_reset_tree #(
+    parameter int NUM_LANES = 8
+) (
+    input  logic                 clk,
+    input  logic                 rst_n,
+
+    output logic                 core_reset_n,
+    output logic [NUM_LANES-1:0] lane_reset_n,
+    output logic                 fill_reset_n,
+    output logic                 probe_reset_n,
+    output logic                 credit_reset_n,
+    output logic                 result_reset_n
+);
+
+    logic root_reset_n;
+
+    // ------------------------------------------------------------------------
+    // Synchronizer
+    // ------------------------------------------------------------------------
+
+    sfb_reset_sync u_reset_sync (
+        .clk       (clk),
+        .rst_n_in  (rst_n),
+        .rst_n_out (core_reset_n)
+    );
+
+    // ------------------------------------------------------------------------
+    // Root and leaf stages
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        root_reset_n <= core_reset_n;
+    end
+
+    // Each leaf is its own register, kept through synthesis, so that it can
+    // be placed beside its loads: one under every lane, one per top unit.
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane_leaf
+        (* keep *)
+        always_ff @(posedge clk) begin
+            lane_reset_n[lane] <= root_reset_n;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        fill_reset_n <= root_reset_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        probe_reset_n <= root_reset_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        credit_reset_n <= root_reset_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        result_reset_n <= root_reset_n;
+    end
+
+endmodule
