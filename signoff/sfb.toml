@@ -7,7 +7,7 @@ design  = "designs/sfb.json"
 patience = 4
 
 [files]
-synth = "build/sfb/synth/sfb.v"
+synth = "build/sfb/synth.v"
 odb   = "build/sfb/6_final.odb"
 gds   = "build/sfb/6_final.gds"
 
@@ -28,3 +28,36 @@ sdc  = ["constraints/sfb.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/sfb.shift.sdc"]
+
+# ============================================================================
+# Port budgets beyond the specification's functional ones
+# ============================================================================
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func", "shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["fill_*", "probe_*", "credit_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["res_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 35.0]
+output_pct = [0.0, 35.0]
+
+[[timing.port]]
+name       = ["s_axi_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 55.0]
+output_pct = [0.0, 55.0]

@@ -6,7 +6,7 @@ include = "signoff/sfb_lane.limits.toml"
 design  = "designs/sfb_lane.json"
 
 [files]
-synth = "build/sfb_lane/synth/sfb_lane.v"
+synth = "build/sfb_lane/synth.v"
 odb   = "build/sfb_lane/6_final.odb"
 gds   = "build/sfb_lane/6_final.gds"
 
@@ -20,3 +20,25 @@ sdc  = ["constraints/sfb_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/sfb_lane.shift.sdc"]
+
+# ============================================================================
+# Port budgets of the lane
+# ============================================================================
+
+# The lane's ports face the top's registers: probe inputs come from the west
+# probe register up to 650 um away, so they arrive late in the cycle.
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 35.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 4
+
+[[timing.port]]
+name      = ["probe_*", "res_credit"]
+input_pct = [0.0, 52.0]
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+input_pct  = [0.0, 54.0]
+output_pct = [0.0, 54.0]

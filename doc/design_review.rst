@@ -1,0 +1,131 @@
+========================
+Yarrow-SFB Design Review
+========================
+
+The plan of the block was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Findings R1 to R12 come from that review and findings S1 to S6 from a second review of the corrected plan. Each finding below gives the failing case, its severity, the fix now in the Yarrow-SFB Specification, and the testbench run or flow run that covers it.
+
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| No. | Failing case                             | Severity | Fix                                  | Covered by                     |
++=====+==========================================+==========+======================================+================================+
+| R1  | A shrink pass whose keys stop early, or  | serious  | The last beat of a shrink pass frees | ``+test=shrink`` (10-entry     |
+|     | a fiber of 16 entries or fewer whose     |          | the rest of the fiber and retires    | fiber, and 1,000-entry fiber   |
+|     | window never moves, freed only the words |          | it.                                  | whose keys stop at the start,  |
+|     | behind the window. The rest of the fiber |          |                                      | with all 4,096 credits back),  |
+|     | stayed allocated, the head stopped       |          |                                      | protocol model                 |
+|     | there, credit ran out and every lane     |          |                                      |                                |
+|     | hung on the shared ``probe_ready``.      |          |                                      |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| R2  | A fiber shrunk ahead of an older live    | serious  | Fibers retire in fill order, and a   | ``+test=shrink`` and           |
+|     | fiber held its credit without bound      |          | shrink of any other fiber returns    | ``+test=errors`` (shrink out   |
+|     | against the 5-cycle target, the pointer  |          | ``error`` and frees nothing. Rule P1 | of order gives ``error`` and   |
+|     | table had no way to record the held      |          | bounds when a pass may wait for      | no credit), protocol model (no |
+|     | region, and a later large fiber could    |          | fill.                                | deadlock and credit conserved  |
+|     | deadlock behind it.                      |          |                                      | under the rules, a             |
+|     |                                          |          |                                      | counterexample when they are   |
+|     |                                          |          |                                      | broken)                        |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| R3  | Ready outputs came from the deepest      | serious  | Every ready and valid output is      | ``+test=reset_core``,          |
+|     | stage of the registered reset tree, so   |          | ANDed with its domain's synchronizer | ``+test=reset_axi``,           |
+|     | for several cycles after a reset was     |          | output, and the AXI readies are also | ``+test=reset_both``,          |
+|     | asserted the ports accepted fill and     |          | low during a core reset.             | ``+test=axi``                  |
+|     | probe beats into logic that was being    |          |                                      |                                |
+|     | reset, and AXI valids stayed high into   |          |                                      |                                |
+|     | the reset.                               |          |                                      |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| R4  | A fill beat with ``fill_last`` that was  | serious  | A dropped beat still passes its      | ``+test=overflow`` (overflow   |
+|     | dropped for lack of credit left its      |          | fiber, first and last bits to the    | on a last beat and on a middle |
+|     | fiber open indefinitely, so the next     |          | lane, which marks the fiber damaged  | beat, counters, ``error``, no  |
+|     | pass on it waited for fill and all lanes |          | and closes it. Its results carry     | hang)                          |
+|     | hung.                                    |          | ``error``.                           |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| R5  | The held window was read again from the  | serious  | Window registers, a bank read only   | ``+test=workload`` (search and |
+|     | SRAM in every cycle, so each fill write  |          | when the window moves into it, and a | fill rates at the limits while |
+|     | took a search cycle. With fill at 8      |          | one-word write buffer for each bank  | credit lasts), ``+test=walk``  |
+|     | nonzeros a cycle the block fell to 24 to |          | that uses the free bank cycles.      | (walks beside fill of every    |
+|     | 28 searches a cycle, and a 64-beat       |          |                                      | lane)                          |
+|     | refill of one lane stopped every lane    |          |                                      |                                |
+|     | through the shared ``probe_ready``.      |          |                                      |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| R6  | The window advanced only after a key had | serious  | The window advances when the largest | ``+test=walk`` (one beat a     |
+|     | passed its last coordinate, so every     |          | pending key passes the last          | cycle in each lane),           |
+|     | word walked cost a stall. Dense keys ran |          | coordinate of the older word, and    | ``+test=latency``              |
+|     | at 21 searches a cycle and some results  |          | the next word is read while the beat |                                |
+|     | left at cycle 9.                         |          | resolves.                            |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| R7  | One east register for each result port   | serious  | A three-entry queue for each port at | ``+test=backpressure`` (random |
+|     | with a registered ``res_ready`` either   |          | the east edge, with credits back to  | ``res_ready``, no word lost or |
+|     | lost words on a stall or ran at one word |          | the lane.                            | reordered), ``+test=workload`` |
+|     | in two or three cycles (11 to 16         |          |                                      | (full rate with ``res_ready``  |
+|     | searches a cycle).                       |          |                                      | high)                          |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| R8  | The path from a shrink beat to its       | serious  | Latency counted at the ports from    | ``+test=latency`` (credit      |
+|     | credit had 8 to 9 stages against the     |          | the probe beat, the freed count      | latency at most 5, result      |
+|     | limit of 5.                              |          | registered in the advance cycle, and | latency at most 8)             |
+|     |                                          |          | the credit manager in the west strip |                                |
+|     |                                          |          | with its output registers at the     |                                |
+|     |                                          |          | port.                                |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| R9  | With one IR source point for each bump   | serious  | Each bump is modelled as points      | IR run on the floorplan's grid |
+|     | at a 50 um pitch the drop read 2.7% at   |          | under its 16 um pad, the limit is    | at both levels, then sign-off  |
+|     | 1.6 W/mm². The SRAM band alone draws     |          | split as 0.75% in the lane and 2.25% | IR at both levels              |
+|     | about 1.5 W/mm², so the top's former 2%  |          | in the top, and an IR run on the     |                                |
+|     | share was exceeded before any logic.     |          | floorplan's grid comes first.        |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| R10 | At 80 x 252 um the lane reached only 41% | serious  | The lane's area follows from its     | utilization check of the       |
+|     | to 47% utilization, because its cell     |          | synthesized cell area at 53%, with a | placed lane, floorplan check   |
+|     | area is near 3,000 um² rather than 5,000 |          | provisional lane of 72 x 226 um in a | in CI                          |
+|     | um².                                     |          | 620 x 310 um outline.                |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| R11 | The budget of the window-advance loop    | minor    | The budget is 559 ps of nominal      | placed timing of the window    |
+|     | left out the 5% derate and the hold      |          | delay at 909 ps, and hold delay goes | loop at SS at 937 ps and 909   |
+|     | buffers of the SRAM address, which would |          | on the candidate address registers,  | ps, with a report of its worst |
+|     | cost about 150 ps if placed at           |          | never between ``rd_out`` and         | path                           |
+|     | ``addr_in``.                             |          | ``addr_in``.                         |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| R12 | The lane row (670 um) was longer than    | minor    | The floorplan figures were           | floorplan and pin-side check   |
+|     | the room between the west and east       |          | corrected, and ``axi_clk``,          | in CI                          |
+|     | strips (668 um), and ``axi_clk`` was     |          | ``axi_rst_n`` and the AXI reset      |                                |
+|     | placed on both the south and the north   |          | synchronizer are on the north side.  |                                |
+|     | edge.                                    |          |                                      |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| S1  | Credit was counted in entries while      | serious  | Every beat costs one word, 8         | ``+test=shrink`` (fifteen      |
+|     | every beat is written as a whole word,   |          | credits, whatever its count.         | one-entry fibers beside one of |
+|     | so a short last beat took more room than |          |                                      | 4,081 entries),                |
+|     | it was charged and fill could overwrite  |          |                                      | ``+test=random``, protocol     |
+|     | a live word.                             |          |                                      | model (credit conserved)       |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| S2  | A shrink last beat could reach a fiber   | serious  | The fiber enters draining. Its later | ``+test=shrink`` (shrink of an |
+|     | whose ``fill_last`` had not arrived, and |          | fill beats are discarded with their  | open fiber), protocol model    |
+|     | its outcome was not defined. The fiber   |          | credit returned, and its             |                                |
+|     | could neither retire nor keep its freed  |          | ``fill_last`` retires it.            |                                |
+|     | words.                                   |          |                                      |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| S3  | The streamer could not tell when a slot  | serious  | Rule F5, with every fiber costing at | ``+test=shrink`` (slot reuse), |
+|     | was free again, and a first beat for a   |          | least one word and its last word's   | ``+test=errors``, protocol     |
+|     | slot whose fiber was still live          |          | credit returned at retirement. The   | model                          |
+|     | overwrote the pointer table.             |          | lane discards a first beat for a     |                                |
+|     |                                          |          | live slot and counts a fill error.   |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| S4  | Two lanes could deadlock through the     | serious  | Rule F6, and the lanes never stall   | ``+test=overflow`` (two lanes  |
+|     | shared fill stream. A beat waiting for   |          | fill.                                | on the shared fill stream),    |
+|     | one lane's credit blocked the fill that  |          |                                      | protocol model (no deadlock    |
+|     | another lane's pass waited for, and that |          |                                      | under F6, a counterexample     |
+|     | pass held the probe stream and with it   |          |                                      | without it)                    |
+|     | the shrink that would have returned the  |          |                                      |                                |
+|     | credit.                                  |          |                                      |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| S5  | The AXI slave could accept a transaction | serious  | The core reset reaches the AXI slave | ``+test=reset_core``,          |
+|     | while the core domain was in reset, and  |          | through a two-flop synchronizer and  | ``+test=reset_both``,          |
+|     | the counters could be reset under a      |          | holds its address and write-data     | ``+test=axi``                  |
+|     | transaction in progress.                 |          | readies low. The counters are reset  |                                |
+|     |                                          |          | only after those readies are low,    |                                |
+|     |                                          |          | and an accepted transaction          |                                |
+|     |                                          |          | completes with a response.           |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| S6  | With a repeater register on the probe    | serious  | The probe repeater register is       | ``+test=latency``, placed      |
+|     | broadcast the credit of a shrink beat    |          | removed, so the west probe register  | timing of the probe broadcast  |
+|     | reached the streamer at edge A + 6,      |          | drives the lane input registers      |                                |
+|     | against the limit of A + 5.              |          | directly.                            |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+
+The removal of the probe repeater register changes the architecture, so it was reviewed against the same checklist as the plan. Its new risk is the probe broadcast of 91 bits to every lane in one cycle over about 610 um, past the keep-out, which the Yarrow-SFB Specification budgets in section 11.4 and the placed timing of the probe broadcast covers.
