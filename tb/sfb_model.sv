@@ -69,6 +69,7 @@ package sfb_model_pkg;
         bit          pass_start;
         bit          tried;
         int          floor;
+        int          start;
     } pending_t;
 
     typedef struct {
@@ -138,7 +139,6 @@ package sfb_model_pkg;
         longint         next_age;
 
         // Pass state as this lane resolves it
-        bit             pass_open;
         int             pass_fiber;
         int             pass_key;
         int             window;
@@ -180,7 +180,6 @@ package sfb_model_pkg;
             end
             open_slot        = NO_SLOT;
             next_age         = 1;
-            pass_open        = 1'b0;
             pass_fiber       = 0;
             pass_key         = NO_KEY;
             window           = 0;
@@ -374,7 +373,7 @@ package sfb_model_pkg;
                                    status_edge[beat_slot] : status_edge[stream_pass_fiber]);
             end
             pending.push_back('{beat: beat, when: when, pass_fiber: stream_pass_fiber, pass_start: pass_start,
-                                tried: 1'b0, floor: 0});
+                                tried: 1'b0, floor: 0, start: 0});
             resolve_pending();
         endfunction
 
@@ -432,7 +431,6 @@ package sfb_model_pkg;
             item = pending[0];
             beat = item.beat;
             if (item.pass_start && !item.tried) begin
-                pass_open  = 1'b1;
                 pass_fiber = item.pass_fiber;
                 pass_key   = NO_KEY;
                 window     = first_word[pass_fiber];
@@ -448,23 +446,24 @@ package sfb_model_pkg;
 
             // Keys still hit in the words that this beat's own window walk frees
             if (!item.tried) begin
-                pending[0].tried = 1'b1;
-                pending[0].floor = first_word[s];
-                item             = pending[0];
-            end
-
-            // The window walks as far as the written words allow, and a shrink frees what it leaves behind
-            // even while the beat still waits for fill.
-            if (!error) begin
                 if (window < first_word[s]) begin
                     window = first_word[s];
                 end
+                pending[0].tried = 1'b1;
+                pending[0].floor = first_word[s];
+                pending[0].start = window;
+                item             = pending[0];
+            end
+
+            // The window walks as far as the written words allow, and a shrink that moves it frees every word
+            // behind it, even while the beat still waits for fill.
+            if (!error) begin
                 if (largest != NO_KEY) begin
                     while (window < words - 1 && largest > content[s].word_last[window]) begin
                         window++;
                     end
                 end
-                if (beat.shrink) begin
+                if (beat.shrink && window > item.start) begin
                     free_words(s, window, item.when);
                 end
             end
@@ -493,8 +492,8 @@ package sfb_model_pkg;
                 end
             end
 
-            // Shrink last beat, also on a damaged oldest fiber
-            if (beat.shrink && beat.last && !fiber_change && usable && !shrink_wrong && (!error || (damaged[s] && in_order))) begin
+            // Shrink last beat, also on a damaged oldest fiber or with keys out of order
+            if (beat.shrink && beat.last && !fiber_change && usable && !shrink_wrong) begin
                 free_words(s, words, item.when);
                 word.shrunk = 1'b1;
                 if (complete[s]) begin
@@ -504,11 +503,9 @@ package sfb_model_pkg;
                 end
             end
 
-            if (!fiber_change && largest > pass_key) begin
+            // Only beats that keep the key order raise the pass's key bound
+            if (!fiber_change && in_order && largest > pass_key) begin
                 pass_key = largest;
-            end
-            if (beat.last) begin
-                pass_open = 1'b0;
             end
 
             expected.push_back('{word: word, when: item.when, beat_slot: int'(beat.fiber), pass_slot: s});

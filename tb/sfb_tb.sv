@@ -15,9 +15,11 @@ module sfb_tb;
     localparam int SCAN_WIDTH         = 4 * NUM_LANES + 5;
     localparam int CORE_RESET_CYCLES  = 4;
     localparam int AXI_RESET_CYCLES   = 4;
-    localparam int READY_RISE_LIMIT   = 16;
     localparam int AXI_SYNC_EDGES     = 3;
-    localparam int CORE_TREE_EDGES    = 6;
+    localparam int FILL_READY_EDGE    = 6;
+    localparam int PROBE_READY_EDGE   = 8;
+    localparam int AXI_READY_EDGE     = 8;
+    localparam int AXI_RELEASE_EDGES  = 3;
     localparam int AXI_TIMEOUT        = 400;
     localparam int HANG_CYCLES        = 3000;
     localparam int RESULT_LIMIT       = 8;
@@ -199,12 +201,13 @@ module sfb_tb;
         logic [11:0] address;
         logic [31:0] data;
         logic [3:0]  strobe;
-        int          aw_delay;
-        int          w_delay;
+        int          address_delay;
+        int          data_delay;
         int          ready_delay;
     } axi_op_t;
 
     typedef struct {
+        bit          write;
         bit          done;
         bit          aborted;
         logic [1:0]  resp;
@@ -217,10 +220,8 @@ module sfb_tb;
 
     typedef enum int {
         AXI_IDLE,
-        AXI_WRITE,
-        AXI_WRITE_RESPONSE,
-        AXI_READ,
-        AXI_READ_RESPONSE
+        AXI_REQUEST,
+        AXI_RESPONSE
     } axi_state_e;
 
     sfb_model       model;
@@ -270,22 +271,27 @@ module sfb_tb;
     longint         core_release_edge;
     int             core_reset_axi_edges;
     bit             core_reset_seen;
+    int             axi_release_edges;
     longint         core_reset_cut_edge;
     bit             core_reset_event;
 
     // AXI master
     axi_op_t        axi_queue[$];
-    axi_op_t        axi_op;
-    axi_result_t    axi_result;
     axi_result_t    axi_results[$];
-    axi_state_e     axi_state;
-    int             axi_wait;
-    bit             axi_aw_done;
-    bit             axi_w_done;
-    bit             axi_b_pending;
-    bit             axi_r_pending;
-    logic [1:0]     axi_b_held;
-    logic [31:0]    axi_r_held;
+    axi_op_t        write_op_now;
+    axi_result_t    write_result;
+    axi_state_e     write_state;
+    int             write_wait;
+    bit             write_aw_done;
+    bit             write_w_done;
+    bit             write_b_pending;
+    logic [1:0]     write_b_held;
+    axi_op_t        read_op_now;
+    axi_result_t    read_result;
+    axi_state_e     read_state;
+    int             read_wait;
+    bit             read_r_pending;
+    logic [31:0]    read_r_held;
 
     // Random traffic
     bit             random_traffic;
@@ -404,10 +410,16 @@ module sfb_tb;
         end else begin
             core_reset_axi_edges = 0;
         end
+        if (!axi_rst_n) begin
+            axi_release_edges = 0;
+        end else if (axi_edge && axi_release_edges <= AXI_RELEASE_EDGES) begin
+            axi_release_edges++;
+        end
     endfunction
 
-    // Readies and valids must fall with the reset and stay low while it is held.
+    // Readies and valids fall with the reset, stay low while it is held, and rise at the stated edges after it.
     function automatic void check_reset_outputs();
+        longint since;
         if (!rst_n) begin
             if (fill_ready !== 1'b0 || probe_ready !== 1'b0) begin
                 fail($sformatf("fill_ready %b probe_ready %b during core reset", fill_ready, probe_ready));
@@ -421,14 +433,22 @@ module sfb_tb;
                                s_axi_awready, s_axi_wready, s_axi_arready));
             end
         end else begin
-            if (edge_now - core_release_edge > READY_RISE_LIMIT && fill_ready !== 1'b1) begin
-                fail("fill_ready low while the core domain is out of reset");
+            since = edge_now - core_release_edge;
+            if (fill_ready !== (since >= FILL_READY_EDGE)) begin
+                fail($sformatf("fill_ready %b at edge %0d after the core reset ended", fill_ready, since));
             end
-            if (core_reset_seen && edge_now - core_release_edge <= CORE_TREE_EDGES &&
+            if (since <= PROBE_READY_EDGE && probe_ready !== (since == PROBE_READY_EDGE)) begin
+                fail($sformatf("probe_ready %b at edge %0d after the core reset ended", probe_ready, since));
+            end
+            if (core_reset_seen && since < AXI_READY_EDGE &&
                 (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)) begin
-                fail($sformatf("AXI readies aw %b w %b ar %b high %0d edges after the core reset ended",
-                               s_axi_awready, s_axi_wready, s_axi_arready, edge_now - core_release_edge));
+                fail($sformatf("AXI readies aw %b w %b ar %b high at edge %0d after the core reset ended",
+                               s_axi_awready, s_axi_wready, s_axi_arready, since));
             end
+        end
+        if (axi_edge && axi_release_edges <= AXI_RELEASE_EDGES &&
+            (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)) begin
+            fail($sformatf("AXI readies high at axi_clk edge %0d after the AXI reset ended", axi_release_edges));
         end
         if (!axi_rst_n) begin
             if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
@@ -454,7 +474,7 @@ module sfb_tb;
         do begin
             tick();
             waited++;
-        end while ((fill_ready !== 1'b1 || probe_ready !== 1'b1) && waited < 4 * READY_RISE_LIMIT);
+        end while ((fill_ready !== 1'b1 || probe_ready !== 1'b1) && waited < 4 * PROBE_READY_EDGE);
         if (fill_ready !== 1'b1 || probe_ready !== 1'b1) begin
             fail("fill_ready and probe_ready did not rise after reset");
         end
@@ -640,161 +660,204 @@ module sfb_tb;
     // AXI master
     // ========================================================================
 
-    function automatic void axi_inputs_idle();
+    function automatic void write_inputs_idle();
         s_axi_awvalid = 1'b0;
         s_axi_wvalid  = 1'b0;
-        s_axi_arvalid = 1'b0;
         s_axi_bready  = 1'b0;
-        s_axi_rready  = 1'b0;
         s_axi_awaddr  = 12'($urandom());
         s_axi_wdata   = $urandom();
         s_axi_wstrb   = 4'($urandom());
+    endfunction
+
+    function automatic void read_inputs_idle();
+        s_axi_arvalid = 1'b0;
+        s_axi_rready  = 1'b0;
         s_axi_araddr  = 12'($urandom());
     endfunction
 
-    function automatic void axi_finish(bit aborted);
-        axi_result.done    = 1'b1;
-        axi_result.aborted = aborted;
-        axi_results.push_back(axi_result);
-        axi_state = AXI_IDLE;
+    function automatic axi_result_t fresh_result();
+        return '{write: 1'b0, done: 1'b0, aborted: 1'b0, resp: 2'b11, data: '0, aw_edge: -1, w_edge: -1, ar_edge: -1,
+                 resp_edge: -1};
     endfunction
 
-    // Called previous each axi_clk rise; handshakes are those of that edge.
+    // Called before each axi_clk rise, for the handshakes of that edge. The write and read channels run on
+    // their own, so a read and a write can be in progress together.
     function automatic void axi_step();
         if (!axi_rst_n) begin
-            axi_inputs_idle();
-            if (axi_state != AXI_IDLE) begin
-                axi_finish(1'b1);
+            write_inputs_idle();
+            read_inputs_idle();
+            if (write_state != AXI_IDLE) begin
+                write_result.aborted = 1'b1;
+                axi_results.push_back(write_result);
+                write_state = AXI_IDLE;
             end
-            axi_b_pending = 1'b0;
-            axi_r_pending = 1'b0;
+            if (read_state != AXI_IDLE) begin
+                read_result.aborted = 1'b1;
+                axi_results.push_back(read_result);
+                read_state = AXI_IDLE;
+            end
+            write_b_pending = 1'b0;
+            read_r_pending  = 1'b0;
             return;
         end
 
-        // Held responses
-        if (axi_b_pending && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== axi_b_held)) begin
-            fail("bvalid or bresp changed previous the response was taken");
+        // Responses held and responses without a request
+        if (write_b_pending && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== write_b_held)) begin
+            fail("bvalid or bresp changed before the response was taken");
         end
-        if (axi_r_pending && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== axi_r_held)) begin
-            fail("rvalid or rdata changed previous the response was taken");
+        if (read_r_pending && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== read_r_held)) begin
+            fail("rvalid or rdata changed before the response was taken");
         end
-        axi_b_pending = 1'b0;
-        axi_r_pending = 1'b0;
-        if (s_axi_bvalid === 1'b1 && axi_state != AXI_WRITE_RESPONSE) begin
+        write_b_pending = 1'b0;
+        read_r_pending  = 1'b0;
+        if (s_axi_bvalid === 1'b1 && write_state != AXI_RESPONSE) begin
             fail("bvalid without a write waiting for its response");
         end
-        if (s_axi_rvalid === 1'b1 && axi_state != AXI_READ_RESPONSE) begin
+        if (s_axi_rvalid === 1'b1 && read_state != AXI_RESPONSE) begin
             fail("rvalid without a read waiting for its data");
         end
 
-        if (axi_state == AXI_IDLE) begin
-            axi_inputs_idle();
-            if (axi_queue.size() == 0) begin
-                return;
+        // New requests in order, each on its own channel
+        while (axi_queue.size() > 0) begin
+            if (axi_queue[0].write && write_state == AXI_IDLE) begin
+                write_op_now  = axi_queue.pop_front();
+                write_result  = fresh_result();
+                write_result.write = 1'b1;
+                write_aw_done = 1'b0;
+                write_w_done  = 1'b0;
+                write_wait    = 0;
+                write_state   = AXI_REQUEST;
+            end else if (!axi_queue[0].write && read_state == AXI_IDLE) begin
+                read_op_now = axi_queue.pop_front();
+                read_result = fresh_result();
+                read_wait   = 0;
+                read_state  = AXI_REQUEST;
+            end else begin
+                break;
             end
-            axi_op      = axi_queue.pop_front();
-            axi_result  = '{done: 1'b0, aborted: 1'b0, resp: 2'b11, data: '0, aw_edge: -1, w_edge: -1,
-                            ar_edge: -1, resp_edge: -1};
-            axi_aw_done = 1'b0;
-            axi_w_done  = 1'b0;
-            axi_wait    = 0;
-            axi_state   = axi_op.write ? AXI_WRITE : AXI_READ;
         end
 
-        axi_wait++;
-        if (axi_wait > AXI_TIMEOUT) begin
-            fail($sformatf("AXI %s of 0x%03h did not finish", axi_op.write ? "write" : "read", axi_op.address));
-            axi_inputs_idle();
-            axi_finish(1'b1);
+        write_step();
+        read_step();
+    endfunction
+
+    function automatic void write_step();
+        if (write_state == AXI_IDLE) begin
+            write_inputs_idle();
             return;
         end
+        write_wait++;
+        if (write_wait > AXI_TIMEOUT) begin
+            fail($sformatf("AXI write of 0x%03h did not finish", write_op_now.address));
+            write_inputs_idle();
+            write_result.aborted = 1'b1;
+            axi_results.push_back(write_result);
+            write_state = AXI_IDLE;
+            return;
+        end
+        if (write_state == AXI_REQUEST) begin
+            write_op_now.address_delay--;
+            write_op_now.data_delay--;
+            s_axi_awvalid = 1'b0;
+            s_axi_wvalid  = 1'b0;
+            if (!write_aw_done && write_op_now.address_delay < 0) begin
+                s_axi_awvalid = 1'b1;
+                s_axi_awaddr  = write_op_now.address;
+            end
+            if (!write_w_done && write_op_now.data_delay < 0) begin
+                s_axi_wvalid = 1'b1;
+                s_axi_wdata  = write_op_now.data;
+                s_axi_wstrb  = write_op_now.strobe;
+            end
+            if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+                write_aw_done        = 1'b1;
+                write_result.aw_edge = edge_now;
+            end
+            if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+                write_w_done        = 1'b1;
+                write_result.w_edge = edge_now;
+            end
+            if (s_axi_bvalid === 1'b1) begin
+                fail("bvalid before the write address and data were both taken");
+            end
+            if (write_aw_done && write_w_done) begin
+                write_state = AXI_RESPONSE;
+            end
+        end else begin
+            s_axi_awvalid = 1'b0;
+            s_axi_wvalid  = 1'b0;
+            write_op_now.ready_delay--;
+            s_axi_bready = write_op_now.ready_delay < 0;
+            if (s_axi_bvalid === 1'b1) begin
+                if (s_axi_bready) begin
+                    write_result.done      = 1'b1;
+                    write_result.resp      = s_axi_bresp;
+                    write_result.resp_edge = edge_now;
+                    axi_results.push_back(write_result);
+                    write_state = AXI_IDLE;
+                end else begin
+                    write_b_pending = 1'b1;
+                    write_b_held    = s_axi_bresp;
+                end
+            end
+        end
+    endfunction
 
-        case (axi_state)
-            AXI_WRITE: begin
-                s_axi_awvalid = 1'b0;
-                s_axi_wvalid  = 1'b0;
-                axi_op.aw_delay--;
-                axi_op.w_delay--;
-                if (!axi_aw_done && axi_op.aw_delay < 0) begin
-                    s_axi_awvalid = 1'b1;
-                    s_axi_awaddr  = axi_op.address;
-                end
-                if (!axi_w_done && axi_op.w_delay < 0) begin
-                    s_axi_wvalid = 1'b1;
-                    s_axi_wdata  = axi_op.data;
-                    s_axi_wstrb  = axi_op.strobe;
-                end
-                if (s_axi_awvalid && s_axi_awready === 1'b1) begin
-                    axi_aw_done        = 1'b1;
-                    axi_result.aw_edge = edge_now;
-                end
-                if (s_axi_wvalid && s_axi_wready === 1'b1) begin
-                    axi_w_done        = 1'b1;
-                    axi_result.w_edge = edge_now;
-                end
-                if (s_axi_bvalid === 1'b1) begin
-                    fail("bvalid previous the write address and data were both taken");
-                end
-                if (axi_aw_done && axi_w_done) begin
-                    axi_state = AXI_WRITE_RESPONSE;
-                end
-            end
-            AXI_WRITE_RESPONSE: begin
-                s_axi_awvalid = 1'b0;
-                s_axi_wvalid  = 1'b0;
-                axi_op.ready_delay--;
-                s_axi_bready  = axi_op.ready_delay < 0;
-                if (s_axi_bvalid === 1'b1) begin
-                    if (s_axi_bready) begin
-                        axi_result.resp      = s_axi_bresp;
-                        axi_result.resp_edge = edge_now;
-                        axi_finish(1'b0);
-                    end else begin
-                        axi_b_pending = 1'b1;
-                        axi_b_held    = s_axi_bresp;
-                    end
-                end
-            end
-            AXI_READ: begin
+    function automatic void read_step();
+        if (read_state == AXI_IDLE) begin
+            read_inputs_idle();
+            return;
+        end
+        read_wait++;
+        if (read_wait > AXI_TIMEOUT) begin
+            fail($sformatf("AXI read of 0x%03h did not finish", read_op_now.address));
+            read_inputs_idle();
+            read_result.aborted = 1'b1;
+            axi_results.push_back(read_result);
+            read_state = AXI_IDLE;
+            return;
+        end
+        if (read_state == AXI_REQUEST) begin
+            read_op_now.address_delay--;
+            s_axi_arvalid = 1'b0;
+            if (read_op_now.address_delay < 0) begin
                 s_axi_arvalid = 1'b1;
-                s_axi_araddr  = axi_op.address;
-                if (s_axi_rvalid === 1'b1) begin
-                    fail("rvalid previous the read address was taken");
-                end
-                if (s_axi_arready === 1'b1) begin
-                    axi_result.ar_edge = edge_now;
-                    axi_state          = AXI_READ_RESPONSE;
+                s_axi_araddr  = read_op_now.address;
+            end
+            if (s_axi_rvalid === 1'b1) begin
+                fail("rvalid before the read address was taken");
+            end
+            if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+                read_result.ar_edge = edge_now;
+                read_state          = AXI_RESPONSE;
+            end
+        end else begin
+            s_axi_arvalid = 1'b0;
+            read_op_now.ready_delay--;
+            s_axi_rready = read_op_now.ready_delay < 0;
+            if (s_axi_rvalid === 1'b1) begin
+                if (s_axi_rready) begin
+                    read_result.done      = 1'b1;
+                    read_result.resp      = s_axi_rresp;
+                    read_result.data      = s_axi_rdata;
+                    read_result.resp_edge = edge_now;
+                    axi_results.push_back(read_result);
+                    read_state = AXI_IDLE;
+                end else begin
+                    read_r_pending = 1'b1;
+                    read_r_held    = s_axi_rdata;
                 end
             end
-            AXI_READ_RESPONSE: begin
-                s_axi_arvalid = 1'b0;
-                axi_op.ready_delay--;
-                s_axi_rready  = axi_op.ready_delay < 0;
-                if (s_axi_rvalid === 1'b1) begin
-                    if (s_axi_rready) begin
-                        axi_result.resp      = s_axi_rresp;
-                        axi_result.data      = s_axi_rdata;
-                        axi_result.resp_edge = edge_now;
-                        axi_finish(1'b0);
-                    end else begin
-                        axi_r_pending = 1'b1;
-                        axi_r_held    = s_axi_rdata;
-                    end
-                end
-            end
-            default: begin
-                axi_state = AXI_IDLE;
-            end
-        endcase
+        end
     endfunction
 
     function automatic axi_op_t write_op(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
-        return '{write: 1'b1, address: address, data: data, strobe: strobe, aw_delay: $urandom_range(2),
-                 w_delay: $urandom_range(2), ready_delay: $urandom_range(2)};
+        return '{write: 1'b1, address: address, data: data, strobe: strobe, address_delay: $urandom_range(2),
+                 data_delay: $urandom_range(2), ready_delay: $urandom_range(2)};
     endfunction
 
     function automatic axi_op_t read_op(logic [11:0] address);
-        return '{write: 1'b0, address: address, data: '0, strobe: '0, aw_delay: 0, w_delay: 0,
+        return '{write: 1'b0, address: address, data: '0, strobe: '0, address_delay: 0, data_delay: 0,
                  ready_delay: $urandom_range(2)};
     endfunction
 
@@ -896,7 +959,7 @@ module sfb_tb;
                 probe_first_edge = edge_now;
             end
             probe_last_edge = edge_now;
-        end else if (probe_valid && rst_n && count_enable) begin
+        end else if (probe_valid && rst_n && count_enable && edge_now - core_release_edge >= FILL_READY_EDGE) begin
             probe_stall_count++;
         end
 
@@ -953,14 +1016,33 @@ module sfb_tb;
             waited++;
         end
         if (fill_queued() > 0) begin
+            for (int i = 0; i < NUM_LANES; i++) begin
+                if (fill_queue[i].size() > 0) begin
+                    $display("lane %0d waits with %0d beats, the first for slot %0d (first %0d), balance %0d",
+                             i, fill_queue[i].size(), fill_queue[i][0].beat.fiber, fill_queue[i][0].beat.first,
+                             model.balance[i]);
+                end
+            end
             fail($sformatf("%0d fill beats still waiting after %0d cycles", fill_queued(), limit));
             clear_traffic();
         end
     endtask
 
+    task automatic wait_probe_done(int limit);
+        int waited;
+        waited = 0;
+        while ((probe_queue.size() > 0 || probe_busy) && waited < limit) begin
+            tick();
+            waited++;
+        end
+        if (probe_queue.size() > 0 || probe_busy) begin
+            fail($sformatf("%0d probe beats still waiting after %0d cycles", probe_queue.size(), limit));
+        end
+    endtask
+
     function automatic bit quiet();
         return fill_queued() == 0 && probe_queue.size() == 0 && !probe_busy && model.settled() &&
-               axi_queue.size() == 0 && axi_state == AXI_IDLE;
+               axi_queue.size() == 0 && write_state == AXI_IDLE && read_state == AXI_IDLE;
     endfunction
 
     // Everything sent has been answered, then nothing more arrives for a while.
@@ -1381,7 +1463,7 @@ module sfb_tb;
         end
         wait_settled(20000);
         check_all_credit_back();
-        check_lane_registers(1'b0);
+        check_lane_registers(1'b1);
 
         $display("peak phase: %0d probe beats from edge %0d to %0d, %0d fill entries", peak_beats, peak_first,
                  peak_last, entries_in_peak);
@@ -1433,6 +1515,9 @@ module sfb_tb;
         model.measure = 1'b0;
 
         check_all_credit_back();
+        for (int i = 0; i < NUM_LANES; i++) begin
+            expect_read(lane_address(i, LANE_STALL), 32'h0, $sformatf("LANE_STALL[%0d] without contention", i));
+        end
         $display("FIGURE result_latency %0d", model.result_latency_worst);
         $display("FIGURE credit_latency %0d", model.credit_latency_worst);
         if (model.result_latency_worst > RESULT_LIMIT) begin
@@ -1451,8 +1536,8 @@ module sfb_tb;
     // ========================================================================
 
     task automatic test_shrink();
-        int         keys[$];
-        fiber_image  image;
+        int          keys[$];
+        fiber_image  shape;
         logic [31:0] stall_start;
         logic [31:0] stall_end;
 
@@ -1517,70 +1602,75 @@ module sfb_tb;
         wait_settled(6000);
         read_counter(lane_address(7, LANE_STALL), stall_end);
         check_all_credit_back();
-        check_lane_registers(1'b0);
+        check_lane_registers(1'b1);
 
-        // Shrink out of order: error and no credit
-        lane_image[3][4] = make_fiber(4, 40, 500, 2, 6);
-        lane_image[3][5] = make_fiber(5, 40, 600, 2, 6);
-        push_fiber(3, lane_image[3][4]);
-        push_fiber(3, lane_image[3][5]);
-        wait_fill_done(200);
+        // Shrink out of order in every lane: error and no credit
+        fill_all_lanes(4, 40, 500, 2, 6);
+        fill_all_lanes(5, 40, 900, 2, 6);
+        wait_fill_done(400);
         lead();
-        word_keys(lane_image[3][5], 1, keys);
+        word_keys(lane_image[0][5], 1, keys);
         push_single(keys, 5, 1'b0, 1'b1);
         push_single(keys, 5, 1'b1, 1'b1);
         wait_settled(500);
-        push_walk(lane_image[3][5], 0, 4, 1, 1'b0, 1'b1, 0);
-        push_walk(lane_image[3][4], 0, 4, 1, 1'b1, 1'b1, 0);
-        push_walk(lane_image[3][5], 0, 4, 1, 1'b1, 1'b1, 0);
+        push_walk(lane_image[0][5], 0, 4, 1, 1'b0, 1'b1, 0);
+        push_walk(lane_image[0][4], 0, 4, 1, 1'b1, 1'b1, 0);
+        push_walk(lane_image[0][5], 0, 4, 1, 1'b1, 1'b1, 0);
         wait_settled(500);
         check_all_credit_back();
 
-        // Draining: a shrink pass ends after 5 of 20 beats
-        lane_image[2][6] = make_fiber(6, 160, 1000, 3, 8);
-        for (int b = 0; b < 5; b++) begin
-            push_fill(lane_image[2][6].beat(2, b), 1'b0, b == 0 ? 6 : NO_SLOT, 0);
+        // Draining in every lane: a shrink pass ends after 5 of 20 beats
+        shape = make_fiber(6, 160, 1000, 3, 8);
+        for (int i = 0; i < NUM_LANES; i++) begin
+            lane_image[i][6] = copy_fiber(shape);
+            for (int b = 0; b < 5; b++) begin
+                push_fill(lane_image[i][6].beat(i, b), 1'b0, b == 0 ? 6 : NO_SLOT, 0);
+            end
         end
-        wait_fill_done(100);
+        wait_fill_done(200);
         lead();
-        push_walk(lane_image[2][6], 0, 2, 1, 1'b1, 1'b1, 0);
+        push_walk(shape, 0, 2, 1, 1'b1, 1'b1, 0);
         idle(30);
-        word_keys(lane_image[2][6], 3, keys);
+        word_keys(shape, 3, keys);
         push_single(keys, 6, 1'b1, 1'b0);
         wait_settled(500);
-        for (int b = 5; b < 20; b++) begin
-            push_fill(lane_image[2][6].beat(2, b), 1'b0, NO_SLOT, 0);
+        for (int i = 0; i < NUM_LANES; i++) begin
+            for (int b = 5; b < 20; b++) begin
+                push_fill(lane_image[i][6].beat(i, b), 1'b0, NO_SLOT, 0);
+            end
         end
-        wait_settled(500);
-        expect_read(lane_address(2, LANE_FILL_ERROR), 32'h0, "LANE_FILL_ERROR[2] after draining");
+        wait_settled(800);
+        check_lane_registers(1'b1);
 
-        // Slot reuse: a first beat for a live slot is refused, a retired slot is taken at once
-        lane_image[4][7] = make_fiber(7, 24, 3000, 1, 4);
-        push_fiber(4, lane_image[4][7]);
-        wait_fill_done(100);
-        image = make_fiber(7, 8, 9000, 1, 4);
-        push_fill(image.beat(4, 0), 1'b1, NO_SLOT, 0);
+        // Slot reuse in every lane: a first beat for a live slot is refused, a retired slot is taken at once
+        fill_all_lanes(7, 24, 3000, 1, 4);
+        wait_fill_done(400);
+        shape = make_fiber(7, 8, 9000, 1, 4);
+        for (int i = 0; i < NUM_LANES; i++) begin
+            push_fill(shape.beat(i, 0), 1'b1, NO_SLOT, 0);
+        end
         wait_settled(200);
-        push_walk(lane_image[4][7], 0, 2, 1, 1'b0, 1'b1, 0);
+        push_walk(lane_image[0][7], 0, 2, 1, 1'b0, 1'b1, 0);
         wait_settled(200);
-        expect_read(lane_address(4, LANE_FILL_ERROR), 32'h1, "LANE_FILL_ERROR[4] after a first beat for a live slot");
-        push_walk(lane_image[4][7], 0, 2, 1, 1'b1, 1'b1, 0);
-        lane_image[4][7] = image;
-        push_fiber(4, image);
-        wait_fill_done(200);
+        check_lane_registers(1'b1);
+        push_walk(lane_image[0][7], 0, 2, 1, 1'b1, 1'b1, 0);
+        for (int i = 0; i < NUM_LANES; i++) begin
+            lane_image[i][7] = copy_fiber(shape);
+            push_fiber(i, lane_image[i][7]);
+        end
+        wait_fill_done(400);
         lead();
-        push_walk(image, 0, 0, 1, 1'b1, 1'b1, 0);
+        push_walk(shape, 0, 0, 1, 1'b1, 1'b1, 0);
         wait_settled(500);
 
-        // Lane 2's draining fiber is gone too, so its slot is reusable
-        lane_image[2][6] = make_fiber(6, 12, 100, 1, 3);
-        push_fiber(2, lane_image[2][6]);
-        wait_fill_done(200);
+        // The drained slot is free again too
+        fill_all_lanes(6, 12, 100, 1, 3);
+        wait_fill_done(400);
         lead();
-        push_walk(lane_image[2][6], 0, 1, 1, 1'b1, 1'b1, 0);
+        push_walk(lane_image[0][6], 0, 1, 1, 1'b1, 1'b1, 0);
         wait_settled(500);
         check_all_credit_back();
-        check_lane_registers(1'b0);
+        check_lane_registers(1'b1);
         if (stall_end - stall_start < 100) begin
             fail($sformatf("LANE_STALL[7] rose by %0d while its pass waited for fill", stall_end - stall_start));
         end
@@ -1597,7 +1687,7 @@ module sfb_tb;
         logic [31:0] value;
         longint      stall_start;
 
-        // Middle beat dropped on lane 1
+        // Lane 1 full with its second fiber open
         lane_image[1][0] = make_fiber(0, 1600, 10, 1, 3);
         lane_image[1][1] = make_fiber(1, 3200, 10, 1, 3);
         push_fiber(1, lane_image[1][0]);
@@ -1609,10 +1699,14 @@ module sfb_tb;
         if (model.balance[1] != 0) begin
             fail($sformatf("lane 1 balance %0d, expected 0", model.balance[1]));
         end
-        expect_write_then_check_overflow_saturation();
-        push_fill(lane_image[1][1].beat(1, 312), 1'b1, NO_SLOT, 0);
-        idle(12);
-        expect_read(lane_address(1, LANE_OVERFLOW), 32'hFFFF_FFFF, "LANE_OVERFLOW[1] saturated");
+
+        // Two middle beats dropped, the counter starting one below its top
+        axi_write(lane_address(1, LANE_OVERFLOW), 32'hFFFF_FFFE, 4'hF, RESP_OKAY);
+        for (int k = 0; k < 2; k++) begin
+            push_fill(lane_image[1][1].beat(1, 312), 1'b1, NO_SLOT, 0);
+            idle(12);
+            expect_read(lane_address(1, LANE_OVERFLOW), 32'hFFFF_FFFF, "LANE_OVERFLOW[1] at its top");
+        end
         axi_write(lane_address(1, LANE_OVERFLOW), 32'h0, 4'hF, RESP_OKAY);
         model.overflow[1] = 0;
 
@@ -1640,7 +1734,7 @@ module sfb_tb;
             fail($sformatf("bench expected one overflow and one fill error on lane 1, model has %0d and %0d",
                            model.overflow[1], model.lane[1].fill_errors));
         end
-        check_lane_registers(1'b0);
+        check_lane_registers(1'b1);
 
         // Last beat dropped on lane 6 while a shrink pass waits on the tail
         big = make_fiber(2, 4100, 5, 1, 2);
@@ -1659,7 +1753,7 @@ module sfb_tb;
         lead();
         push_single(keys, 2, 1'b1, 1'b1);
         wait_settled(600);
-        check_lane_registers(1'b0);
+        check_lane_registers(1'b1);
         check_all_credit_back();
 
         // Two lanes on the shared fill stream: lane 3 out of credit, lane 5's pass waits for its own fill
@@ -1705,26 +1799,7 @@ module sfb_tb;
         push_walk(lane_image[5][5], 0, 39, 13, 1'b1, 1'b1, 0);
         wait_settled(2000);
         check_all_credit_back();
-        check_lane_registers(1'b0);
-    endtask
-
-    task automatic expect_write_then_check_overflow_saturation();
-        axi_write(lane_address(1, LANE_OVERFLOW), 32'hFFFF_FFFE, 4'hF, RESP_OKAY);
-        push_fill(lane_image[1][1].beat(1, 312), 1'b1, NO_SLOT, 0);
-        idle(12);
-        expect_read(lane_address(1, LANE_OVERFLOW), 32'hFFFF_FFFF, "LANE_OVERFLOW[1] one below the top");
-    endtask
-
-    task automatic wait_probe_done(int limit);
-        int waited;
-        waited = 0;
-        while ((probe_queue.size() > 0 || probe_busy) && waited < limit) begin
-            tick();
-            waited++;
-        end
-        if (probe_queue.size() > 0 || probe_busy) begin
-            fail($sformatf("%0d probe beats still waiting after %0d cycles", probe_queue.size(), limit));
-        end
+        check_lane_registers(1'b1);
     endtask
 
     // ========================================================================
@@ -1733,10 +1808,9 @@ module sfb_tb;
 
     task automatic walk_at_rate(fiber_image image, int words, bit shrink, string what);
         longint first;
-        longint accepted;
         longint results;
+
         probe_first_edge = -1;
-        accepted         = probe_beats_accepted;
         results          = result_count[0];
         result_gap_worst = 0;
         result_gap_watch = 1'b1;
@@ -1768,10 +1842,27 @@ module sfb_tb;
         fill_all_lanes(1, 512, 40, 2, 5);
         walk_at_rate(lane_image[0][0], 64, 1'b1, "shrink walk during fill");
         wait_fill_done(1000);
+        for (int i = 0; i < NUM_LANES; i++) begin
+            expect_read(lane_address(i, LANE_STALL), 32'h0, $sformatf("LANE_STALL[%0d] without contention", i));
+        end
+
+        // Each lane in turn filled a word a cycle, with gaps, while it is searched: its write buffers fill up
+        fill_gap_percent = 25;
+        for (int i = 0; i < NUM_LANES; i++) begin
+            lane_image[i][2] = make_fiber(2, 192, 30000, 1, 6);
+            push_fiber(i, lane_image[i][2]);
+            push_walk(lane_image[0][1], 8 * (i % 4), 8 * (i % 4) + 27, 1, 1'b0, 1'b1, 0);
+            wait_fill_done(200);
+        end
+        fill_gap_percent = 0;
+        wait_settled(1000);
         lead();
+
         walk_at_rate(lane_image[0][1], 64, 1'b1, "shrink walk");
+        push_walk(lane_image[0][2], 0, 23, 5, 1'b1, 1'b1, 0);
+        wait_settled(1000);
         check_all_credit_back();
-        check_lane_registers(1'b0);
+        check_lane_registers(1'b1);
     endtask
 
     // ========================================================================
@@ -1829,7 +1920,7 @@ module sfb_tb;
         probe_gap_percent = 0;
         walk_at_rate(lane_image[0][1], 32, 1'b1, "walk at full rate");
         check_all_credit_back();
-        check_lane_registers(1'b0);
+        check_lane_registers(1'b1);
     endtask
 
     // ========================================================================
@@ -1849,7 +1940,7 @@ module sfb_tb;
         random_traffic = 1'b0;
         wait_settled(3000);
         check_all_credit_back();
-        check_lane_registers(1'b0);
+        check_lane_registers(1'b1);
     endtask
 
     // ========================================================================
@@ -1869,7 +1960,6 @@ module sfb_tb;
 
     // Random traffic, a core reset of the minimum length, then the first-cycle checks.
     task automatic core_reset_from_traffic(int run_cycles);
-        logic [31:0] value;
         int          old_slot;
         random_traffic = 1'b1;
         random_cycles(run_cycles);
@@ -1891,7 +1981,7 @@ module sfb_tb;
         end
         axi_results.delete();
         expect_read(lane_address(2, LANE_BALANCE), 32'(LANE_CREDIT - WORD_CREDIT), "LANE_CREDIT[2] after reset");
-        check_lane_registers(1'b0);
+        check_lane_registers(1'b1);
         push_single('{lane_image[2][old_slot].coordinate[0]}, old_slot, 1'b1, 1'b1);
         wait_settled(300);
         check_all_credit_back();
@@ -1906,6 +1996,7 @@ module sfb_tb;
         logic [31:0] want;
         longint      last_beat;
         axi_write(ADDR_CTRL, write ? 32'h1 : 32'h0, 4'hF, RESP_OKAY);
+        count_enable = 1'b0;
         axi_queue.push_back(write ? write_op(ADDR_CTRL, 32'h0, 4'hF) : read_op(ADDR_CTRL));
         idle(offset);
         rst_n_next = 1'b0;
@@ -1967,14 +2058,15 @@ module sfb_tb;
         void'(axi_results.pop_front());
         model.lane[3].fill_errors = 32'h55;
         wait_ready();
-        check_lane_registers(1'b0);
+        check_lane_registers(1'b1);
         expect_read(ADDR_CTRL, 32'h1, "CTRL after core reset");
         expect_read(ADDR_ID, ID_VALUE, "ID after core reset");
     endtask
 
     // An AXI transfer, an AXI reset placed offset cycles in, then an access in the first axi cycle after it.
     task automatic axi_reset_in_transfer(int offset, bit write, bit with_core);
-        axi_result_t result;
+        axi_result_t first;
+        axi_result_t probe;
         logic [31:0] value;
         logic [31:0] target;
         logic [31:0] want;
@@ -2000,27 +2092,37 @@ module sfb_tb;
         while (axi_results.size() < 2) begin
             tick();
         end
-        result = axi_results.pop_front();
-        if (!result.aborted && result.resp !== RESP_OKAY) begin
-            fail($sformatf("transfer across an AXI reset at offset %0d: response %b", offset, result.resp));
+
+        // The write may finish after the reset alongside the new read, so results come in either order
+        if (axi_results[0].write || !axi_results[1].write) begin
+            first = axi_results.pop_front();
+            probe = axi_results.pop_front();
+        end else begin
+            probe = axi_results.pop_front();
+            first = axi_results.pop_front();
         end
-        // A write takes effect once both its beats are in, unless the core reset then clears it
-        last_beat = result.aw_edge > result.w_edge ? result.aw_edge : result.w_edge;
+        if (!first.aborted && first.resp !== RESP_OKAY) begin
+            fail($sformatf("transfer across an AXI reset at offset %0d: response %b", offset, first.resp));
+        end
         reset_value = with_core ? 32'h0 : value;
-        if (!result.aborted && !write && result.data !== (with_core ? reset_value : value)) begin
-            fail($sformatf("read across an AXI reset at offset %0d gave 0x%08h", offset, result.data));
+        if (!first.aborted && !write && first.data !== reset_value) begin
+            fail($sformatf("read across an AXI reset at offset %0d gave 0x%08h", offset, first.data));
         end
-        want = reset_value;
-        if (write && result.aw_edge >= 0 && result.w_edge >= 0 && (!with_core || last_beat > core_release_edge)) begin
+
+        // A write takes effect once both its beats are in, unless the core reset then clears it, and the new
+        // read sees it only if its address was taken after the write's last beat
+        last_beat = first.aw_edge > first.w_edge ? first.aw_edge : first.w_edge;
+        want      = reset_value;
+        if (write && first.aw_edge >= 0 && first.w_edge >= 0 && (!with_core || last_beat > core_release_edge) &&
+            probe.ar_edge > last_beat) begin
             want = target;
         end
-        result = axi_results.pop_front();
-        if (result.aborted || result.resp !== RESP_OKAY) begin
+        if (probe.aborted || probe.resp !== RESP_OKAY) begin
             fail($sformatf("read in the first cycle after an AXI reset at offset %0d: response %b", offset,
-                           result.resp));
+                           probe.resp));
         end
-        if (result.data !== want) begin
-            fail($sformatf("LANE_FILL_ERROR[6] reads 0x%08h after %s at offset %0d, expected 0x%08h", result.data,
+        if (probe.data !== want) begin
+            fail($sformatf("LANE_FILL_ERROR[6] reads 0x%08h after %s at offset %0d, expected 0x%08h", probe.data,
                            with_core ? "both resets" : "an AXI reset", offset, want));
         end
         if (with_core) begin
@@ -2031,7 +2133,6 @@ module sfb_tb;
     endtask
 
     task automatic test_reset_axi();
-        logic [31:0] value;
         axi_write(lane_address(5, LANE_FILL_ERROR), 32'h1234, 4'hF, RESP_OKAY);
         model.lane[5].fill_errors = 32'h1234;
 
@@ -2067,11 +2168,10 @@ module sfb_tb;
         expect_read(lane_address(5, LANE_FILL_ERROR), 32'h1234, "LANE_FILL_ERROR[5] kept across AXI resets");
         expect_read(ADDR_CTRL, 32'h1, "CTRL kept across AXI resets");
         check_all_credit_back();
-        check_lane_registers(1'b0);
+        check_lane_registers(1'b1);
     endtask
 
     task automatic test_reset_both();
-        logic [31:0] value;
 
         // Both from random traffic, released in either order
         for (int trial = 0; trial < 4; trial++) begin
@@ -2115,7 +2215,7 @@ module sfb_tb;
             end
             axi_results.delete();
             wait_settled(1000);
-            check_lane_registers(1'b0);
+            check_lane_registers(1'b1);
             push_single('{lane_image[2][trial].coordinate[0]}, trial, 1'b1, 1'b1);
             wait_settled(300);
             check_all_credit_back();
@@ -2126,7 +2226,7 @@ module sfb_tb;
             axi_reset_in_transfer(offset, offset % 2 == 0, 1'b1);
             axi_reset_in_transfer(offset, offset % 2 == 1, 1'b1);
         end
-        check_lane_registers(1'b0);
+        check_lane_registers(1'b1);
         expect_read(ADDR_CTRL, 32'h1, "CTRL after both resets");
     endtask
 
@@ -2298,7 +2398,7 @@ module sfb_tb;
             push_fill_error(0, handshake + offset);
             idle(20);
             axi_queue.push_back('{write: 1'b1, address: lane_address(0, LANE_FILL_ERROR), data: 32'h4000_0000,
-                                  strobe: 4'hF, aw_delay: 0, w_delay: 0, ready_delay: 0});
+                                  strobe: 4'hF, address_delay: 0, data_delay: 0, ready_delay: 0});
             while (axi_results.size() == 0) begin
                 tick();
             end
@@ -2322,6 +2422,34 @@ module sfb_tb;
         model.lane[0].fill_errors = 0;
         model.lane[1].fill_errors = 32'hFFFF_FFFF;
 
+        // A read and a write of one register at once: the read sees the write only if its address comes later
+        for (int delay = 0; delay < 6; delay++) begin
+            axi_write(lane_address(6, LANE_STALL), 32'h1111, 4'hF, RESP_OKAY);
+            idle($urandom_range(1));
+            axi_queue.push_back('{write: 1'b1, address: lane_address(6, LANE_STALL), data: 32'h2222_0000 + delay,
+                                  strobe: 4'hF, address_delay: $urandom_range(2), data_delay: $urandom_range(2),
+                                  ready_delay: 0});
+            axi_queue.push_back('{write: 1'b0, address: lane_address(6, LANE_STALL), data: '0, strobe: '0,
+                                  address_delay: delay, data_delay: 0, ready_delay: $urandom_range(1)});
+            while (axi_results.size() < 2) begin
+                tick();
+            end
+            for (int k = 0; k < 2; k++) begin
+                result = axi_results.pop_front();
+                if (result.write) begin
+                    written = result.aw_edge > result.w_edge ? result.aw_edge : result.w_edge;
+                end else begin
+                    counted = result.ar_edge;
+                    value   = result.data;
+                end
+            end
+            if (value !== (counted <= written ? 32'h1111 : 32'h2222_0000 + delay)) begin
+                fail($sformatf("read taken at edge %0d with a write completed at edge %0d gave 0x%08h", counted,
+                               written, value));
+            end
+        end
+        axi_write(lane_address(6, LANE_STALL), 32'h0, 4'hF, RESP_OKAY);
+
         // Credit balance with slot 0 held, then returned
         check_lane_registers(1'b0);
         push_walk(lane_image[0][0], 0, 7, 1, 1'b1, 1'b1, 0);
@@ -2337,130 +2465,144 @@ module sfb_tb;
     task automatic test_errors();
         int          keys[$];
         fill_beat_t  beat;
+        fiber_image  shape [SLOTS];
         fiber_image  image;
+        fiber_image  intruder;
 
-        // Lane 0: a good fiber and one damaged by a short middle beat
-        lane_image[0][0] = make_fiber(0, 30, 100, 2, 6);
-        push_fiber(0, lane_image[0][0]);
-        lane_image[0][1] = make_fiber(1, 24, 100, 2, 6);
-        beat       = lane_image[0][1].beat(0, 1);
-        beat.count = 4'd5;
-        push_fill(lane_image[0][1].beat(0, 0), 1'b0, 1, 0);
-        push_fill(beat, 1'b0, NO_SLOT, 0);
-        push_fill(lane_image[0][1].beat(0, 2), 1'b0, NO_SLOT, 0);
-        wait_fill_done(100);
+        for (int s = 0; s < SLOTS; s++) begin
+            shape[s] = make_fiber(s, 40, 100 + 2000 * (s % 8), 2, 6);
+        end
+
+        // Every lane: a good fiber and one damaged by a short middle beat
+        for (int i = 0; i < NUM_LANES; i++) begin
+            lane_image[i][0] = copy_fiber(shape[0]);
+            push_fiber(i, lane_image[i][0]);
+            lane_image[i][1] = copy_fiber(shape[1]);
+            beat       = lane_image[i][1].beat(i, 1);
+            beat.count = 4'd5;
+            push_fill(lane_image[i][1].beat(i, 0), 1'b0, 1, 0);
+            push_fill(beat, 1'b0, NO_SLOT, 0);
+            for (int b = 2; b < lane_image[i][1].beats(); b++) begin
+                push_fill(lane_image[i][1].beat(i, b), 1'b0, NO_SLOT, 0);
+            end
+        end
+        wait_fill_done(200);
         lead();
 
         // Absent and damaged fibers
         keys = '{100, 102, 104};
         push_single(keys, 9, 1'b1, 1'b0);
-        push_walk(lane_image[0][1], 0, 2, 1, 1'b0, 1'b1, 0);
+        push_walk(shape[1], 0, 2, 1, 1'b0, 1'b1, 0);
         wait_settled(200);
 
-        // Keys out of order in a beat, against the previous beat, then the pass goes on
-        word_keys(lane_image[0][0], 1, keys);
+        // Keys out of order in a beat, against the pass's bound, then the pass goes on
+        word_keys(shape[0], 1, keys);
         push_single('{keys[1], keys[0], keys[2]}, 0, 1'b0, 1'b0);
         push_single('{keys[3]}, 0, 1'b0, 1'b0);
         push_single('{keys[2]}, 0, 1'b0, 1'b0);
         push_probe(make_probe_spread('{keys[3] + 1, keys[3]}, 4'b1010, 0, take_tag(), 1'b0, 1'b0), 0);
-        word_keys(lane_image[0][0], 3, keys);
+        word_keys(shape[0], 3, keys);
         push_single(keys, 0, 1'b1, 1'b0);
         wait_settled(200);
 
         // Fiber change inside a pass, and as the pass's last beat
-        word_keys(lane_image[0][0], 0, keys);
+        word_keys(shape[0], 0, keys);
         push_single(keys, 0, 1'b0, 1'b0);
         push_single(keys, 1, 1'b0, 1'b0);
-        word_keys(lane_image[0][0], 1, keys);
+        word_keys(shape[0], 1, keys);
         push_single(keys, 0, 1'b0, 1'b0);
         push_single(keys, 3, 1'b1, 1'b0);
-        word_keys(lane_image[0][0], 0, keys);
+        word_keys(shape[0], 0, keys);
         push_single(keys, 0, 1'b1, 1'b0);
         wait_settled(200);
 
-        // Lane 2: fill rule violations
+        // Fill rule violations in every lane, each lane's beats in the order of the fill rules table
         model.measure = 1'b1;
-        lane_image[2][0] = make_fiber(0, 16, 500, 1, 4);
-        push_fiber(2, lane_image[2][0]);
-        wait_fill_done(100);
-        idle(8);
-        image = make_fiber(0, 8, 600, 1, 4);
-        push_fill(image.beat(2, 0), 1'b1, NO_SLOT, 0);
-        idle(8);
-        beat       = image.beat(2, 0);
-        beat.first = 1'b0;
-        beat.fiber = 4'd8;
-        push_fill(beat, 1'b1, NO_SLOT, 0);
-        idle(8);
+        intruder = make_fiber(0, 8, 600, 1, 4);
+        for (int i = 0; i < NUM_LANES; i++) begin
+            push_fill(intruder.beat(i, 0), 1'b1, NO_SLOT, 0);
 
-        lane_image[2][3] = make_fiber(3, 40, 700, 1, 4);
-        push_fill(lane_image[2][3].beat(2, 0), 1'b0, 3, 0);
-        idle(4);
-        beat       = lane_image[2][3].beat(2, 1);
-        beat.fiber = 4'd4;
-        push_fill(beat, 1'b1, NO_SLOT, 0);
-        idle(8);
-        beat       = lane_image[2][3].beat(2, 1);
-        beat.count = 4'd12;
-        push_fill(beat, 1'b1, NO_SLOT, 0);
-        idle(8);
-        for (int b = 2; b < 5; b++) begin
-            push_fill(lane_image[2][3].beat(2, b), 1'b0, NO_SLOT, 0);
+            beat       = intruder.beat(i, 0);
+            beat.first = 1'b0;
+            beat.fiber = 4'd8;
+            push_fill(beat, 1'b1, NO_SLOT, 0);
+
+            lane_image[i][3] = copy_fiber(shape[3]);
+            push_fill(lane_image[i][3].beat(i, 0), 1'b0, 3, 0);
+            beat       = lane_image[i][3].beat(i, 1);
+            beat.fiber = 4'd4;
+            push_fill(beat, 1'b1, NO_SLOT, 0);
+            beat       = lane_image[i][3].beat(i, 1);
+            beat.count = 4'(9 + i % 7);
+            push_fill(beat, 1'b1, NO_SLOT, 0);
+            for (int b = 2; b < lane_image[i][3].beats(); b++) begin
+                push_fill(lane_image[i][3].beat(i, b), 1'b0, NO_SLOT, 0);
+            end
+
+            image      = copy_fiber(shape[5]);
+            beat       = image.beat(i, 0);
+            beat.count = 4'd9;
+            beat.last  = 1'b1;
+            push_fill(beat, 1'b1, NO_SLOT, 0);
+
+            lane_image[i][6] = copy_fiber(shape[6]);
+            push_fill(lane_image[i][6].beat(i, 0), 1'b0, 6, 0);
+            push_fill(lane_image[i][6].beat(i, 1), 1'b0, NO_SLOT, 0);
+            lane_image[i][7] = copy_fiber(shape[7]);
+            push_fiber(i, lane_image[i][7]);
+
+            lane_image[i][5] = copy_fiber(shape[5]);
+            push_fill(lane_image[i][5].beat(i, 0), 1'b0, 5, 0);
+            push_fill(lane_image[i][5].beat(i, 0), 1'b1, NO_SLOT, 0);
+
+            lane_image[i][10] = copy_fiber(shape[10]);
+            push_fiber(i, lane_image[i][10]);
         end
-        wait_fill_done(100);
-        idle(8);
-
-        image      = make_fiber(5, 8, 900, 1, 4);
-        beat       = image.beat(2, 0);
-        beat.count = 4'd9;
-        beat.last  = 1'b1;
-        push_fill(beat, 1'b1, NO_SLOT, 0);
-        idle(8);
-
-        lane_image[2][6] = make_fiber(6, 32, 1000, 1, 4);
-        push_fill(lane_image[2][6].beat(2, 0), 1'b0, 6, 0);
-        push_fill(lane_image[2][6].beat(2, 1), 1'b0, NO_SLOT, 0);
-        idle(4);
-        lane_image[2][7] = make_fiber(7, 20, 1200, 1, 4);
-        push_fiber(2, lane_image[2][7]);
-        wait_fill_done(100);
-        idle(8);
-
-        lane_image[2][5] = make_fiber(5, 20, 1400, 1, 4);
-        push_fill(lane_image[2][5].beat(2, 0), 1'b0, 5, 0);
-        idle(4);
-        push_fill(lane_image[2][5].beat(2, 0), 1'b1, NO_SLOT, 0);
-        wait_fill_done(100);
-        wait_settled(200);
+        wait_fill_done(400);
+        wait_settled(300);
         model.measure = 1'b0;
         lead();
 
         // Outcomes through probes
-        push_walk(lane_image[2][0], 0, 1, 1, 1'b0, 1'b1, 0);
-        push_walk(lane_image[2][3], 0, 3, 1, 1'b0, 1'b1, 0);
-        push_walk(lane_image[2][6], 0, 1, 1, 1'b0, 1'b1, 0);
-        push_walk(lane_image[2][7], 0, 2, 1, 1'b0, 1'b1, 0);
-        push_walk(lane_image[2][5], 0, 0, 1, 1'b0, 1'b1, 0);
+        push_walk(shape[0], 0, 1, 1, 1'b0, 1'b1, 0);
+        push_walk(shape[3], 0, 3, 1, 1'b0, 1'b1, 0);
+        push_walk(shape[6], 0, 1, 1, 1'b0, 1'b1, 0);
+        push_walk(shape[7], 0, 2, 1, 1'b0, 1'b1, 0);
+        push_walk(shape[5], 0, 0, 1, 1'b0, 1'b1, 0);
         wait_settled(300);
-        check_lane_registers(1'b0);
-        if (model.lane[2].fill_errors != 6) begin
-            fail($sformatf("bench expected six fill errors in lane 2, model has %0d", model.lane[2].fill_errors));
+        check_lane_registers(1'b1);
+        for (int i = 0; i < NUM_LANES; i++) begin
+            if (model.lane[i].fill_errors != 6) begin
+                fail($sformatf("bench expected six fill errors in lane %0d, model has %0d", i,
+                               model.lane[i].fill_errors));
+            end
         end
-        if (model.discard_latency_worst > DISCARD_LIMIT) begin
+        if (model.discard_latency_worst > DISCARD_LIMIT || model.discard_latency_worst == 0) begin
             fail($sformatf("credit of a discarded beat took %0d cycles", model.discard_latency_worst));
         end
         $display("discarded beat credit latency %0d", model.discard_latency_worst);
 
-        // Retire everything in fill order; damaged fibers still retire
-        push_walk(lane_image[0][0], 0, 0, 1, 1'b1, 1'b1, 0);
-        push_walk(lane_image[0][1], 0, 0, 1, 1'b1, 1'b1, 0);
-        push_walk(lane_image[2][3], 0, 0, 1, 1'b1, 1'b1, 0);
-        push_walk(lane_image[2][6], 0, 0, 1, 1'b1, 1'b1, 0);
-        push_walk(lane_image[2][7], 0, 0, 1, 1'b1, 1'b1, 0);
-        push_walk(lane_image[2][5], 0, 0, 1, 1'b1, 1'b1, 0);
+        // Retire everything in fill order. Damaged fibers and a last beat with keys out of order still retire.
+        word_keys(shape[0], 0, keys);
+        push_single('{keys[2], keys[1]}, 0, 1'b1, 1'b1);
+        push_walk(shape[1], 0, 0, 1, 1'b1, 1'b1, 0);
+        push_walk(shape[3], 0, 0, 1, 1'b1, 1'b1, 0);
+        push_walk(shape[6], 0, 0, 1, 1'b1, 1'b1, 0);
+        push_walk(shape[7], 0, 0, 1, 1'b1, 1'b1, 0);
+        push_walk(shape[5], 0, 0, 1, 1'b1, 1'b1, 0);
+
+        // A pass that mixes shrink and search beats: freed words miss on the next pass
+        word_keys(shape[10], 1, keys);
+        push_single(keys, 10, 1'b0, 1'b0);
+        word_keys(shape[10], 2, keys);
+        push_single(keys, 10, 1'b0, 1'b1);
+        word_keys(shape[10], 4, keys);
+        push_single(keys, 10, 1'b1, 1'b0);
+        push_walk(shape[10], 0, 4, 1, 1'b0, 1'b1, 0);
+        push_walk(shape[10], 2, 2, 1, 1'b1, 1'b1, 0);
         wait_settled(300);
         check_all_credit_back();
-        check_lane_registers(1'b0);
+        check_lane_registers(1'b1);
     endtask
 
     // ========================================================================
@@ -2504,11 +2646,13 @@ module sfb_tb;
         core_release_edge     = 0;
         core_reset_axi_edges  = 0;
         core_reset_seen       = 1'b0;
+        axi_release_edges     = 0;
         core_reset_cut_edge   = 0;
         core_reset_event      = 1'b0;
-        axi_state             = AXI_IDLE;
-        axi_b_pending         = 1'b0;
-        axi_r_pending         = 1'b0;
+        write_state           = AXI_IDLE;
+        read_state            = AXI_IDLE;
+        write_b_pending       = 1'b0;
+        read_r_pending        = 1'b0;
         random_traffic        = 1'b0;
         random_fiber_limit    = 0;
         random_pass_percent   = 30;
@@ -2522,7 +2666,8 @@ module sfb_tb;
             end
         end
         random_reset();
-        axi_inputs_idle();
+        write_inputs_idle();
+        read_inputs_idle();
         drive_fill();
         drive_probe();
 
