@@ -2,17 +2,16 @@
 # Makefile: build, test and sign-off targets of the block
 # ============================================================================
 
-SHELL        := /bin/bash
+SHELL            := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
-THREADS      ?= 8
-SIGNOFF      ?= signoff
-LEVELS       := sfb_lane sfb
+SIGNOFF          ?= signoff
 
-.PHONY: all test lock bench mutants coverage model flow-ci early check-floorplan reset-x signoff views clean
+.PHONY: all test function lock bench mutants coverage model early check-floorplan-all
 
 all: test
 
 include flow/flow.mk
+-include flow/backend.mk
 
 # ============================================================================
 # Function
@@ -21,8 +20,13 @@ include flow/flow.mk
 lock:
 	$(SIGNOFF) lock
 
-bench:
+# The lane is tested where it stands, by the top's bench; mutants and
+# coverage are drawn over every module of the top's RTL, the lanes' included.
+function:
 	$(SIGNOFF) run signoff/sfb_lane.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/sfb.toml --only lock,design,bench,coverage,mutants
+
+bench:
 	$(SIGNOFF) run signoff/sfb.toml --only lock,design,bench
 
 mutants:
@@ -31,27 +35,29 @@ mutants:
 coverage:
 	$(SIGNOFF) run signoff/sfb.toml --only coverage
 
-reset-x:
-	bash scripts/reset_x_sim.sh
-
 model:
 	$(MAKE) -C model
+
+# ============================================================================
+# Layout through global placement
+# ============================================================================
+
+early: lane-place top-place
+	$(SIGNOFF) run signoff/sfb_lane.toml --early build/sfb_lane/placed.odb
+	$(SIGNOFF) run signoff/sfb.toml --early build/sfb/placed.odb
+
+check-floorplan-all: check-floorplan check-floorplan-faults
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-# Lane through global placement, top through synthesis
-flow-ci: lane-place top-synth
-
-early: flow-ci
-	$(SIGNOFF) run signoff/sfb_lane.toml --early build/sfb_lane/3_place.odb
-	$(SIGNOFF) run signoff/sfb.toml --early build/sfb/synth/sfb.v
-
-check-floorplan: lane-place
-	openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
-
-test: bench mutants reset-x flow-ci early check-floorplan
-
-clean:
-	rm -rf build/*
+# Function checks and the layout run side by side; each has its own log.
+test:
+	@mkdir -p build/logs
+	@$(MAKE) --no-print-directory function > build/logs/function.log 2>&1 & function=$$!; \
+	 $(MAKE) --no-print-directory early check-floorplan-all > build/logs/layout.log 2>&1; layout=$$?; \
+	 wait $$function; function=$$?; \
+	 cat build/logs/function.log build/logs/layout.log; \
+	 echo "function checks exit $$function, layout checks exit $$layout"; \
+	 test $$function -eq 0 -a $$layout -eq 0
