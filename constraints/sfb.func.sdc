@@ -1,0 +1,13 @@
+# ============================================================================
+# sfb.func.sdc: top-level constraints, functional mode
+# ============================================================================
+
+# The timing ECO runs the same file with CLOCK_PERIOD=909
+set clock_period 937
+if {[info exists ::env(CLOCK_PERIOD)]} {
+    set clock_period $::env(CLOCK_PERIOD)
+}
+set axi_divide  2
+set scan_enable 0
+
+source [file join [file dirname [info script]] sfb.common.sdc]

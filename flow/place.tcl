@@ -1,0 +1,101 @@
+# ============================================================================
+# place.tcl: timing-driven global placement and electrical repair
+# ============================================================================
+
+source flow/setup.tcl
+read_db $build/grid.odb
+read_libraries
+read_sdc constraints/$design.func.sdc
+set_flow_dont_use
+set_flow_parasitics
+
+# ----------------------------------------------------------------------------
+# Netlist clean-up
+# ----------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell for each constant, with every load on it
+repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 2 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+
+remove_buffers
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+set place_density [dict get {sfb_lane 0.60 sfb 0.55} $design]
+
+global_placement -timing_driven -routability_driven \
+    -density $place_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legalization
+# ----------------------------------------------------------------------------
+
+repair_design
+
+# A failed legalization leaves its database behind for inspection
+if {[catch {detailed_placement} message]} {
+    write_db $build/placed-failed.odb
+    error $message
+}
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+proc report_clock_slack {} {
+    foreach clock [all_clocks] {
+        set name  [get_name $clock]
+        set worst 0.0
+        set total 0.0
+        set count 0
+        foreach end [find_timing_paths -path_group $name -path_delay max \
+                         -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+            set slack [$end slack]
+            set worst [expr {min($worst, $slack)}]
+            set total [expr {$total + $slack}]
+            incr count
+        }
+        puts [format "%-8s WNS %8.1f ps   TNS %10.1f ps   %6d violating endpoints" \
+                  $name [sta::time_sta_ui $worst] [sta::time_sta_ui $total] $count]
+    }
+}
+
+set reports $build/reports
+file mkdir $reports
+
+puts "\n== Setup slack by clock at $corner, estimated parasitics"
+report_clock_slack
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    -fields {capacitance slew fanout} -digits 1 > $reports/place_worst_paths.rpt
+
+# The window-advance loop: a bank's read data back to a bank's address pins
+set bank_pins [lmap pin [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *]] {
+    get_full_name $pin
+}]
+set read_data [lsearch -all -inline -glob $bank_pins */rd_out*]
+set address   [lsearch -all -inline -glob $bank_pins */addr_in*]
+if {[llength $read_data]} {
+    puts "\n== Window-advance loop, rd_out to addr_in"
+    report_checks -path_delay max -through [get_pins $read_data] -to [get_pins $address] \
+        -format full_clock_expanded -fields {capacitance slew fanout} -digits 1
+}
+
+puts "\n== Area"
+report_design_area
+report_cell_usage
+
+write_db $build/placed.odb
+
+# Picture without the supply nets, which would hide the cells
+save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $build/placed.png

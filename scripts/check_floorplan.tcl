@@ -1,0 +1,293 @@
+# ============================================================================
+# check_floorplan.tcl: placed layout against floorplan and scan targets
+# ============================================================================
+
+source flow/setup.tcl
+read_db $build/placed.odb
+
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die    [$block getDieArea]
+set failed 0
+
+proc verdict {ok item detail} {
+    global failed
+    if {!$ok} {
+        incr failed
+    }
+    puts [format "%-5s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
+}
+
+proc um {value} {
+    global micron
+    return [expr {$value / double($micron)}]
+}
+
+# ----------------------------------------------------------------------------
+# Faults for the check's own test
+# ----------------------------------------------------------------------------
+
+# FLOORPLAN_FAULT damages the database in memory before the checks, so that
+# each check can be seen to fail once.
+if {[info exists ::env(FLOORPLAN_FAULT)]} {
+    set fault $::env(FLOORPLAN_FAULT)
+    utl::warn FLW 90 "applying fault $fault"
+    switch $fault {
+        bank_orientation {
+            foreach inst [$block getInsts] {
+                if {[$inst getOrient] eq "MY"} {
+                    $inst setPlacementStatus PLACED
+                    $inst setOrient R0
+                    $inst setPlacementStatus FIRM
+                    break
+                }
+            }
+        }
+        keepout_cell {
+            set cell [lindex [$block getInsts] end]
+            $cell setLocation [expr {round(200 * $micron)}] [expr {round(10 * $micron)}]
+        }
+        pin_side {
+            place_pin -pin_name clk -layer M5 -pin_size {0.024 0.24} \
+                -location [list [um [expr {([$die xMin] + [$die xMax]) / 2}]] [um [$die yMax]]] \
+                -force_to_die_boundary
+        }
+        plain_flop {
+            foreach inst [$block getInsts] {
+                if {[string match SDFH* [[$inst getMaster] getName]]} {
+                    set master [$db findMaster DFFHQNx1_ASAP7_75t_L]
+                    set name   [$inst getName]
+                    odb::dbInst_destroy $inst
+                    odb::dbInst_create $block $master $name
+                    break
+                }
+            }
+        }
+        routing_layer {
+            [odb::dbStringProperty_find $block max_routing_layer] setValue M9
+        }
+        default {
+            utl::error FLW 91 "unknown fault $fault"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+# The lane's outline was sized for 53% once the clock tree and hold buffers
+# are in. At placement it may sit up to 3 points below that (they add about 2)
+# and 3 above (synthesis noise between RTL revisions), so the window is 50-56%.
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} continue
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $used / $core_area}]
+
+if {$design eq "sfb_lane"} {
+    verdict [expr {abs($utilization - 53.0) <= 3.0}] utilization \
+        [format "%.1f%% (cells, taps and macros over the core), target 53 +/- 3" $utilization]
+} else {
+    verdict 1 utilization [format "%.1f%% (cells, taps and lanes over the core)" $utilization]
+}
+
+# ----------------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------------
+
+if {$design eq "sfb"} {
+    lassign [lmap value {194.5 5.5 219.5 30.5} {expr {round($value * $micron)}}] x1 y1 x2 y2
+
+    set intruders {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+            lappend intruders [$inst getName]
+        }
+    }
+    verdict [expr {[llength $intruders] == 0}] keepout_cells \
+        "[llength $intruders] instances overlap x 194.5-219.5, y 5.5-30.5 [lrange $intruders 0 4]"
+
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMin] <= $x1 && [$box yMin] <= $y1 \
+                && [$box xMax] >= $x2 && [$box yMax] >= $y2} {
+            set covered 1
+        }
+    }
+    verdict $covered keepout_placement "hard placement blockage over the keep-out"
+
+    set layers {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2} {
+            lappend layers [[$box getTechLayer] getName]
+        }
+    }
+    set missing {}
+    foreach layer {M1 M2 M3 M4 M5} {
+        if {$layer ni $layers} {
+            lappend missing $layer
+        }
+    }
+    verdict [expr {[llength $missing] == 0}] keepout_routing "routing blockage on M1-M5, missing: $missing"
+}
+
+# ----------------------------------------------------------------------------
+# Pin sides
+# ----------------------------------------------------------------------------
+
+#   level     edge   port patterns
+set sides {
+    sfb_lane  south  {fill_valid fill_drop fill_fiber* fill_count* fill_first fill_last fill_data*
+                      probe_valid probe_key* probe_fiber* probe_tag* probe_last probe_shrink
+                      probe_room credit_* clk rst_n scan_*}
+    sfb_lane  north  {res_* stall fill_error}
+    sfb       west   {fill_* probe_* credit_*}
+    sfb       east   {res_*}
+    sfb       north  {s_axi_* axi_clk axi_rst_n}
+    sfb       south  {clk rst_n scan_*}
+}
+
+proc pin_edge {term} {
+    global die
+    foreach pin [$term getBPins] {
+        set box [$pin getBBox]
+        if {[$box yMin] == [$die yMin]} { return south }
+        if {[$box yMax] == [$die yMax]} { return north }
+        if {[$box xMin] == [$die xMin]} { return west }
+        if {[$box xMax] == [$die xMax]} { return east }
+    }
+    return none
+}
+
+set wrong {}
+foreach term [$block getBTerms] {
+    if {[[$term getNet] getSigType] in {POWER GROUND}} continue
+    set name [$term getName]
+    set expected none
+    foreach {level edge patterns} $sides {
+        if {$level ne $design} continue
+        foreach pattern $patterns {
+            if {[string match $pattern $name] && $expected eq "none"} {
+                set expected $edge
+            }
+        }
+    }
+    set actual [pin_edge $term]
+    if {$actual ne $expected} {
+        lappend wrong "$name:$actual/$expected"
+    }
+}
+verdict [expr {[llength $wrong] == 0}] pin_sides "[llength $wrong] ports off their edge [lrange $wrong 0 4]"
+
+# ----------------------------------------------------------------------------
+# Macro orientation
+# ----------------------------------------------------------------------------
+
+# Lane: banks in the west column are mirrored (MY), banks in the east column
+# are not, so every bank's pins face the logic column. Top: no lane mirrored.
+set wrong {}
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set box [$inst getBBox]
+    if {$design eq "sfb_lane"} {
+        set expected [expr {([$box xMin] + [$box xMax]) / 2 < $centre ? "MY" : "R0"}]
+    } else {
+        set expected R0
+    }
+    if {[$inst getOrient] ne $expected || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend wrong "[$inst getName]:[$inst getOrient]/[$inst getPlacementStatus]"
+    }
+}
+verdict [expr {[llength $wrong] == 0}] macro_orientation "[llength $wrong] macros wrong [lrange $wrong 0 4]"
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set expected [dict get {sfb_lane M6 sfb M7} $design]
+set property [odb::dbStringProperty_find $block max_routing_layer]
+set setting  [expr {$property eq "NULL" ? "none" : [$property getValue]}]
+verdict [expr {$setting eq $expected}] routing_setting "flow's top signal layer $setting, target $expected"
+
+set top_level [[[$db getTech] findLayer $expected] getRoutingLevel]
+set high {}
+foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getRoutingLevel] > $top_level
+                    && [[$term getNet] getSigType] ni {POWER GROUND}} {
+                lappend high "[$term getName]:[$layer getName]"
+            }
+        }
+    }
+}
+if {$design eq "sfb_lane"} {
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                set layer [$box getTechLayer]
+                if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+                    lappend high "[$net getName]:[$layer getName]"
+                }
+            }
+        }
+    }
+}
+set high [lsort -unique $high]
+verdict [expr {[llength $high] == 0}] routing_layers "[llength $high] shapes above $expected [lrange $high 0 4]"
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+# Every flop is a scan flop except the two stages of each reset synchronizer
+set synchronizers [module_instances $build/synth.v $design sfb_reset_sync]
+set scan   0
+set kept   0
+set plain  {}
+foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[string match SDF* $cell]} {
+        incr scan
+        continue
+    }
+    if {![string match DFF* $cell] && ![string match DHL* $cell] && ![string match DLL* $cell]} continue
+    set inside 0
+    foreach prefix $synchronizers {
+        if {[string first $prefix/ $name] == 0} {
+            set inside 1
+        }
+    }
+    if {$inside} {
+        incr kept
+    } else {
+        lappend plain $name
+    }
+}
+set expected_kept [expr {2 * [llength $synchronizers]}]
+verdict [expr {[llength $plain] == 0 && $kept == $expected_kept && $scan > 0}] scan_flops \
+    [format "%d scan, %d synchronizer (%d expected), %d plain %s" \
+         $scan $kept $expected_kept [llength $plain] [lrange $plain 0 4]]
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$failed} {
+    puts "FLOORPLAN CHECK FAIL ($design): $failed failed"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASS ($design)"
