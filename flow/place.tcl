@@ -21,6 +21,62 @@ remove_buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# At the top every port path must have its register within 30 um of the pin,
+# but timing-driven placement pulls a port register halfway toward the lane
+# at its other end (the result queues' head registers, the credit port
+# registers). So each register that a port reaches through buffers alone is
+# held 3 um inside its pin during global placement and legalized afterwards.
+proc port_register {term} {
+    set net [$term getNet]
+    while 1 {
+        if {[$term getIoType] eq "OUTPUT"} {
+            set pins [lsearch -all -inline -not [lmap pin [$net getITerms] {
+                expr {[$pin isOutputSignal] ? $pin : ""}}] ""]
+        } else {
+            set pins [lsearch -all -inline -not [lmap pin [$net getITerms] {
+                expr {[$pin isInputSignal] ? $pin : ""}}] ""]
+        }
+        if {[llength $pins] != 1} {
+            return ""
+        }
+        set inst [[lindex $pins 0] getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match SDF* $cell] || [string match DFF* $cell]} {
+            return $inst
+        }
+        if {![string match BUF* $cell]} {
+            return ""
+        }
+        set side [expr {[$term getIoType] eq "OUTPUT" ? "A" : "Y"}]
+        set net  [[$inst findITerm $side] getNet]
+    }
+}
+
+set held {}
+if {$design eq "sfb"} {
+    set block  [ord::get_db_block]
+    set core   [$block getCoreArea]
+    set inset  3000
+    foreach term [$block getBTerms] {
+        if {[[$term getNet] getSigType] ne "SIGNAL"} continue
+        set register [port_register $term]
+        if {$register eq "" || [$register getPlacementStatus] eq "FIRM"} continue
+        set pin [[lindex [$term getBPins] 0] getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset - [[$register getMaster] getWidth])}]
+        set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+        $register setLocation $x $y
+        $register setPlacementStatus FIRM
+        lappend held $register
+    }
+    utl::info FLW 40 "[llength $held] port registers held at their pins"
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -33,6 +89,10 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
+
+foreach register $held {
+    $register setPlacementStatus PLACED
+}
 
 repair_design
 

@@ -13,8 +13,9 @@ read_libraries
 read_verilog $build/synth.v
 link_design $design
 
-set db    [ord::get_db]
-set block [ord::get_db_block]
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -65,65 +66,12 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Unit regions
-# ----------------------------------------------------------------------------
-
-# Port registers must stay within reach of their pins, but the placer pulls
-# them toward the lanes they also serve. So the credit manager and the probe
-# register are held in the west strip, the result queues in the east strip,
-# and the counters and AXI slave in the north
-# strip. The fill demux is left free, so its repeater can settle between the
-# west pins and the lanes.
-proc hold_units {name box prefixes} {
-    set block  [ord::get_db_block]
-    set micron [$block getDbUnitsPerMicron]
-    lassign [lmap value $box {expr {round($value * $micron)}}] x1 y1 x2 y2
-
-    set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region $x1 $y1 $x2 $y2
-    set group [odb::dbGroup_create $region $name]
-    set count 0
-    foreach inst [$block getInsts] {
-        foreach prefix $prefixes {
-            if {[string first $prefix/ [$inst getName]] == 0} {
-                $group addInst $inst
-                incr count
-            }
-        }
-    }
-    if {!$count} {
-        utl::error FLW 32 "region $name holds no instance of $prefixes"
-    }
-}
-
-set lane_row_top [expr {$south_strip + $lane_height}]
-set east_edge    [expr {$die_width - $east_strip}]
-
-hold_units west_strip  [list $core_margin $core_margin [expr {$west_strip - 1.0}] \
-                             [expr {$die_height - $core_margin}]] \
-    {u_credit_manager u_probe_broadcast}
-
-# The regions must not overlap, or detailed placement finds no site for a
-# cell that lies in two of them (DPL-0017).
-hold_units north_strip [list $west_strip [expr {$lane_row_top + 1.0}] \
-                             $east_edge [expr {$die_height - $core_margin}]] \
-    {u_counters u_axi_slave}
-
-# One region for all eight queues: gpl miscounts the fixed area of a region
-# as narrow as one port's band and diverges (GPL-0305). Each queue still
-# settles beside its own port's pins.
-hold_units east_strip  [list [expr {$east_edge + 1.0}] $core_margin \
-                             [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
-    [lmap port {0 1 2 3 4 5 6 7} {string cat "g_port\\\[" $port "\\\].u_result_queue"}]
-
-# ----------------------------------------------------------------------------
 # Keep-out
 # ----------------------------------------------------------------------------
 
 # The core's thermal and process monitor sits here: no cells, and no routing
 # on M1 to M5.
 set keepout {194.5 5.5 219.5 30.5}
-set micron  [$block getDbUnitsPerMicron]
 lassign [lmap value $keepout {expr {round($value * $micron)}}] x1 y1 x2 y2
 
 odb::dbBlockage_create $block $x1 $y1 $x2 $y2
