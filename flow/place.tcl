@@ -27,17 +27,18 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 # At the top every port path must have its register within 30 um of the pin,
 # but timing-driven placement pulls a port register halfway toward the lane
 # at its other end (the result queues' head registers, the credit port
-# registers). So each register that a port reaches through buffers alone is
+# registers). So each register that a port reaches through buffers and
+# inverters alone (a QN flop drives an output through an inverter) is
 # held 3 um inside its pin during global placement and legalized afterwards.
 proc port_register {term} {
-    set net [$term getNet]
+    set output [expr {[$term getIoType] eq "OUTPUT"}]
+    set net    [$term getNet]
     while 1 {
-        if {[$term getIoType] eq "OUTPUT"} {
-            set pins [lsearch -all -inline -not [lmap pin [$net getITerms] {
-                expr {[$pin isOutputSignal] ? $pin : ""}}] ""]
-        } else {
-            set pins [lsearch -all -inline -not [lmap pin [$net getITerms] {
-                expr {[$pin isInputSignal] ? $pin : ""}}] ""]
+        set pins {}
+        foreach pin [$net getITerms] {
+            if {($output && [$pin isOutputSignal]) || (!$output && [$pin isInputSignal])} {
+                lappend pins $pin
+            }
         }
         if {[llength $pins] != 1} {
             return ""
@@ -47,11 +48,10 @@ proc port_register {term} {
         if {[string match SDF* $cell] || [string match DFF* $cell]} {
             return $inst
         }
-        if {![string match BUF* $cell]} {
+        if {![string match BUF* $cell] && ![string match INV* $cell]} {
             return ""
         }
-        set side [expr {[$term getIoType] eq "OUTPUT" ? "A" : "Y"}]
-        set net  [[$inst findITerm $side] getNet]
+        set net [[$inst findITerm [expr {$output ? "A" : "Y"}]] getNet]
     }
 }
 
@@ -101,6 +101,12 @@ if {[catch {detailed_placement} message]} {
     write_db $build/placed-failed.odb
     error $message
 }
+estimate_parasitics -placement
+
+# Setup repair by sizing and buffering in LVT and RVT, so that placed timing
+# is read after the repair that the clock tree stage repeats
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
