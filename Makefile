@@ -6,7 +6,7 @@ SHELL            := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF          ?= signoff
 
-.PHONY: all test function lock bench mutants coverage model early check-floorplan-lane
+.PHONY: all test function lock bench mutants coverage reset-x model early check-floorplan-lane
 
 all: test
 
@@ -22,9 +22,13 @@ lock:
 
 # The lane is tested where it stands, by the top's bench; mutants and
 # coverage are drawn over every module of the top's RTL, the lanes' included.
-function:
+function: reset-x
 	$(SIGNOFF) run signoff/sfb_lane.toml --only lock,design,bench
 	$(SIGNOFF) run signoff/sfb.toml --only lock,design,bench,coverage,mutants
+
+# Four-state simulation: no control output is unknown after reset
+reset-x:
+	bash scripts/reset_x_sim.sh
 
 bench:
 	$(SIGNOFF) run signoff/sfb.toml --only lock,design,bench

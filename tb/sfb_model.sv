@@ -15,8 +15,9 @@ package sfb_model_pkg;
     localparam int NO_SLOT       = -1;
     localparam int NO_KEY        = -1;
 
-    // Fill reaches the pointer table a few cycles later than a probe accepted at the same edge, so a probe
-    // that names a slot comes this many edges after the last fill beat that changed the slot.
+    // A probe accepted PROBE_LEAD or more edges after a fill beat that changed its slot must see the change,
+    // and an earlier one may see either state. Generated traffic keeps the wider STATUS_LEAD.
+    localparam int PROBE_LEAD    = 2;
     localparam int STATUS_LEAD   = 10;
 
     // ========================================================================
@@ -367,7 +368,7 @@ package sfb_model_pkg;
         function void probe(probe_beat_t beat, longint when, int stream_pass_fiber, bit pass_start);
             int beat_slot;
             beat_slot = int'(beat.fiber);
-            if (when - status_edge[beat_slot] < STATUS_LEAD || when - status_edge[stream_pass_fiber] < STATUS_LEAD) begin
+            if (when - status_edge[beat_slot] < PROBE_LEAD || when - status_edge[stream_pass_fiber] < PROBE_LEAD) begin
                 hazard = $sformatf("lane %0d probe at edge %0d follows a fill change of its slot at edge %0d",
                                    index, when, status_edge[beat_slot] > status_edge[stream_pass_fiber] ?
                                    status_edge[beat_slot] : status_edge[stream_pass_fiber]);

@@ -1482,7 +1482,9 @@ module sfb_tb;
     // ========================================================================
 
     task automatic test_latency();
-        int keys[$];
+        int     keys[$];
+        longint from;
+        int     waited;
 
         for (int s = 0; s < 4; s++) begin
             fill_all_lanes(s, 64, 50 + 2000 * s, 6, 10);
@@ -1529,6 +1531,33 @@ module sfb_tb;
         if (model.credit_latency_worst == 0 || model.result_latency_worst == 0) begin
             fail("latency run measured nothing");
         end
+
+        // Pass exactly PROBE_LEAD edges after its fiber's first fill beat
+        for (int i = 0; i < NUM_LANES; i++) begin
+            lane_image[i][5] = make_fiber(5, 1 + i, 700 + 50 * i, 1, 5);
+            from   = edge_now;
+            waited = 0;
+            push_fiber(i, lane_image[i][5]);
+            while (slot_first_edge[i][5] < from && waited < 200) begin
+                tick();
+                waited++;
+            end
+            if (slot_first_edge[i][5] < from) begin
+                fail($sformatf("lane %0d: fill of slot 5 not accepted", i));
+                break;
+            end
+            word_keys(lane_image[i][5], 0, keys);
+            push_probe(make_probe(keys, 5, take_tag(), 1'b1, 1'b1), slot_first_edge[i][5] + PROBE_LEAD);
+            while (probe_queue.size() > 0 || probe_busy) begin
+                tick();
+            end
+            if (probe_last_edge != slot_first_edge[i][5] + PROBE_LEAD) begin
+                fail($sformatf("lane %0d: probe at edge %0d, fill first beat at edge %0d", i, probe_last_edge,
+                               slot_first_edge[i][5]));
+            end
+            wait_settled(500);
+        end
+        check_all_credit_back();
     endtask
 
     // ========================================================================
@@ -1674,6 +1703,38 @@ module sfb_tb;
         if (stall_end - stall_start < 100) begin
             fail($sformatf("LANE_STALL[7] rose by %0d while its pass waited for fill", stall_end - stall_start));
         end
+
+        // Draining in every slot of every lane, each fiber retired by its last fill beat. The slot is used again
+        // before the next retirement, which could otherwise clear a slot that failed to retire.
+        for (int s = 0; s < SLOTS; s++) begin
+            shape = make_fiber(s, 28, 20000 + 500 * s, 1, 6);
+            for (int i = 0; i < NUM_LANES; i++) begin
+                lane_image[i][s] = copy_fiber(shape);
+                for (int b = 0; b < 2; b++) begin
+                    push_fill(lane_image[i][s].beat(i, b), 1'b0, b == 0 ? s : NO_SLOT, 0);
+                end
+            end
+            wait_fill_done(200);
+            lead();
+            word_keys(shape, 0, keys);
+            push_single(keys, s, 1'b1, 1'b1);
+            wait_settled(300);
+            for (int i = 0; i < NUM_LANES; i++) begin
+                for (int b = 2; b < shape.beats(); b++) begin
+                    push_fill(lane_image[i][s].beat(i, b), 1'b0, NO_SLOT, 0);
+                end
+            end
+            wait_settled(300);
+
+            fill_all_lanes(s, 1 + s, 30000 + 200 * s, 1, 9);
+            wait_fill_done(200);
+            lead();
+            push_walk(lane_image[0][s], 0, lane_image[0][s].beats() - 1, 1, 1'b0, 1'b1, 0);
+            push_walk(lane_image[0][s], 0, 0, 1, 1'b1, 1'b1, 0);
+            wait_settled(300);
+        end
+        check_all_credit_back();
+        check_lane_registers(1'b1);
     endtask
 
     // ========================================================================
@@ -1833,6 +1894,8 @@ module sfb_tb;
     endtask
 
     task automatic test_walk();
+        int slot;
+
         fill_all_lanes(0, 512, 20, 1, 6);
         wait_fill_done(1000);
         lead();
@@ -1860,6 +1923,31 @@ module sfb_tb;
 
         walk_at_rate(lane_image[0][1], 64, 1'b1, "shrink walk");
         push_walk(lane_image[0][2], 0, 23, 5, 1'b1, 1'b1, 0);
+        wait_settled(1000);
+        check_all_credit_back();
+        check_lane_registers(1'b1);
+
+        // Each lane filled a word a cycle from the middle of a full-rate walk, at both phases against the window.
+        // A moving window reads each bank every second cycle, so the buffered words must never hold it.
+        fill_all_lanes(3, 512, 100, 1, 4);
+        wait_fill_done(1000);
+        lead();
+        for (int i = 0; i < NUM_LANES; i++) begin
+            for (int phase = 0; phase < 2; phase++) begin
+                slot = 4 + phase;
+                lane_image[i][slot] = make_fiber(slot, 320, 40000, 1, 4);
+                for (int b = 0; b < lane_image[i][slot].beats(); b++) begin
+                    push_fill(lane_image[i][slot].beat(i, b), 1'b0, b == 0 ? slot : NO_SLOT,
+                              b == 0 ? edge_now + 12 + phase : 0);
+                end
+                walk_at_rate(lane_image[0][3], 48, 1'b0, $sformatf("walk beside fill of lane %0d, phase %0d", i, phase));
+                wait_fill_done(200);
+            end
+        end
+
+        walk_at_rate(lane_image[0][3], 64, 1'b1, "shrink walk");
+        push_walk(lane_image[0][4], 0, 0, 1, 1'b1, 1'b1, 0);
+        push_walk(lane_image[0][5], 0, 0, 1, 1'b1, 1'b1, 0);
         wait_settled(1000);
         check_all_credit_back();
         check_lane_registers(1'b1);
