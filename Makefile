@@ -23,21 +23,21 @@ lock:
 # The lane is tested where it stands, by the top's bench; mutants and
 # coverage are drawn over every module of the top's RTL, the lanes' included.
 function: reset-x
-	$(SIGNOFF) run signoff/sfb_lane.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/sfb.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/sfb_lane.toml --only lock,design,bench --out build/signoff/sfb_lane.function
+	$(SIGNOFF) run signoff/sfb.toml --only lock,design,bench,coverage,mutants --out build/signoff/sfb.function
 
 # Four-state simulation: no control output is unknown after reset
 reset-x:
 	bash scripts/reset_x_sim.sh
 
 bench:
-	$(SIGNOFF) run signoff/sfb.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/sfb.toml --only lock,design,bench --out build/signoff/sfb.bench
 
 mutants:
-	$(SIGNOFF) run signoff/sfb.toml --only mutants
+	$(SIGNOFF) run signoff/sfb.toml --only mutants --out build/signoff/sfb.mutants
 
 coverage:
-	$(SIGNOFF) run signoff/sfb.toml --only coverage
+	$(SIGNOFF) run signoff/sfb.toml --only coverage --out build/signoff/sfb.coverage
 
 model:
 	$(MAKE) -C model
