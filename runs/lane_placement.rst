@@ -1,6 +1,6 @@
-======================
-Lane placement, L1-L4
-======================
+===========================
+Yarrow-SFB Lane Placement
+===========================
 
 1. Oldest-fiber path (L1)
 =========================

@@ -94,7 +94,7 @@ if {$design eq "sfb_lane"} {
     verdict [expr {abs($utilization - 53.0) <= 3.0}] utilization \
         [format "%.1f%% (cells, taps and macros over the core), target 53 +/- 3" $utilization]
 } else {
-    verdict 1 utilization [format "%.1f%% (cells, taps and lanes over the core)" $utilization]
+    puts [format "%-5s %-22s %.1f%% (cells, taps and lanes over the core), no target" INFO utilization $utilization]
 }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,95 @@
+# ============================================================================
+# backend.mk: scan stitching, clock tree, routing, GDS and views
+# ============================================================================
+
+# Included after flow/flow.mk, whose stamp and stage macros, build folders
+# and stage files it uses. Every stage writes one database in the level's
+# build folder and its log in logs/.
+
+BACKEND_COMMON = flow/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Lane
+# ----------------------------------------------------------------------------
+
+$(LANE)/stitch.stamp: $(LANE)/placed.odb $(LANE)/synth.v flow/scan_stitch.tcl $(BACKEND_COMMON) FORCE
+	$(call stamp)
+
+$(LANE)/stitched.odb: $(LANE)/stitch.stamp
+	$(call stage,sfb_lane,flow/scan_stitch.tcl,scan_stitch)
+
+$(LANE)/cts.stamp: $(LANE)/stitched.odb flow/cts.tcl $(LANE_SDC) $(BACKEND_COMMON) FORCE
+	$(call stamp)
+
+$(LANE)/4_cts.odb: $(LANE)/cts.stamp
+	$(call stage,sfb_lane,flow/cts.tcl,cts)
+
+$(LANE)/route.stamp: $(LANE)/4_cts.odb flow/route.tcl $(LANE_SDC) $(BACKEND_COMMON) FORCE
+	$(call stamp)
+
+$(LANE)/5_route.odb: $(LANE)/route.stamp
+	$(call stage,sfb_lane,flow/route.tcl,route)
+
+LANE_FINAL := $(addprefix $(LANE)/6_final.,odb def v spef gds)
+
+$(LANE)/final.stamp: $(LANE)/5_route.odb flow/finish.tcl $(LANE_SDC) $(BACKEND_COMMON) FORCE
+	$(call stamp)
+
+$(LANE_FINAL) &: $(LANE)/final.stamp
+	$(call stage,sfb_lane,flow/finish.tcl,finish)
+
+LANE_HANDOFF := $(LANE)/views/sfb_lane.lef $(LANE)/views/sfb_lane_SS.lib \
+                $(LANE)/views/sfb_lane_TT.lib $(LANE)/views/sfb_lane_FF.lib
+
+$(LANE)/views.stamp: $(LANE)/6_final.odb $(LANE)/6_final.spef flow/views.tcl $(LANE_SDC) $(BACKEND_COMMON) FORCE
+	$(call stamp)
+
+# One session a corner: with several loaded, every view gets the slow
+# corner's clock to output.
+$(LANE_HANDOFF) &: $(LANE)/views.stamp
+	@mkdir -p $(LANE)/views/logs
+	$(foreach corner,slow typical fast,CORNER=$(corner) $(call stage,sfb_lane,flow/views.tcl,views_$(corner));)
+
+.PHONY: lane-scan-stitch lane-cts lane-route lane-final lane-views
+lane-scan-stitch: $(LANE)/stitched.odb
+lane-cts:         $(LANE)/4_cts.odb
+lane-route:       $(LANE)/5_route.odb
+lane-final:       $(LANE_FINAL)
+lane-views:       $(LANE_HANDOFF)
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+$(TOP)/stitch.stamp: $(TOP)/placed.odb $(TOP)/synth.v flow/scan_stitch.tcl $(BACKEND_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/stitched.odb: $(TOP)/stitch.stamp
+	$(call stage,sfb,flow/scan_stitch.tcl,scan_stitch)
+
+$(TOP)/cts.stamp: $(TOP)/stitched.odb $(LANE_HANDOFF) flow/cts.tcl $(TOP_SDC) $(BACKEND_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/4_cts.odb: $(TOP)/cts.stamp
+	$(call stage,sfb,flow/cts.tcl,cts)
+
+$(TOP)/route.stamp: $(TOP)/4_cts.odb $(LANE_HANDOFF) flow/route.tcl $(TOP_SDC) $(BACKEND_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/5_route.odb: $(TOP)/route.stamp
+	$(call stage,sfb,flow/route.tcl,route)
+
+TOP_FINAL := $(addprefix $(TOP)/6_final.,odb def v spef gds)
+
+$(TOP)/final.stamp: $(TOP)/5_route.odb $(LANE)/6_final.gds $(LANE_HANDOFF) flow/finish.tcl $(TOP_SDC) \
+                    $(BACKEND_COMMON) FORCE
+	$(call stamp)
+
+$(TOP_FINAL) &: $(TOP)/final.stamp
+	$(call stage,sfb,flow/finish.tcl,finish)
+
+.PHONY: top-scan-stitch top-cts top-route top-final
+top-scan-stitch: $(TOP)/stitched.odb
+top-cts:         $(TOP)/4_cts.odb
+top-route:       $(TOP)/5_route.odb
+top-final:       $(TOP_FINAL)
