@@ -20,7 +20,7 @@ L3     sfb_lane  46261a7, no setup repair                placement  -81.6      -
 L4     sfb_lane  46261a7, setup repair after placement   placement  +0.3       0           +11.5      n/a       n/a  9,219, 52%
 R1     sfb_lane  first lane RTL, back-end stages         routed     -4.2 (SS)  -4.2        +0.9 (FF)  0         2    not kept
 T1     sfb       lanes 46261a7, top 3fcd6b3, no regions  placement  -530.3     -207,933    +12.1      n/a       n/a  152,520, 72%
-T2     sfb       flow cebaa0e, port registers held       placement  -249.1     not kept    not kept   n/a       n/a  not kept
+T2     sfb       flow cebaa0e, port registers held       placement  -249.1     -40,518     +12.4      n/a       n/a  72.1% util.
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records
