@@ -52,7 +52,8 @@ set_load 4 [all_outputs]
 # output is 130 ps.
 #
 #   Group                     Top end                         Route   Delay   Share
-#   probe_* in, res_credit    west probe register, east queue 650 um  478 ps  52%
+#   probe_* in                west probe register             650 um  478 ps  52%
+#   res_credit                east queue credit register      650 um  run T2  62%
 #   fill_* in, rst_n, scan_en south strip repeater and reset  350 um  320 ps  35%
 #   scan_in, scan_out         top scan port, no register      40% + 250 um    54%
 #   credit_*, probe_room      credit and probe ready regs     650 um  360 ps  40%
@@ -85,8 +86,9 @@ set result_outputs [get_ports {res_valid res_data* stall fill_error}]
 set_output_delay {*}$outside -max [expr {0.40 * $clock_period}] $result_outputs
 set_output_delay {*}$outside -min 0                              $result_outputs
 
-# Result credit, from the east queue
-set_input_delay  {*}$outside -max [expr {0.52 * $clock_period}] [get_ports res_credit]
+# Result credit, from the east queue. Its route is the top's longest, so the
+# lane keeps 38% (run T2 missed by 91 ps at 52%).
+set_input_delay  {*}$outside -max [expr {0.62 * $clock_period}] [get_ports res_credit]
 set_input_delay  {*}$outside -min 0                              [get_ports res_credit]
 
 # Test, straight from and to the top's south pins

@@ -35,8 +35,12 @@ driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 4
 
 [[timing.port]]
-name      = ["probe_*", "res_credit"]
+name      = ["probe_*"]
 input_pct = [0.0, 52.0]
+
+[[timing.port]]
+name      = ["res_credit"]
+input_pct = [0.0, 62.0]
 
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]

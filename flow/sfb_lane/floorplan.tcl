@@ -41,11 +41,14 @@ odb::dbStringProperty_create $block max_routing_layer $max_routing_layer
 # Coordinate banks stand above the full-width region and value banks above
 # them, at the lane's west and east edges. The west column is mirrored so
 # every bank's pins (on its west side) face the logic column between them.
+# Stacked banks stand one 1.08 um gap (four rows) apart: abutted, their M4
+# pin and obstruction shapes broke the M4 spacing rule (run R1).
 set sram_width   16.72
 set sram_height  84.0
+set bank_gap     1.08
 set value_top    [expr {$lane_height - $core_margin}]
 set value_y      [expr {$value_top - $sram_height}]
-set coord_y      [expr {$value_y - $sram_height}]
+set coord_y      [expr {$value_y - $sram_height - $bank_gap}]
 set west_x       $core_margin
 set east_x       [expr {$lane_width - $core_margin - $sram_width}]
 
