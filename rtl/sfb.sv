@@ -63,6 +63,8 @@ module sfb #(
 
     // Resets
     logic                       core_reset_n;
+    logic                       west_reset_n;
+    logic                       east_reset_n;
     logic                       core_reset_axi_n;
     logic [NUM_LANES-1:0]       lane_reset_n;
     logic                       fill_reset_n;
@@ -126,6 +128,8 @@ module sfb #(
         .clk            (clk),
         .rst_n          (rst_n),
         .core_reset_n   (core_reset_n),
+        .west_reset_n   (west_reset_n),
+        .east_reset_n   (east_reset_n),
         .lane_reset_n   (lane_reset_n),
         .fill_reset_n   (fill_reset_n),
         .probe_reset_n  (probe_reset_n),
@@ -142,7 +146,7 @@ module sfb #(
     ) u_fill_demux (
         .clk             (clk),
         .scan_en         (scan_en),
-        .core_reset_n    (core_reset_n),
+        .core_reset_n    (west_reset_n),
         .fill_reset_n    (fill_reset_n),
         .fill_valid      (fill_valid),
         .fill_ready      (fill_ready),
@@ -168,7 +172,7 @@ module sfb #(
         .NUM_LANES (NUM_LANES)
     ) u_credit_manager (
         .clk               (clk),
-        .core_reset_n      (core_reset_n),
+        .core_reset_n      (west_reset_n),
         .credit_reset_n    (credit_reset_n),
         .beat_valid        (beat_valid),
         .beat_lane         (beat_lane),
@@ -186,7 +190,7 @@ module sfb #(
     ) u_probe_broadcast (
         .clk                  (clk),
         .scan_en              (scan_en),
-        .core_reset_n         (core_reset_n),
+        .core_reset_n         (west_reset_n),
         .probe_reset_n        (probe_reset_n),
         .probe_valid          (probe_valid),
         .probe_ready          (probe_ready),
@@ -251,7 +255,7 @@ module sfb #(
         sfb_result_queue u_result_queue (
             .clk             (clk),
             .scan_en         (scan_en),
-            .core_reset_n    (core_reset_n),
+            .core_reset_n    (east_reset_n),
             .result_reset_n  (result_reset_n),
             .lane_res_valid  (lane_res_valid[i]),
             .lane_res_data   (lane_res_data[i]),

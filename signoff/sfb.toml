@@ -61,3 +61,17 @@ name       = ["s_axi_*"]
 modes      = ["shift"]
 input_pct  = [0.0, 55.0]
 output_pct = [0.0, 55.0]
+
+# ============================================================================
+# Asynchronous inputs
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "core reset, asserted asynchronously, released through the root synchronizer and its west and east copies"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_rst_n"]
+reason = "AXI reset, asserted asynchronously, released through the AXI slave's synchronizer"

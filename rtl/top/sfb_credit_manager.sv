@@ -30,7 +30,7 @@ module sfb_credit_manager #(
     logic [NUM_LANES-1:0]       overflow;
     logic [NUM_LANES-1:0]       charged;
     logic [NUM_LANES-1:0]       port_valid;
-    logic [NUM_LANES-1:0][12:0] port_count;
+    logic [NUM_LANES-1:0][9:0]  port_count;
     logic [NUM_LANES-1:0][9:0]  balance;
     logic [NUM_LANES-1:0][9:0]  returned;
 
@@ -46,12 +46,19 @@ module sfb_credit_manager #(
         end
     end
 
+    // Credit is returned in whole words, so a lane's three low count bits
+    // are always 0 and only the word count is registered.
     always_ff @(posedge clk) begin
-        port_count <= lane_credit_count;
+        for (int lane = 0; lane < NUM_LANES; lane++) begin
+            port_count[lane] <= lane_credit_count[lane][12:3];
+        end
     end
 
     assign credit_valid = port_valid & {NUM_LANES{core_reset_n}};
-    assign credit_count = port_count;
+
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_port
+        assign credit_count[13*lane +: 13] = {port_count[lane], 3'b000};
+    end
 
     // ------------------------------------------------------------------------
     // Overflow decision
@@ -63,7 +70,7 @@ module sfb_credit_manager #(
         assign has_credit[lane]   = |balance[lane];
         assign overflow[lane]     = beat_select[lane] && !has_credit[lane];
         assign charged[lane]      = beat_select[lane] && has_credit[lane];
-        assign returned[lane]     = port_valid[lane] ? port_count[lane][12:3] : 10'd0;
+        assign returned[lane]     = port_valid[lane] ? port_count[lane] : 10'd0;
         assign lane_balance[lane] = {balance[lane], 3'b000};
     end
 

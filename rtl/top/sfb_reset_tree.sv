@@ -9,6 +9,8 @@ module sfb_reset_tree #(
     input  logic                 rst_n,
 
     output logic                 core_reset_n,
+    output logic                 west_reset_n,
+    output logic                 east_reset_n,
     output logic [NUM_LANES-1:0] lane_reset_n,
     output logic                 fill_reset_n,
     output logic                 probe_reset_n,
@@ -26,6 +28,28 @@ module sfb_reset_tree #(
         .clk       (clk),
         .rst_n_in  (rst_n),
         .rst_n_out (core_reset_n)
+    );
+
+    // ------------------------------------------------------------------------
+    // Edge copies
+    // ------------------------------------------------------------------------
+
+    // The ready and valid ports on the west and east edges are gated by a
+    // synchronizer of their own, placed beside their port registers, because
+    // one synchronizer in the south strip cannot reach both edges in a cycle.
+    // A copy may release one cycle apart from the root, which is harmless,
+    // because the port registers it gates stay cleared until the leaf stages
+    // release two cycles after the root.
+    sfb_reset_sync u_west_reset_sync (
+        .clk       (clk),
+        .rst_n_in  (rst_n),
+        .rst_n_out (west_reset_n)
+    );
+
+    sfb_reset_sync u_east_reset_sync (
+        .clk       (clk),
+        .rst_n_in  (rst_n),
+        .rst_n_out (east_reset_n)
     );
 
     // ------------------------------------------------------------------------

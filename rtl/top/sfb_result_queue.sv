@@ -37,7 +37,10 @@ module sfb_result_queue (
 
     assign res_valid = entry_valid[0] & core_reset_n;
     assign res_data  = entry_data[0];
-    assign pop       = res_valid & res_ready;
+    // The pop leaves out the reset gate to keep res_ready's path short. While
+    // the gate is closed the queue is being cleared, so a pop then is lost
+    // with the entry it takes.
+    assign pop       = entry_valid[0] & res_ready;
     assign push      = lane_res_valid;
 
     // ------------------------------------------------------------------------
