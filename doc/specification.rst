@@ -174,7 +174,7 @@ In ``shift`` mode both clocks run at 10 ns, and the chains of each domain shift 
 
 Each domain has its own active-low reset, asserted asynchronously at the top and released through a ``sfb_reset_sync`` beside the domain's logic. The core reset synchronizer is in the south strip and drives a registered reset tree that reaches the strips and the lanes, and each lane registers its ``rst_n`` input once more. The AXI reset synchronizer is in the north strip beside the AXI slave. The core reset also reaches the AXI domain through a two-flop synchronizer (``sfb_sync_2ff``) on ``axi_clk``, which holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low and clears the flops that drive them. The AXI reset does not reach this synchronizer, so an AXI reset alone never looks like a core reset. CTRL and the counters take their reset from the synchronizer's output, registered once more on ``clk``, so they are reset only after those readies are low and never under a transaction that the slave is still accepting.
 
-Every ready and valid output of a port is a register output ANDed with its domain's synchronizer output. The core domain's ports on the west and east edges each take a copy of the core synchronizer placed beside their port registers (``u_west_reset_sync`` and ``u_east_reset_sync``), because one synchronizer in the south strip cannot reach both edges within a cycle. A copy can release one ``clk`` edge later than the root synchronizer, which changes nothing at the ports, because the port registers that it gates stay cleared until the reset tree's leaves release two edges after the root. The output falls as soon as the reset is asserted and rises only after the deepest stage of that domain's reset tree has been released, so no port accepts a transfer while the logic behind it is in reset. The AXI readies fall on a core reset once it has passed the two-flop synchronizer, after the second ``axi_clk`` edge after the assertion. The enable of every clock gate is forced on while its domain is in reset, so that the flops behind the gate see their synchronous reset.
+Every ready and valid output of a port is a register output ANDed with its domain's synchronizer output. The core domain's west ports share a copy of the core synchronizer placed beside their port registers (``u_west_reset_sync``), and each east result queue holds a copy of its own, because one synchronizer in the south strip cannot reach both edges within a cycle. A copy can release one ``clk`` edge later than the root synchronizer, which changes nothing at the ports, because the port registers that it gates stay cleared until the reset tree's leaves release two edges after the root. The output falls as soon as the reset is asserted and rises only after the deepest stage of that domain's reset tree has been released, so no port accepts a transfer while the logic behind it is in reset. The AXI readies fall on a core reset once it has passed the two-flop synchronizer, after the second ``axi_clk`` edge after the assertion. The enable of every clock gate is forced on while its domain is in reset, so that the flops behind the gate see their synchronous reset.
 
 The effect of each reset is given in the table below. Both clocks must run while either reset is asserted.
 
@@ -336,7 +336,8 @@ Counters           north strip              per-lane stall, overflow and fill er
                                             CTRL, on ``clk``
 AXI slave          north strip              AXI4-Lite slave and its reset synchronizer, on ``axi_clk``
 Reset              south strip              core reset synchronizer and registered reset tree, with a
-                                            synchronizer copy beside the west and the east port registers
+                                            synchronizer copy beside the west port registers and in each
+                                            result queue
 =================  =======================  ================================================================
 
 The credit manager keeps each lane's balance, which is 4,096 after reset. It subtracts 8 for every beat that it passes to the lane and adds each count that the lane returns from the credit port register, one edge after loading it, so that the wire from the lane and the adder each get a cycle. A beat for a lane whose balance is below 8 is passed with its drop flag set and is not charged. The manager adds a returned count no later than the edge at which the streamer samples it and charges a beat after the streamer has, so its balance is never below the streamer's own count, and a streamer that keeps rule F1 never causes an overflow.

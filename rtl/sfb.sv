@@ -64,13 +64,12 @@ module sfb #(
     // Resets
     logic                       core_reset_n;
     logic                       west_reset_n;
-    logic                       east_reset_n;
     logic                       core_reset_axi_n;
     logic [NUM_LANES-1:0]       lane_reset_n;
     logic                       fill_reset_n;
     logic                       probe_reset_n;
     logic                       credit_reset_n;
-    logic                       result_reset_n;
+    logic [NUM_LANES-1:0]       result_reset_n;
 
     // Fill
     logic                       beat_valid;
@@ -129,7 +128,6 @@ module sfb #(
         .rst_n          (rst_n),
         .core_reset_n   (core_reset_n),
         .west_reset_n   (west_reset_n),
-        .east_reset_n   (east_reset_n),
         .lane_reset_n   (lane_reset_n),
         .fill_reset_n   (fill_reset_n),
         .probe_reset_n  (probe_reset_n),
@@ -255,8 +253,8 @@ module sfb #(
         sfb_result_queue u_result_queue (
             .clk             (clk),
             .scan_en         (scan_en),
-            .core_reset_n    (east_reset_n),
-            .result_reset_n  (result_reset_n),
+            .rst_n           (rst_n),
+            .result_reset_n  (result_reset_n[i]),
             .lane_res_valid  (lane_res_valid[i]),
             .lane_res_data   (lane_res_data[i]),
             .lane_res_credit (lane_res_credit[i]),

@@ -10,12 +10,11 @@ module sfb_reset_tree #(
 
     output logic                 core_reset_n,
     output logic                 west_reset_n,
-    output logic                 east_reset_n,
     output logic [NUM_LANES-1:0] lane_reset_n,
     output logic                 fill_reset_n,
     output logic                 probe_reset_n,
     output logic                 credit_reset_n,
-    output logic                 result_reset_n
+    output logic [NUM_LANES-1:0] result_reset_n
 );
 
     logic root_reset_n;
@@ -34,22 +33,16 @@ module sfb_reset_tree #(
     // Edge copies
     // ------------------------------------------------------------------------
 
-    // The ready and valid ports on the west and east edges are gated by a
-    // synchronizer of their own, placed beside their port registers, because
-    // one synchronizer in the south strip cannot reach both edges in a cycle.
-    // A copy may release one cycle apart from the root, which is harmless,
-    // because the port registers it gates stay cleared until the leaf stages
-    // release two cycles after the root.
+    // The west ports' ready and valid outputs are gated by a synchronizer of
+    // their own beside their port registers, because one synchronizer in the
+    // south strip cannot reach the edge in a cycle. Each east result queue
+    // holds its own copy. A copy may release one cycle apart from the root,
+    // which is harmless, because the port registers it gates stay cleared
+    // until the leaf stages release two cycles after the root.
     sfb_reset_sync u_west_reset_sync (
         .clk       (clk),
         .rst_n_in  (rst_n),
         .rst_n_out (west_reset_n)
-    );
-
-    sfb_reset_sync u_east_reset_sync (
-        .clk       (clk),
-        .rst_n_in  (rst_n),
-        .rst_n_out (east_reset_n)
     );
 
     // ------------------------------------------------------------------------
@@ -84,9 +77,11 @@ module sfb_reset_tree #(
         credit_reset_n <= root_reset_n;
     end
 
-    (* keep *)
-    always_ff @(posedge clk) begin
-        result_reset_n <= root_reset_n;
+    for (genvar port = 0; port < NUM_LANES; port++) begin : g_result_leaf
+        (* keep *)
+        always_ff @(posedge clk) begin
+            result_reset_n[port] <= root_reset_n;
+        end
     end
 
 endmodule

@@ -5,7 +5,7 @@
 module sfb_result_queue (
     input  logic        clk,
     input  logic        scan_en,
-    input  logic        core_reset_n,
+    input  logic        rst_n,
     input  logic        result_reset_n,
 
     input  logic        lane_res_valid,
@@ -26,16 +26,28 @@ module sfb_result_queue (
     logic [DEPTH-1:0]       filled_below;
     logic [DEPTH-1:0]       next_valid;
     logic [DEPTH-1:0]       load;
-    logic [DEPTH-1:0]       shift;
     logic [DEPTH-1:0]       entry_clk;
     logic                   pop;
     logic                   push;
+    logic                   port_reset_n;
+
+    // ------------------------------------------------------------------------
+    // Reset
+    // ------------------------------------------------------------------------
+
+    // Each port has its own copy of the core reset synchronizer, beside its
+    // port register, to gate res_valid
+    sfb_reset_sync u_reset_sync (
+        .clk       (clk),
+        .rst_n_in  (rst_n),
+        .rst_n_out (port_reset_n)
+    );
 
     // ------------------------------------------------------------------------
     // Port
     // ------------------------------------------------------------------------
 
-    assign res_valid = entry_valid[0] & core_reset_n;
+    assign res_valid = entry_valid[0] & port_reset_n;
     assign res_data  = entry_data[0];
     // The pop leaves out the reset gate to keep res_ready's path short. While
     // the gate is closed the queue is being cleared, so a pop then is lost
@@ -55,7 +67,6 @@ module sfb_result_queue (
 
     always_comb begin
         for (int entry = 0; entry < DEPTH; entry++) begin
-            shift[entry] = pop && occupied[entry+1];
             if (pop) begin
                 next_valid[entry] = push ? occupied[entry] : occupied[entry+1];
                 load[entry]       = occupied[entry+1] || (push && occupied[entry]);
@@ -90,8 +101,11 @@ module sfb_result_queue (
             .gated_clk (entry_clk[entry])
         );
 
+        // An entry loads only when it is free or the queue pops, so a filled
+        // entry above it means a shift. The select then comes from registers
+        // alone, and res_ready reaches only the clock gate enables.
         always_ff @(posedge entry_clk[entry]) begin
-            word <= shift[entry] ? chain_data[entry+1] : lane_res_data;
+            word <= occupied[entry+1] ? chain_data[entry+1] : lane_res_data;
         end
 
         assign entry_data[entry] = word;
