@@ -92,10 +92,13 @@ set_output_delay {*}$core_outside -min 0                              [get_ports
 
 # Both resets are asserted asynchronously and released through two-flop
 # synchronizers, so recovery and removal at the first stage say nothing. Each
-# keeps a bound of 40% of its clock's period on the wire to its synchronizer.
+# keeps a bound on the wire to its synchronizers, below one period, so that
+# the copies of the core synchronizer see a release within one edge of each
+# other. The core reset reaches copies on the west and east edges, so it
+# gets 75% of the period, and the AXI reset 40% of its own.
 
-# Core reset: asynchronous, bounded to its synchronizer, no hold check
-set_max_delay -ignore_clock_latency [expr {0.40 * $clock_period}] -from [get_ports rst_n]
+# Core reset: asynchronous, bounded to its synchronizers, no hold check
+set_max_delay -ignore_clock_latency [expr {0.75 * $clock_period}] -from [get_ports rst_n]
 # Core reset: its release is synchronized, so no hold check applies
 set_false_path -hold -from [get_ports rst_n]
 

@@ -532,7 +532,7 @@ East (``res_*``)                              ``clk``      35%            328.0 
 North (``s_axi_*``)                           ``axi_clk``  55%            1,030.7 ps         843.3 ps          999.9 ps           818.1 ps
 ============================================  ===========  =============  =================  ================  =================  ================
 
-Each port path has its register within 30 um of its pin. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF. ``scan_en``, ``scan_in`` and ``scan_out`` get 40% of the ``clk`` period in each mode, and ``scan_en`` is held constant by case analysis (0 in ``func``, 1 in ``shift``). ``rst_n`` and ``axi_rst_n`` are asynchronous inputs that reach only their synchronizers. Each is bounded to 40% of its clock's period on the wire to its synchronizer and has no hold check, because its release is synchronized.
+Each port path has its register within 30 um of its pin. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF. ``scan_en``, ``scan_in`` and ``scan_out`` get 40% of the ``clk`` period in each mode, and ``scan_en`` is held constant by case analysis (0 in ``func``, 1 in ``shift``). ``rst_n`` and ``axi_rst_n`` are asynchronous inputs that reach only their synchronizers. ``rst_n`` is bounded to 75% of the ``clk`` period on the wire to its synchronizers, which stand on the west and east edges as well as in the south strip, and ``axi_rst_n`` to 40% of the ``axi_clk`` period. Both bounds are below one period, so the copies of the core synchronizer see a release within one edge of each other. Neither reset has a hold check, because its release is synchronized.
 
 11.4 Routes across the top and lane budgets
 -------------------------------------------

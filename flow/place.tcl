@@ -94,7 +94,13 @@ foreach register $held {
     $register setPlacementStatus PLACED
 }
 
-repair_design
+# The top's routes between strips and lanes run up to 650 um. Repair
+# repeats them every 110 um, as the port budgets assume.
+if {$design eq "sfb"} {
+    repair_design -max_wire_length 110
+} else {
+    repair_design
+}
 
 # A failed legalization leaves its database behind for inspection
 if {[catch {detailed_placement} message]} {
