@@ -92,7 +92,7 @@ The clock, reset and test ports are listed below.
 Port          Dir  Width   Clock and budget                                  Function
 ============  ===  ======  ================================================  ================================================================
 ``clk``       in   1                                                         core clock, 937 ps
-``rst_n``     in   1       asynchronous, 75% of ``clk`` to its synchronizers core reset, active low, asynchronous assertion
+``rst_n``     in   1       asynchronous, 75% of ``clk`` to synchronizers     core reset, active low, asynchronous assertion
 ``scan_en``   in   1       ``clk``, 40%, constant in each mode               0 in ``func``, 1 in ``shift``
 ``scan_in``   in   4N + 5  ``clk``, 40%                                      lane *i* chains at [4\ *i* + 3 : 4\ *i*], top core-domain chains
                                                                              at [4N + 3 : 4N], AXI chain at [4N + 4]

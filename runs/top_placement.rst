@@ -39,10 +39,37 @@ T2        -249.1    core reset synchronizer to res_valid
 ========  ========  ==============================================
 
 One synchronizer in the south strip cannot reach ports on the east, west and north edges in one
-cycle. The fix is in the RTL: a copy of the core reset synchronizer beside each edge's port
-registers, each gating its own edge's ready and valid outputs. It is not made yet, so the top
-misses the -47 ps target at placement. T2 ended at a TNS of -40,518 ps over 760
-endpoints, with the other long paths at -91 ps (east queue credit to lane 0), -75 ps (res_ready into
-its queue) and -62 ps (fill repeater to lane 7).
+cycle.
 
-Not checked: hold with a built tree, the shift mode and the fast corner.
+3. Edge synchronizers (T3)
+==========================
+
+The west ports then took a synchronizer copy of their own and the east ports another, the result
+queue popped on its head's valid without the reset gate, and the credit manager registered only
+the word count of each lane's credit (commit 96ab0eb). The lane was placed again with the stacked
+banks 1.08 um apart and its ``res_credit`` budget moved from 52% to 62% of the period. The reset
+paths were gone, and the worst paths moved into the result queues:
+
+.. code-block:: text
+
+   u_reset_tree/result_reset_n   -> g_port[2].u_result_queue/lane_res_credit   slack -138.3
+   res_ready[1]                  -> g_port[1].u_result_queue/res_data[7]       slack  -77.0
+   u_east_reset_sync/rst_n_out   -> res_valid[6]                               slack  -62.9
+   u_fill_demux/lane_fill_data   -> u_lane_7/fill_data[225]                    slack  -40.9
+
+Of the 259 failing endpoints, 235 were result queue entries, fed by ``res_ready`` through the
+shift select of 91 data multiplexers per entry. One reset leaf served all eight queues along the
+east edge, and one synchronizer copy all eight ``res_valid`` ports.
+
+The path into ``u_credit_manager/port_valid[7]`` showed a fault of the placed lane model: the lane's
+``credit_valid`` arrived at -636 ps. The model carried a clock tree path of 800 ps, read through
+the lane's unbuffered gated clock nets, and with ideal clocks the top subtracted it from every
+output arc of the lane. Every lane output therefore looked 640 ps early in runs T1 to T3, and
+repair left chains of ``BUFx2`` on those routes (one wire of 516 ps). The figures of those runs
+are optimistic on every path that starts in a lane.
+
+The fixes, in commit e9f85f8: each result queue has its own reset leaf and its own synchronizer
+copy beside its port; an entry selects shifted data from the occupancy registers, which is exact
+because an entry with a filled entry above it loads only on a pop, so ``res_ready`` reaches only
+the three clock gate enables; and the placed lane model has its clock tree paths set to 0, which
+matches its arcs, since they are the lane's own ideal-clock timing.
