@@ -180,3 +180,10 @@ check-floorplan-faults: $(LANE)/placed.odb $(TOP)/placed.odb
 	        scripts/check_floorplan.tcl > $(TOP)/logs/check_$$fault.log 2>&1; then \
 	        echo "fault $$fault was not caught"; exit 1; fi; \
 	    grep "^FAIL" $(TOP)/logs/check_$$fault.log; done
+
+# The top's IR source points stand under the bump pads on the grid's M9
+# straps. signoff/sfb_bumps.toml is generated here and committed, and must be
+# written again whenever the top's grid changes.
+.PHONY: bumps
+bumps: $(TOP)/grid.odb
+	DESIGN=sfb $(OPENROAD_RUN) scripts/bump_sources.tcl

@@ -166,6 +166,8 @@ puts "\n== Area"
 report_design_area
 report_cell_usage
 
+# Ties and repair buffers added above have no supply until connected
+global_connect
 write_db $build/placed.odb
 
 # Picture without the supply nets, which would hide the cells

@@ -183,6 +183,25 @@ proc place_edge_pins {path} {
 }
 
 # ----------------------------------------------------------------------------
+# Bump lattice
+# ----------------------------------------------------------------------------
+
+# The chip's bumps stand 50 um apart for each rail, VSS offset from VDD by
+# 25 um in x and y, and the lattice is centred on the top's die. The proc
+# returns the centre of the south-west VDD bump, which may lie off the die.
+set bump_pitch 50.0
+set bump_pad   16.0
+
+proc bump_origin {block} {
+    global bump_pitch
+    set micron [$block getDbUnitsPerMicron]
+    set die    [$block getDieArea]
+    set x [expr {fmod([$die xMax] / 2.0 / $micron - $bump_pitch / 4, $bump_pitch)}]
+    set y [expr {fmod([$die yMax] / 2.0 / $micron, $bump_pitch)}]
+    return [list $x $y]
+}
+
+# ----------------------------------------------------------------------------
 # Module instances in the flat database
 # ----------------------------------------------------------------------------
 

@@ -30,4 +30,5 @@ The runs that decided something are recorded in their own files:
 
 * lane placement and the oldest-fiber path (runs L1 to L4): Yarrow-SFB Lane Placement;
 * top placement and the port registers (runs T1 and T2): Yarrow-SFB Top Placement;
-* the first routed lane (run R1): Yarrow-SFB Lane Route.
+* the first routed lane (run R1): Yarrow-SFB Lane Route;
+* the first IR analysis of both grids: Yarrow-SFB First IR Analysis.

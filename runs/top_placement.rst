@@ -73,3 +73,37 @@ copy beside its port; an entry selects shifted data from the occupancy registers
 because an entry with a filled entry above it loads only on a pop, so ``res_ready`` reaches only
 the three clock gate enables; and the placed lane model has its clock tree paths set to 0, which
 matches its arcs, since they are the lane's own ideal-clock timing.
+
+4. Honest lane model (T4)
+=========================
+
+With the corrected lane model every lane output reached the top at its real time, and the worst
+paths became the one-cycle routes from the lanes to the strips (commit e9f85f8):
+
+.. code-block:: text
+
+   u_lane_0/res_valid        -> g_port[0].u_result_queue/g_entry[1].u_gate/u_icg/ENA   slack -187.5
+   u_lane_6/credit_count[5]  -> u_credit_manager/credit_count[83]                      slack -134.1
+   rst_n                     -> u_reset_tree/u_reset_sync/stage (RESETN)               slack -101.4
+
+The route from ``u_lane_0`` to its queue had segments of 360 um between repeaters (one stage of
+312 ps), and the reset wire to the synchronizer copies on the east edge exceeded its 40% bound.
+Placement repair was then told to repeat the top's nets every 110 um, and the core reset bound
+was raised to 75% of the period, still below one period (commit c3db637).
+
+5. Repeaters over the lanes (T5)
+================================
+
+The worst slack did not move (-188.3 ps, 301 endpoints), although the reset paths improved to
+-60 ps. Repair inserted 2,085 repeaters, then removed 604 of them in setup repair, and the worst
+route kept a 46 fF segment of 209 ps. Two trials on the T5 database, not kept as runs, showed the
+cause: a shorter repeat length (80 um) left the worst path at -204 ps, and parasitics from a
+global route (no overflow) read -401 ps before repair. The long segments are the ones that cross
+the lane row, where no repeater can stand: the lanes cover the core from y 36 to 279 um.
+
+The pin order forced those crossings. Results leave each lane at its north edge, but port 0 was at
+the south end of the east edge, so lane 0's results ran 560 um east through the north strip and
+then 240 um down the east strip, and the credit pins sat up to 316 um north on the west edge,
+although credits leave the lanes at their south edges. Commit b8f886a moves the result ports into
+the north part of the east edge with lane 0 at its north end, and the credit pins just north of
+the fill and probe pins.

@@ -5,9 +5,13 @@
 include = "signoff/sfb_lane.limits.toml"
 design  = "designs/sfb_lane.json"
 
+# An earlier database can be judged by the layout checks with -D odb=PATH
+[vars]
+odb = "build/sfb_lane/6_final.odb"
+
 [files]
 synth = "build/sfb_lane/synth.v"
-odb   = "build/sfb_lane/6_final.odb"
+odb   = "$odb"
 gds   = "build/sfb_lane/6_final.gds"
 
 [[macro]]
@@ -20,6 +24,15 @@ sdc  = ["constraints/sfb_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/sfb_lane.shift.sdc"]
+
+# ============================================================================
+# Power and IR drop
+# ============================================================================
+
+# The lane is fed over its M6 supply pins, which the top's M7 straps cross,
+# so the IR analysis takes its sources from those pins.
+[power]
+workload = "test=workload"
 
 # ============================================================================
 # Port budgets of the lane
