@@ -21,6 +21,11 @@ L4     sfb_lane  46261a7, setup repair after placement   placement  +0.3       0
 R1     sfb_lane  first lane RTL, back-end stages         routed     -4.2 (SS)  -4.2        +0.9 (FF)  0         2    not kept
 T1     sfb       lanes 46261a7, top 3fcd6b3, no regions  placement  -530.3     -207,933    +12.1      n/a       n/a  152,520, 72%
 T2     sfb       flow cebaa0e, port registers held       placement  -249.1     -40,518     +12.4      n/a       n/a  72.1% util.
+L5     sfb_lane  d0348cc, banks 1.08 um apart            placement  +0.4       0           +11.6      n/a       n/a  9,219, 52%
+T3     sfb       96ab0eb, edge synchronizers             placement  -138.3     -6,595      +12.3      n/a       n/a  152,358, 72%
+T4     sfb       e9f85f8, lane model without tree path   placement  -187.5     -22,184     +12.3      n/a       n/a  152,361, 72%
+T5     sfb       7465597, repeats every 110 um           placement  -188.3     -17,953     +12.3      n/a       n/a  152,650, 72%
+T6     sfb       b8f886a, result and credit pins moved   placement  +0.3       0           +12.3      n/a       n/a  152,590, 72%
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records
@@ -28,7 +33,8 @@ T2     sfb       flow cebaa0e, port registers held       placement  -249.1     -
 
 The runs that decided something are recorded in their own files:
 
-* lane placement and the oldest-fiber path (runs L1 to L4): Yarrow-SFB Lane Placement;
-* top placement and the port registers (runs T1 and T2): Yarrow-SFB Top Placement;
+* lane placement and the oldest-fiber path (runs L1 to L5): Yarrow-SFB Lane Placement;
+* top placement, the port registers, the lane model and the pin order (runs T1 to T6): Yarrow-SFB
+  Top Placement;
 * the first routed lane (run R1): Yarrow-SFB Lane Route;
 * the first IR analysis of both grids: Yarrow-SFB First IR Analysis.

@@ -107,3 +107,31 @@ then 240 um down the east strip, and the credit pins sat up to 316 um north on t
 although credits leave the lanes at their south edges. Commit b8f886a moves the result ports into
 the north part of the east edge with lane 0 at its north end, and the credit pins just north of
 the fill and probe pins.
+
+6. Pins beside their strips (T6)
+================================
+
+With the result and credit pins moved, the top met 937 ps at placement with no violating endpoint
+(commit b8f886a):
+
+.. code-block:: text
+
+   clk      WNS      0.0 ps   TNS        0.0 ps        0 violating endpoints
+   axi_clk  WNS      0.0 ps   TNS        0.0 ps        0 violating endpoints
+   worst slack max 0.3
+   worst slack min 12.3
+   Design area 152590 um^2 72% utilization.
+
+=====  ==========================================  =========  ==========  =========
+Run    Change                                      WNS (ps)   TNS (ps)    Endpoints
+=====  ==========================================  =========  ==========  =========
+T2     port registers held at their pins           -249.1     -40,518     760
+T3     edge synchronizers, new lane placement      -138.3     -6,595      259
+T4     lane model without its clock tree path      -187.5     -22,184     314
+T5     repeats every 110 um, reset bound 75%       -188.3     -17,953     301
+T6     result and credit pins beside their strips  +0.3       0           0
+=====  ==========================================  =========  ==========  =========
+
+T4 is worse than T3 only because its lane model is honest. The figures rest on the placed lane's
+model with ideal clocks and estimated parasitics, and on the SRAM's typical-only view, so they are
+estimates. Hold with a built tree, the shift mode and the fast corner were not read at placement.
