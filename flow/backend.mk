@@ -30,9 +30,16 @@ $(LANE)/route.stamp: $(LANE)/4_cts.odb flow/route.tcl $(LANE_SDC) $(BACKEND_COMM
 $(LANE)/5_route.odb: $(LANE)/route.stamp
 	$(call stage,sfb_lane,flow/route.tcl,route)
 
+$(LANE)/eco.stamp: $(LANE)/5_route.odb flow/route_eco.tcl $(LANE_SDC) $(BACKEND_COMMON) FORCE
+	$(call stamp)
+
+$(LANE)/5_eco.odb: $(LANE)/eco.stamp
+	ECO_STEP=extract $(call stage,sfb_lane,flow/route_eco.tcl,route_eco_extract)
+	$(call stage,sfb_lane,flow/route_eco.tcl,route_eco)
+
 LANE_FINAL := $(addprefix $(LANE)/6_final.,odb def v spef gds)
 
-$(LANE)/final.stamp: $(LANE)/5_route.odb flow/finish.tcl $(LANE_SDC) $(BACKEND_COMMON) FORCE
+$(LANE)/final.stamp: $(LANE)/5_eco.odb flow/finish.tcl $(LANE_SDC) $(BACKEND_COMMON) FORCE
 	$(call stamp)
 
 $(LANE_FINAL) &: $(LANE)/final.stamp
@@ -50,10 +57,11 @@ $(LANE_HANDOFF) &: $(LANE)/views.stamp
 	@mkdir -p $(LANE)/views/logs
 	$(foreach corner,slow typical fast,CORNER=$(corner) $(call stage,sfb_lane,flow/views.tcl,views_$(corner));)
 
-.PHONY: lane-scan-stitch lane-cts lane-route lane-final lane-views
+.PHONY: lane-scan-stitch lane-cts lane-route lane-route-eco lane-final lane-views
 lane-scan-stitch: $(LANE)/stitched.odb
 lane-cts:         $(LANE)/4_cts.odb
 lane-route:       $(LANE)/5_route.odb
+lane-route-eco:   $(LANE)/5_eco.odb
 lane-final:       $(LANE_FINAL)
 lane-views:       $(LANE_HANDOFF)
 
@@ -79,17 +87,25 @@ $(TOP)/route.stamp: $(TOP)/4_cts.odb $(LANE_HANDOFF) flow/route.tcl $(TOP_SDC) $
 $(TOP)/5_route.odb: $(TOP)/route.stamp
 	$(call stage,sfb,flow/route.tcl,route)
 
+$(TOP)/eco.stamp: $(TOP)/5_route.odb $(LANE_HANDOFF) flow/route_eco.tcl $(TOP_SDC) $(BACKEND_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/5_eco.odb: $(TOP)/eco.stamp
+	ECO_STEP=extract $(call stage,sfb,flow/route_eco.tcl,route_eco_extract)
+	$(call stage,sfb,flow/route_eco.tcl,route_eco)
+
 TOP_FINAL := $(addprefix $(TOP)/6_final.,odb def v spef gds)
 
-$(TOP)/final.stamp: $(TOP)/5_route.odb $(LANE)/6_final.gds $(LANE_HANDOFF) flow/finish.tcl $(TOP_SDC) \
+$(TOP)/final.stamp: $(TOP)/5_eco.odb $(LANE)/6_final.gds $(LANE_HANDOFF) flow/finish.tcl $(TOP_SDC) \
                     $(BACKEND_COMMON) FORCE
 	$(call stamp)
 
 $(TOP_FINAL) &: $(TOP)/final.stamp
 	$(call stage,sfb,flow/finish.tcl,finish)
 
-.PHONY: top-scan-stitch top-cts top-route top-final
+.PHONY: top-scan-stitch top-cts top-route top-route-eco top-final
 top-scan-stitch: $(TOP)/stitched.odb
 top-cts:         $(TOP)/4_cts.odb
 top-route:       $(TOP)/5_route.odb
+top-route-eco:   $(TOP)/5_eco.odb
 top-final:       $(TOP_FINAL)

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/setup.tcl
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 
 set reports $build/reports
 file mkdir $reports

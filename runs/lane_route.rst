@@ -29,8 +29,152 @@ The value banks' lowest pins sit on the coordinate banks' M4 obstruction edge. A
 pair (1.08 um) between the stacked banks is the fix for the next floorplan. The four scan chains
 were stitched by location (chain 0 holds 1,021 flops and inverts, since SDFH has only QN).
 
-2. Not done
+2. Current lane routed (R2)
+===========================
+
+The lane of commit 46261a7, placed by the flow of commit d0348cc with the 1.08 um gap between the
+stacked banks, was taken through scan stitching, clock tree, routing, a threshold-swap ECO on the
+routed database, GDS and the hand-off views. Timing below is at SS for setup and FF for hold, with
+5% OCV and the locked uncertainty. The stage figures use the flow's estimates, and the routed ones
+use extracted parasitics.
+
+The four chains hold 1,101 flops each. The clock tree clocks the free registers about 410 ps after
+the port at SS, because the tree builder delays them to match the gated branches, and it feeds each
+bank from that tree 54 to 64 ps ahead of its source registers. Setup repair after the tree needed
+13 buffers and 310 resizes (269 of them threshold swaps), and hold repair inserted 1,761 buffers.
+Of the routed lane's 1,969 hold buffers, 357 drive bank write data directly (50 ps of hold at every
+corner), 354 drive scan inputs and 127 flop data pins, and the rest drive logic.
+
+.. code-block:: text
+
+   tree       slow  setup WNS  -449.2 TNS   -16675.9   hold WNS  -410.3 TNS -102429.8 (ps)
+   repaired   slow  setup WNS     0.1 TNS        0.0   hold WNS    23.9 TNS      0.0 (ps)
+   repaired   fast  setup WNS   139.7 TNS        0.0   hold WNS    11.6 TNS      0.0 (ps)
+
+The pointer table's clock gate enable, the remaining miss of R1, is not near critical on this RTL.
+Its gate is clocked about 180 ps ahead of the registers that drive ``u_pointers/u_table_gate``
+ENA, and the path still has 125 ps of slack after the tree (123.5 ps routed). The closest gate
+enables are those of ``g_front``, at 5.6 ps.
+
+Global routing found no overflow (M3 the fullest at 40%) and read -49.6 ps, which repair at global
+route brought to 0.0 ps with 226 resizes, 8 buffers and 208 hold buffers. Detailed routing took
+24.6 minutes on 8 threads and ended clean, with no antenna violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+Extraction then showed four endpoints short, all from the search unit's ``shrink_select`` to the
+credit register and the probe queue's count:
+
+.. code-block:: text
+
+   final      slow  setup WNS    -4.2 TNS      -11.6   hold WNS    17.6 TNS      0.0 (ps)
+   final      fast  setup WNS   150.7 TNS        0.0   hold WNS     0.8 TNS      0.0 (ps)
+
+These were closed by an ECO stage on the routed database (``make lane-route-eco``). It times the
+routed lane on its own extraction and moves the slowest cell of each path within 5 ps of failing
+to the next faster threshold, until none is left. Flavors share their footprint and pins, so no
+wire changes. ``repair_timing`` could not be used for this, because its threshold swap crashed in
+the global router's callback on a database read from disk:
+
+.. code-block:: text
+
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+    4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+
+The extraction runs in a session of its own, because ``extract_parasitics`` drops the router's
+patches from the database that the ECO writes. Eight cells were swapped (five to LVT, three to
+SLVT). The figures before and after the ECO are given below.
+
+=====================  ==============  =============  ================
+Figure                 Before the ECO  After the ECO  Sign-off timing
+=====================  ==============  =============  ================
+Setup WNS, SS (ps)     -4.2            +5.4           +5.4
+Setup TNS, SS (ps)     -11.6           0              0
+Hold WNS, FF (ps)      +0.8            +0.8           +0.8
+Setup WNS, TT (ps)                                    +106.0
+Hold WNS, TT (ps)                                     +17.2
+SLVT cells             463 (1.7%)      466 (1.7%)
+=====================  ==============  =============  ================
+
+The routed lane's other figures, read by ``signoff run`` on the final database, are given in the
+next table.
+
+=========================  ====================================================
+Figure                     Value
+=========================  ====================================================
+Cells                      27,298 placed (24,327 synthesized), 2,362 taps
+Cell area, utilization     3,872 um2 of cells, 5,618 um2 of banks, 53.4%
+Die                        76.464 x 243.0 um
+Wire length                216,208 um on M2 to M6 (M6: 117 um), 287,952 vias
+Clock latency, mean        319 ps at SS, 234 ps at TT, 189 ps at FF
+Clock skew, port skew      79.6 ps, 30.6 ps
+Power, IR drop             36.5 mW (32.1 mW of it the banks), 0.43% (2.7 mV)
+=========================  ====================================================
+
+The worst hold path is a value bank's write data at FF. The clock tree stage set the bank's lead
+over its source registers (55 ps) at SS with estimated parasitics. At FF on the routed lane the
+bank's clock arrives 6.8 ps after that of the register below, so only 0.8 ps remains:
+
+.. code-block:: text
+
+   u_values/g_write[1].data[63]$_DFF_P_ -> u_value_bank_1/u_macro wd_in[63]    0.8   slack (MET)
+
+The views were written in one session a corner from the final database, without the input
+drivers. Each carries the clock tree path of the lane's clock pin, to which the top balances its
+tree, as listed below (rise, ps).
+
+======  ==================  ==================
+View    Shortest tree path  Longest tree path
+======  ==================  ==================
+SS      181.3               308.6
+TT      142.8               236.5
+FF      120.5               196.0
+======  ==================  ==================
+
+The stage times on 8 threads and their peak memory are listed below.
+
+===================  =========  ===========
+Stage                Time       Peak memory
+===================  =========  ===========
+Scan stitching       3 s        0.2 GB
+Clock tree, repair   4.0 min    1.2 GB
+Routing              29.8 min   14.3 GB
+Route ECO            0.8 min    1.7 GB
+Finish, GDS          0.9 min    1.6 GB
+Views, 3 corners     1.0 min    1.1 GB
+===================  =========  ===========
+
+3. Sign-off of R2
+=================
+
+``signoff run signoff/sfb_lane.toml`` on R2 (10.4 minutes on 8 cores, 8.1 GB) ended in
+``SIGNOFF PASS sfb_lane: 27 passed``, with frozen, antenna (the kit has no antenna rules),
+rebuilt, levels, goals, faults and record not applicable. A first run without DRC failed in three
+ways, each fixed before the passing run:
+
+* ``equiv`` and ``rtl`` compared the stitched ``scan_out`` ports and the scan flops' next states
+  with the RTL's tied outputs. The configuration now lists the scan ports as inserted at layout,
+  with ``scan_en`` held at 0.
+* ``structure`` found ``credit_count[2:0]`` constant. The lane counts credit in whole words and
+  keeps the 13-bit entry count at its port, so the configuration allows these three outputs.
+* ``mutants`` caught 25 of 30 (83.3%, at least 85%), one survivor being a clock gate's scan
+  enable stuck at 0. With ``scan_en`` held as inserted, the tool set five drawn mutants aside by
+  its rule for scan mode and idle RAM pins and drew others, and the set then gave 26 of 30 (86.7%)
+  and 18 of 20 in control logic (90%). Four survivors remain in the search unit, and two in
+  control logic (``outcome_advance``, ``open_close``).
+
+The DRC deck found no violation in 40 of the die's 200 windows, beside 12,887 markers in rules
+that stock blocks also break. The figures of the passing run were recorded in the run figures file
+with ``--record``.
+
+4. Not done
 ===========
 
-The run was not repeated on the current RTL, the top was not routed, and `signoff run` was not run
-on this layout.
+The top was not routed, and no flat timing was run. The lane's hold at FF has 0.8 ps of margin, and
+29 bank write-data endpoints are within 6 ps, which is less than the 4 to 6 ps by which hold inside
+a block can read worse in flat timing. Scan shift was not simulated through the chains, since
+sign-off compares the netlist with ``scan_en`` at 0 only.

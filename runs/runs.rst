@@ -6,9 +6,9 @@ Yarrow-SFB Runs
 ============
 
 Each run below took one level through the stages named. Timing is setup at SS (0.63 V, 100 C)
-with 5% OCV, the locked uncertainty and the SRAM's 10% typical-only derate, read after placement
-with estimated parasitics and ideal clocks, so every figure here is an estimate. Hold is read with
-ideal clocks, except run R1, which is read after extraction on the routed lane with its built tree.
+with 5% OCV, the locked uncertainty and the SRAM's 10% typical-only derate. Placement runs are
+read with estimated parasitics and ideal clocks, hold too, so their figures are estimates. The
+routed runs R1 and R2 are read after extraction with the built tree, hold at FF.
 Area is the placed core's cells, taps and macros.
 
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
@@ -19,6 +19,7 @@ L2     sfb_lane  46261a7 less east-credit fix, no rep.   placement  -41.6      -
 L3     sfb_lane  46261a7, no setup repair                placement  -81.6      -4,179      +11.5      n/a       n/a  9,217, 52%
 L4     sfb_lane  46261a7, setup repair after placement   placement  +0.3       0           +11.5      n/a       n/a  9,219, 52%
 R1     sfb_lane  first lane RTL, back-end stages         routed     -4.2 (SS)  -4.2        +0.9 (FF)  0         2    not kept
+R2     sfb_lane  46261a7, flow d0348cc, route ECO        routed     +5.4 (SS)  0           +0.8 (FF)  0         0    9,559, 53.4%
 T1     sfb       lanes 46261a7, top 3fcd6b3, no regions  placement  -530.3     -207,933    +12.1      n/a       n/a  152,520, 72%
 T2     sfb       flow cebaa0e, port registers held       placement  -249.1     -40,518     +12.4      n/a       n/a  72.1% util.
 L5     sfb_lane  d0348cc, banks 1.08 um apart            placement  +0.4       0           +11.6      n/a       n/a  9,219, 52%
@@ -36,5 +37,5 @@ The runs that decided something are recorded in their own files:
 * lane placement and the oldest-fiber path (runs L1 to L5): Yarrow-SFB Lane Placement;
 * top placement, the port registers, the lane model and the pin order (runs T1 to T6): Yarrow-SFB
   Top Placement;
-* the first routed lane (run R1): Yarrow-SFB Lane Route;
+* the routed lanes (runs R1 and R2): Yarrow-SFB Lane Route;
 * the first IR analysis of both grids: Yarrow-SFB First IR Analysis.

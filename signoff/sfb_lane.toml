@@ -59,3 +59,18 @@ input_pct = [0.0, 62.0]
 name       = ["scan_in*", "scan_out*"]
 input_pct  = [0.0, 54.0]
 output_pct = [0.0, 54.0]
+
+# ============================================================================
+# Scan and constant outputs
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and the RTL's tied scan_out ports are driven by chains stitched after placement"
+
+[[allow]]
+what   = "constant_output"
+names  = ["credit_count[0]", "credit_count[1]", "credit_count[2]"]
+reason = "credit is counted in whole words of eight entries, so the three low bits of the entry count are always 0"

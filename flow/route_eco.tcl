@@ -1,0 +1,159 @@
+# ============================================================================
+# route_eco.tcl: threshold swaps on the routed database
+# ============================================================================
+
+source flow/setup.tcl
+read_db $build/5_route.odb
+
+# ----------------------------------------------------------------------------
+# Extraction, in a session of its own
+# ----------------------------------------------------------------------------
+
+# extract_parasitics drops the router's patches from the database, which
+# this stage writes. So a first session only extracts, and the second reads
+# its SPEF. The swaps below change no net, so the SPEF stays true.
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/5_route.spef
+    exit
+}
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Slow and fast corners
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+source $platform/liberty_suppressions.tcl
+foreach {scene tag} {slow SS fast FF} {
+    foreach vt {L R SL} {
+        foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
+                                 SIMPLE 211120.lib.gz SEQ 220123.lib} {
+            read_liberty -corner $scene $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$release
+        }
+    }
+    if {$design eq "sfb_lane"} {
+        read_liberty -corner $scene $lib_dir/fakeram_256x128.lib
+    } else {
+        read_liberty -corner $scene $lane_build/views/sfb_lane_$tag.lib
+    }
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+
+# As in the clock tree stage: scan_en free for hold, its setup paths cut in
+# this session alone
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+proc report_corners {stage} {
+    foreach scene {slow fast} {
+        puts [format "%-10s %-5s setup WNS %7.1f TNS %10.1f   hold WNS %7.1f TNS %8.1f (ps)" \
+                  $stage $scene \
+                  [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+                  [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
+}
+
+set reports $build/reports
+file mkdir $reports
+
+read_spef -corner slow $build/5_route.spef
+read_spef -corner fast $build/5_route.spef
+
+puts "\n== Slack before the swaps, extracted parasitics"
+report_corners routed
+
+# ----------------------------------------------------------------------------
+# Threshold swaps
+# ----------------------------------------------------------------------------
+
+# Cells of one function share their footprint and pins in every threshold
+# flavor, so a swap leaves every wire in place and needs no new routing.
+# repair_timing can't be used here: its swaps call into the global router,
+# which holds no routes in this session and crashes (signal 11 in
+# GlobalRouter::addDirtyNet). Each pass takes the paths below the margin and
+# moves the slowest cell of each to the next faster flavor. The margin covers
+# the difference between this extraction and sign-off's.
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+proc faster_master {master} {
+    set name [$master getName]
+    if {![regexp {^(\w+)_ASAP7_75t_(L|R)$} $name -> base flavor]} {
+        return ""
+    }
+    if {[string match {SDF*} $base] || [string match {DFF*} $base] || [string match {ICG*} $base]} {
+        return ""
+    }
+    set next [dict get {R L L SL} $flavor]
+    set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
+    return [expr {$faster eq "NULL" ? "" : $faster}]
+}
+
+set setup_margin 5.0
+for {set pass 0} {$pass < 20} {incr pass} {
+    set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
+                  -endpoint_path_count 1 -slack_max $setup_margin]
+    set moves {}
+    foreach end $ends {
+        set slowest ""
+        set longest 0.0
+        set previous_pin ""
+        set previous_time 0.0
+        foreach point [get_property $end points] {
+            set pin  [get_property $point pin]
+            set time [get_property $point arrival]
+            set inst [$block findInst [get_full_name [$pin instance]]]
+            if {$previous_pin ne "" && $inst ne "NULL"
+                && [$previous_pin instance] eq [$pin instance]
+                && [faster_master [$inst getMaster]] ne ""} {
+                set delay [expr {$time - $previous_time}]
+                if {$delay > $longest} {
+                    set longest $delay
+                    set slowest $inst
+                }
+            }
+            set previous_pin  $pin
+            set previous_time $time
+        }
+        if {$slowest ne "" && $slowest ni $moves} {
+            lappend moves $slowest
+        }
+    }
+    if {![llength $moves]} break
+    foreach inst $moves {
+        $inst swapMaster [faster_master [$inst getMaster]]
+    }
+    utl::info FLW 101 [format "pass %d: %d paths below %.1f ps, %d cells swapped, WNS %.1f ps" \
+        $pass [llength $ends] $setup_margin [llength $moves] [worst_slack -max -scene slow]]
+}
+
+set changes [open $reports/route_eco_swaps.rpt w]
+set swapped 0
+foreach inst [$block getInsts] {
+    set before [dict get $masters [$inst getName]]
+    set after  [[$inst getMaster] getName]
+    if {$before ne $after} {
+        puts $changes [format "%-60s %-28s %s" [$inst getName] $before $after]
+        incr swapped
+    }
+}
+close $changes
+utl::info FLW 100 "$swapped cells swapped to a faster threshold"
+
+# A swap speeds up every path through the cell, short ones too
+puts "\n== Slack after the swaps, extracted parasitics"
+report_corners swapped
+
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
+    -format full_clock_expanded -fields {capacitance slew fanout} -digits 1 > $reports/route_eco_setup_SS.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack \
+    -format full_clock_expanded -fields {capacitance slew fanout} -digits 1 > $reports/route_eco_hold_FF.rpt
+
+write_db $build/5_eco.odb
