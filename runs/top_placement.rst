@@ -135,3 +135,17 @@ T6     result and credit pins beside their strips  +0.3       0           0
 T4 is worse than T3 only because its lane model is honest. The figures rest on the placed lane's
 model with ideal clocks and estimated parasitics, and on the SRAM's typical-only view, so they are
 estimates. Hold with a built tree, the shift mode and the fast corner were not read at placement.
+
+7. Mesh on the bump lines (T7)
+==============================
+
+The top's power mesh was then laid on the bump lines, with M8 and M9 pairs every 12.5 um and an M7
+pair on each lane's centre line (Yarrow-SFB First IR Analysis). Placed again on that grid (commit
+5987234), the top read -1.5 ps at one endpoint, within the -47 ps target:
+
+.. code-block:: text
+
+   clk      WNS     -1.5 ps   TNS       -1.5 ps        1 violating endpoints
+   axi_clk  WNS      0.0 ps   TNS        0.0 ps        0 violating endpoints
+   worst slack min 12.3
+   Design area 152583 um^2 72% utilization.
