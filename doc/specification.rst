@@ -68,22 +68,24 @@ Scan chains              37             4 per lane, 4 top core-domain chains, 1 
 
 The port count of each edge is given below for eight lanes. It sets the pin density that the floorplan must carry.
 
-=====  ====================================================================  ====  ===========  =========
-Edge   Ports                                                                 Pins  Edge length  Pin pitch
-=====  ====================================================================  ====  ===========  =========
-West   fill (271), probe (92), credit (112)                                  475   310 um       0.65 um
-East   results (736), ``res_ready`` (8)                                      744   310 um       0.42 um
-North  AXI4-Lite (106), ``axi_clk``, ``axi_rst_n``                           108   620 um       5.7 um
-South  ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` (37), ``scan_out`` (37)  77    620 um       8.1 um
-=====  ====================================================================  ====  ===========  =========
+=====  ====================================================================  ====  ===========
+Edge   Ports                                                                 Pins  Edge length
+=====  ====================================================================  ====  ===========
+West   fill (271), probe (92), credit (112)                                  475   326.7 um
+East   results (736), ``res_ready`` (8)                                      744   326.7 um
+North  AXI4-Lite (106), ``axi_clk``, ``axi_rst_n``                           108   654.048 um
+South  ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` (37), ``scan_out`` (37)  77    654.048 um
+=====  ====================================================================  ====  ===========
 
-The densest edge (east) needs one pin per 0.42 um against horizontal track pitches of 48 nm on M4 and 64 nm on M6, so pins take about one in nine M4 tracks.
+The pins of an edge stand in spans beside the logic that they serve, which section 12.4 gives with their pitches. The densest span is that of the results on the east edge, with one pin per 0.25 um against the 48 nm horizontal track pitch of M4, so its pins take about one M4 track in five.
 
 The lane's size follows from its cell area. The specification's lane utilization of 53% counts cells, taps and macros over the lane's core. The placed cell area is planned from the synthesized area *A*\ :sub:`s`, adding 0.0729 um² for every flop that is swapped for a scan flop and then 12% for repair, clock tree and hold buffers. With the taps *A*\ :sub:`t` and the four SRAMs (4 x 16.72 x 84 um = 5,618 um²), the lane's core is (*A*\ :sub:`p` + *A*\ :sub:`t` + 5,618 um²)/0.53, where *A*\ :sub:`p` is the planned cell area.
 
 The outline is a 2:1 rectangle. Its width is eight lanes *W* wide and *g* apart between a west strip of about 14 um and an east strip of about 16 um. Its height is the lane's *H* and the south and north strips, which need about 36 and 48 um for their routing (section 12.2). Therefore 8\ *W* + 7\ *g* + 30 = 2(*H* + 84). The provisional floorplan takes *g* = 2 um, no margin around the lane's core, and about 3,000 um² of cells and taps, so the lane's area *W* x *H* is 16,272 um² and *H* = 4\ *W* - 62 um. Solving gives *W* = (62 + sqrt(3,844 + 16 x 16,272))/8 = 72 um and *H* = 226 um, in an outline of 620 x 310 um. With six lanes the same rule gives a lane of about 85 x 191 um in a 551 x 275 um outline. A lane of about 23,000 cells at this area averages 0.13 um² a cell.
 
-These sizes are provisional. After the first synthesis the lane's cell area and flop count are read from its netlist, the lane is resized by the rule above with its core margin and gap snapped to the placement grid, and the outline, strips and lane placement follow. The figures that wait for that synthesis are marked below as set from the first synthesis (section 2).
+These sizes were provisional. After the first synthesis the lane's cell area and flop count were read from its netlist, and the lane was resized by the rule above with a core margin of 1.08 um, its width on the 0.432 um site and M5 track grid and its height on the 1.08 um grid of four rows. The result is a lane of 76.464 x 243.0 um around a core of 74.304 x 240.84 um (17,895 um²). Checked against the current lane netlist (3,179 um² of cells besides the banks, 4,404 flops), the rule gives *A*\ :sub:`p` = 3,920 um², so with 69 um² of taps the core is planned at 53.7%. The routed lane reached 53.4% (section 12.3).
+
+The strips were then set on the site grid in x and the 0.54 um grid of row pairs in y, close to their planned widths (west 14.256 um, east 15.984 um, south 36.18 um, north 47.52 um), which makes the outline 326.7 um tall. A 2:1 outline needs 653.4 um of width, which gives *g* = 1.635 um. The gap was rounded to four sites (1.728 um), so the outline is 654.048 x 326.7 um with an aspect ratio of 2.002. The built floorplan is given in section 12. The ECO revision's instance limit (section 15) is still given at the estimated sizes.
 
 =======================
 3. Levels and hierarchy
@@ -537,21 +539,24 @@ Each port path has its register within 30 um of its pin. Every input is driven b
 11.4 Routes across the top and lane budgets
 -------------------------------------------
 
-The longest routes of the top each get one full cycle, between a register of the top and a register of the lane, and are repeated on M4 and M6. With an allowance of 20 ps for the skew between the top's and the lanes' registers, such a route has (909 - 27 - 20) / 1.05 = 821 ps of nominal delay for the launching flop, the repeated wire with its fanout, and the capturing flop's setup. The probe broadcast is the hardest of them, because it carries 91 bits to all eight lanes in one cycle and passes the keep-out (section 12).
+The longest routes of the top each get one full cycle, between a register of the top and a register of the lane, and are repeated on M4 and M6. With an allowance of 20 ps for the skew between the top's and the lanes' registers, such a route has (909 - 27 - 20) / 1.05 = 821 ps of nominal delay for the launching flop, the repeated wire with its fanout, and the capturing flop's setup. The probe broadcast carries 91 bits to all eight lanes in one cycle and passes the keep-out (section 12), and the result credit from the east queue of ``u_lane_0`` back to that lane is the longest single route.
 
-The lane is timed on its own, so each of these cycles is split at the lane's pins. The share outside the lane is the top's part of the path at SS with the 5% late derate, taking a repeated M6 route (a ``BUFx12f`` every 110 um) at 0.50 ps/um, a top register's clock to output at 130 ps and its setup at 15 ps. An input's share is (130 + 0.50 x route) x 1.05 and an output's is (0.50 x route + 15) x 1.05, rounded up to a share of the 937 ps period. The lane's budgets are given below.
+The lane is timed on its own, so each of these cycles is split at the lane's pins. The share outside the lane is the top's part of the path at SS with the 5% late derate, taking a repeated M6 route (a ``BUFx12f`` every 110 um) at 0.50 ps/um, a top register's clock to output at 130 ps and its setup at 15 ps. An input's share is (130 + 0.50 x route) x 1.05 and an output's is (0.50 x route + 15) x 1.05, rounded up to a share of the 937 ps period. ``res_credit`` is the exception, with a share set from a measured path. The lane's budgets are given below.
 
 =====================================  =========================================  ===========================  ================  =====
 Lane ports                             Top end                                    Route                        Outside the lane  Share
 =====================================  =========================================  ===========================  ================  =====
-``probe_*`` in, ``res_credit``         west probe register, east queue            650 um                       478 ps            52%
+``probe_*`` in                         west probe register                        650 um                       478 ps            52%
+``res_credit``                         east queue                                 650 um                       578 ps, measured  62%
 ``fill_*`` in, ``rst_n``, ``scan_en``  south strip repeater and reset leaf        350 um                       320 ps            35%
 ``credit_*``, ``probe_room``           credit port and ``probe_ready`` registers  650 um                       360 ps            40%
 ``res_*``, ``stall``, ``fill_error``   east queue, north strip counters           650 um                       360 ps            40%
 ``scan_in``, ``scan_out``              top scan ports, not registered             250 um beyond the top's 40%  495 ps            54%
 =====================================  =========================================  ===========================  ================  =====
 
-Every share scales with the period. At 909 ps the probe share leaves the top 473 ps against the estimate of 478 ps, so the probe broadcast has about 5 ps less than its estimate in the ECO revision and must be closed in the flat timing of the top. The minimum delays are 0 because the top's registers hold their outputs for a whole cycle. The lane's inputs are driven and its outputs loaded as the block's ports are (section 11.3), except that its timing views are written without the driver.
+``res_credit`` first shared the probe budget of 52% (487 ps). In an early top placement, with the port of ``u_lane_0`` still at the south end of the east edge, the route from the east queue of ``u_lane_0`` to its ``res_credit`` pin missed by 91 ps, so the top's part took 578 ps (Yarrow-SFB Top Placement, section 2). The share was raised to 62% (581 ps), which leaves the lane 356 ps from the pin to its result credit counter. The routed lane meets that budget (Yarrow-SFB Lane Route, section 2), and the later pin order (section 12.4) shortened the route.
+
+Every share scales with the period. At 909 ps the probe share leaves the top 473 ps against the estimate of 478 ps, and the ``res_credit`` share 564 ps against the 578 ps measured on the old pin order. Both must therefore be closed in the flat timing of the top in the ECO revision. The minimum delays are 0 because the top's registers hold their outputs for a whole cycle. The lane's inputs are driven and its outputs loaded as the block's ports are (section 11.3), except that its timing views are written without the driver.
 
 11.5 Crossing between the clocks
 --------------------------------
@@ -565,58 +570,109 @@ A path between ``clk`` and ``axi_clk`` is timed over one ``clk`` period for setu
 12.1 Outline and regions
 ------------------------
 
-The block is a 2:1 rectangle laid out along the data flow. One row of lanes stands between a south strip, which carries fill and probes east from the streamer, and a north strip, which carries results east to the MAC array. The regions of the provisional floorplan are listed below.
+The block is a 2:1 rectangle laid out along the data flow. One row of lanes stands between a south strip, which carries fill and probes east from the streamer, and a north strip, which carries results east to the MAC array. The outline is 654.048 x 326.7 um (aspect ratio 2.002), derived in section 2, and the core lies 1.08 um inside the die edge. Its regions are listed below.
 
-===========  ===============================  ================================================================
-Region       Place (um)                       Content
-===========  ===============================  ================================================================
-Outline      620 x 310
-West strip   x 0 to 14                        streamer port registers, credit manager
-South strip  y 0 to 36                        fill and probe buses with the fill repeater registers, core
-                                              reset synchronizer and reset tree
-Keep-out     x 194.5 to 219.5, y 5.5 to 30.5  thermal and process monitor, placement blockage and M1 to M5
-                                              routing blockage
-Lane row     x 14 to 604, y 36 to 262         ``u_lane_0`` at the west end to ``u_lane_7`` at the east end, 72
-                                              um wide and 2 um apart
-North strip  y 262 to 310                     result buses with repeaters, counters, AXI slave and its reset
-                                              synchronizer
-East strip   x 604 to 620                     east result queues
-===========  ===============================  ================================================================
+===========  ====================================  ================================================================
+Region       Place (um)                            Content
+===========  ====================================  ================================================================
+West strip   x 0 to 14.256                         streamer port registers, credit manager, west reset
+                                                   synchronizer copy
+South strip  y 0 to 36.18                          fill and probe buses with the fill repeater registers, core
+                                                   reset synchronizer and reset tree
+Keep-out     x 194.5 to 219.5, y 5.5 to 30.5       thermal and process monitor, placement blockage and M1 to M5
+                                                   routing blockage
+Lane row     x 14.256 to 638.064, y 36.18 to       ``u_lane_0`` at the west end to ``u_lane_7`` at the east end,
+             279.18                                76.464 um wide and 1.728 um apart
+North strip  y 279.18 to 326.7                     result buses with repeaters, counters, AXI slave and its reset
+                                                   synchronizer
+East strip   x 638.064 to 654.048                  east result queues, each with its reset synchronizer copy
+===========  ====================================  ================================================================
 
-The keep-out lies in the south half, with its center 207 um from the west edge (a third of the way in), and below ``u_lane_2``. Fill and probe buses cross it on M6 and M7 or run around it. The 5.5 um between the keep-out and the lane row keep the south pins of ``u_lane_2`` reachable on M4 and M5. The gaps between lanes (2 um) are within the specification's limit of 12 um.
+Lane *i* stands at x = 14.256 + 78.192\ *i* um. No lane is mirrored, so every copy presents the same pins on the same tracks. The strips are not fenced. During global placement every register that a port reaches through buffers or inverters alone is held 3 um inside its pin, so that it ends near the pin (section 11.3), and the rest of each strip's logic is placed by timing.
+
+The keep-out lies in the south half, with its centre 207 um from the west edge (32% of the width), under ``u_lane_2`` (x 170.64 to 247.104). The rows are cut around it with 1.08 um to spare on each side (x 193.42 to 220.58, y 4.42 to 31.58), because tap and endcap cells follow the rows and not the blockage. The 5.68 um between the keep-out and the lane row keep the south pins of ``u_lane_2`` reachable on M4 and M5, which matters because that lane's clock, reset and scan pins stand right above the keep-out (x 207.8 to 209.8 um). Fill and probe buses cross the keep-out on M6 and M7 or run around it. The gaps between lanes (1.728 um) are within the specification's limit of 12 um.
 
 12.2 Strip heights
 ------------------
 
-The strips are as tall as their routing needs. The load at the densest cross-section of each strip is estimated below, against the horizontal tracks of M4 (48 nm) and M6 (64 nm) before power straps. Over the keep-out the fill bus carries 267 shared bits and a valid for each of the five lanes east of it (``u_lane_3`` to ``u_lane_7``), and those lanes send their credit and ``probe_room`` west.
+The strips are as tall as their routing needs. The load at the densest cross-section of each strip is estimated below for the built heights, against the tracks of the layers that run along the strip and before power straps. Horizontal tracks are 48 nm apart on M4 and 64 nm on M6, and vertical tracks 36 nm on M3, 48 nm on M5 and 64 nm on M7. Over the keep-out the fill bus carries 267 shared bits and a valid for each of the five lanes east of it (``u_lane_3`` to ``u_lane_7``), and those lanes send their credit and ``probe_room`` west. Where the lane row ends (y 279.18), the east strip carries down the results and ``res_credit`` of every port that lies below it (section 12.4).
 
-=============================  =====================================================  ==========================================================  ===
-Cross-section                  Signals                                                Tracks                                                      Use
-=============================  =====================================================  ==========================================================  ===
-South strip over the keep-out  438 (fill 272, probe 91, credit 70, ``probe_room`` 5)  791 (M6 over 36 um, M4 over the 11 um beside the keep-out)  55%
-North strip at the east end    744 (results 736, ``res_credit`` 8)                    1,750 (M4 and M6 over 48 um)                                43%
-=============================  =====================================================  ==========================================================  ===
+=================================  ==========================================  ==============================================  ===
+Cross-section                      Signals                                     Tracks                                          Use
+=================================  ==========================================  ==============================================  ===
+South strip over the keep-out      438 (fill 272, probe 91, credit 70,         797 (M6 over 36.18 um, M4 over the 11.18 um     55%
+                                   ``probe_room`` 5)                           beside the keep-out)
+North strip at the east end        744 (results 736, ``res_credit`` 8)         1,732 (M4 and M6 over 47.52 um)                 43%
+East strip at the lane row's top   about 600 (93 for each of the six ports     1,026 (M3, M5 and M7 over 15.984 um)            58%
+                                   below it and part of a seventh)
+=================================  ==========================================  ==============================================  ===
 
-The south strip is the tighter, because M4 is blocked over the keep-out. The strip heights are kept when the lane is resized, since they depend on the buses and not on the lane.
+The built heights are the planned 36 and 48 um set on the row-pair grid, so the uses stay at the planned 55% and 43%. The strips' own M6 straps take about 12% of M6, which brings the south strip to 60%. The south strip is tighter than the north one, because M4 is blocked over the keep-out. The east strip's bus is the densest of all. M5 and M7 alone give it 582 tracks, so part of it must use M3 beside the queues' cells or cross ``u_lane_7`` on M7. The top has not been routed, so these uses are estimates.
 
 12.3 Lane
 ---------
 
-The provisional lane is 72 x 226 um, and its final size is set from the first synthesis (section 2). Its regions are listed below.
+The lane is 76.464 x 243.0 um with its core 1.08 um inside the die edge. Its regions are listed below in the lane's own coordinates.
 
 =================  ========================================  ================================================================
 Region             Place in the lane (um)                    Content
 =================  ========================================  ================================================================
-Full-width region  y 0 to 58                                 fill writer, pointer table, probe queue
-Coordinate banks   y 58 to 142, at the west and east edges   bank 0 and bank 1, the west one mirrored
-Value banks        y 142 to 226, at the west and east edges  bank 0 and bank 1, the west one mirrored
-Logic column       38 um wide between the banks              search unit between the coordinate banks, value select and
-                                                             output queue between the value banks
+Full-width region  y 1.08 to 72.84                           fill writer, pointer table, probe queue
+Coordinate banks   y 72.84 to 156.84, x 1.08 to 17.8 and     bank 0 at the west edge, mirrored, and bank 1 at the east edge
+                   58.664 to 75.384
+Value banks        y 157.92 to 241.92, same x                bank 0 at the west edge, mirrored, and bank 1 at the east edge
+Logic column       x 17.8 to 58.664 (40.864 wide), y 72.84   search unit between the coordinate banks, value select and
+                   to 241.92                                 output queue between the value banks
 =================  ========================================  ================================================================
 
-The west banks are mirrored so that the pins of all four face the logic column. Two banks and the column take 2 x 16.72 + 38 = 71.4 um of the lane's 72 um. Fill, probe, credit, clock, reset and scan pins are on the lane's south edge on M5, and result and status pins on its north edge.
+The macro's pins lie on its west side, so the west banks are mirrored and the pins of all four face the logic column. The coordinate banks stand 1.08 um (four rows) below the value banks. Abutted, the value banks' lowest M4 pins touched the coordinate banks' M4 obstruction and broke the M4 spacing rule on both sides of the first routed lane, and with the gap the router found no violation in the routed lane (Yarrow-SFB Lane Route, sections 1 and 2). The standard cells are placed without region constraints.
 
-12.4 Routing layers
+The routed lane holds 3,872 um² of cells, 69 um² of taps (2,362) and 5,618 um² of banks in its 17,895 um² core, which is 53.4% against the specification's 53%.
+
+12.4 Pin placement
+------------------
+
+The pins of a span stand at even spacing in the order listed, from south to north or from west to east, each on the nearest track of its layer, and a span must give every pin at least two tracks. The top's pins are listed below.
+
+=====  =====  =================================  ==================================================  ====  ========
+Edge   Layer  Span (um)                          Ports                                               Pins  Pitch
+=====  =====  =================================  ==================================================  ====  ========
+West   M4     y 2.0 to 90.0                      ``fill_*``                                          271   0.325 um
+West   M6     y 2.0 to 90.0                      ``probe_*``                                         92    0.957 um
+West   M4     y 92.0 to 150.0                    ``credit_valid``, ``credit_count``                  112   0.518 um
+East   M4     y 130.0 to 316.0                   ``res_valid[i]``, ``res_ready[i]`` and lane *i*'s   744   0.25 um
+                                                 ``res_data``, lane 7 at the south end to lane 0
+                                                 at the north end
+North  M5     x 400.0 to 500.0                   ``axi_clk``, ``axi_rst_n``, then ``s_axi_*`` by     108   0.926 um
+                                                 channel (AW, W, B, AR, R)
+South  M5     32 um under each lane, from x      ``scan_in`` and ``scan_out`` of each lane's         64    4.0 um
+              34.3, 112.4, 172.6, 268.8, 347.0,  four chains
+              425.2, 503.4, 581.6 (20 um under
+              lane 2)
+South  M5     x 315.0 to 337.0                   ``scan_in[36:32]``, ``scan_en``, ``clk``,           13    1.69 um
+                                                 ``rst_n``, ``scan_out[36:32]``
+=====  =====  =================================  ==================================================  ====  ========
+
+Each span stands beside the logic that it serves. The fill and probe pins lie at the south end of the west edge, beside the south strip that carries both buses east, and the probe pins take a second layer over the same span. The credit pins lie just north of them, where the credit routes from the lanes' south edges come up the west strip. The result ports take the north part of the east edge in reverse lane order, so the results of ``u_lane_0``, which come out of its north edge at the far west, take the north strip alone, and the lanes nearer the east edge take the longer runs down the east strip. The AXI pins lie beside the AXI slave in the north strip. The scan ports of each lane stand under it, those of ``u_lane_2`` west of the keep-out, and the core clock, reset and the top's own chains are at the middle of the south edge.
+
+The first top placements had the result ports over y 40 to 316 of the east edge with lane 0 at the south end, and the credit pins over y 100 to 316 of the west edge. Their routes crossed the lane row, where no repeater can stand, and the top missed 937 ps by 188 ps. With the order above it met 937 ps at placement (Yarrow-SFB Top Placement, sections 5 and 6).
+
+The lane's pins are all on M5 and are listed below, in the lane's own coordinates.
+
+=====  ===============  ================================================================  ====  =========
+Edge   Span (um)        Ports                                                             Pins  Pitch
+=====  ===============  ================================================================  ====  =========
+South  x 1.5 to 37.2    ``credit_valid``, ``credit_count``, ``probe_room``, the probe     182   0.196 um
+                        inputs, the fill controls, ``fill_data[63:0]``
+South  x 37.2 to 39.2   ``scan_in``, ``clk``, ``rst_n``, ``scan_en``, ``scan_out``        11    0.182 um
+South  x 39.2 to 75.0   ``fill_data[255:64]``                                             192   0.186 um
+North  x 20.8 to 56.6   ``stall``, ``fill_error``, ``res_credit``, ``res_valid``,         95    0.377 um
+                        ``res_data``
+=====  ===============  ================================================================  ====  =========
+
+The south pins lie under the full-width region that holds the fill writer, probe queue and credit register, with credit and probes at the west end, toward the credit manager. The north pins lie over the logic column between the value banks, where the value select and output queue stand.
+
+12.5 Routing layers
 -------------------
 
 Routing is shared between the levels as listed below.
@@ -634,6 +690,9 @@ Top    M1 to M7       M8 and M9 mesh, stepping down through M7 onto the lanes' M
 13. Power grid and IR drop
 ==========================
 
+13.1 Shares and load
+--------------------
+
 The static IR drop limit of 3% of the supply on each rail is shared between the levels, because their drops add. The split and its value at the SS supply of 0.63 V are given below.
 
 =====  =====  ==============
@@ -644,9 +703,47 @@ Top    2.25%  14.2 mV
 Total  3%     18.9 mV
 =====  =====  ==============
 
-The mesh is sized from the SRAM band, the densest power in the block. Every SRAM is taken at 5 mW, so a lane's four draw 20 mW and the block's 32 draw 160 mW (254 mA at 0.63 V). Over the band from y 58 to 226 of the lane row (620 x 168 um) this is 1.54 W/mm², or 1.61 W/mm² over one lane's 74 um pitch, before any logic. The logic's power comes from the workload's activity and is set from the first synthesis (section 2).
+The mesh is sized from the SRAM band, the densest power in the block. Every SRAM is taken at 5 mW, so a lane's four draw 20 mW and the block's 32 draw 160 mW (254 mA at 0.63 V). The banks of the lane row stand from y 109.02 to 278.1, so over the row's 623.8 um this is 1.52 W/mm² before any logic.
 
-IR analysis feeds the top at the chip's bumps, one for each rail every 50 um in x and y, which gives 72 bumps for each rail over the outline. Each bump is modelled as source points spread over the M9 straps under its 16 um pad, because a single point at the bump center crowds the current into one node and overstates the drop. A first IR run on the floorplan's grid, at both levels, comes before placement work.
+13.2 Grids
+----------
+
+The straps of both levels are listed below. From M5 up each layer carries a VSS and a VDD strap side by side, and the pitch is that of the pairs.
+
+=======  ================================================  ================================================================
+Layer    Lane                                              Top
+=======  ================================================  ================================================================
+M1, M2   rails 0.018 um wide along the rows                the same, in the strips
+M5       0.12 um every 5.4 um, and over each bank every    0.12 um every 5.4 um, in the strips
+         2.7 um onto the bank's M4 supply stripes
+M6       0.288 um every 5.4 um, the lane's supply pins     0.288 um every 5.4 um, in the strips
+M7                                                         0.544 um every 9.774 um (an eighth of the lane pitch), with a
+                                                           pair on each lane's centre line, VSS west and VDD east
+M8                                                         1.6 um every 12.5 um, on the bump rows
+M9                                                         1.6 um every 12.5 um, on the bump columns
+=======  ================================================  ================================================================
+
+M8 and M9 carry no signals, so their pairs stand every 12.5 um. A pair runs along every row (M8) and column (M9) of bumps, VSS just below or west of the bump's centre and VDD just above or east of it, so each pad lies over the crossing of its own net's M8 and M9 straps. The analysis takes a lane's current at the middle of each of its M6 supply pins, so an M7 pair runs along each lane's centre line, and the M7 pitch divides the lane pitch so that every lane sees the same straps. The top's M7 straps cross the lanes' M6 pins and connect to them through V6 arrays. The V6 and V8 arrays use cut pitches of 0.078 and 0.114 um, because the default pitch breaks the DRC deck's cut spacing.
+
+13.3 Bump model
+---------------
+
+IR analysis feeds the top at the chip's bumps, one for each rail every 50 um in x and y. The VSS lattice is offset from the VDD lattice by 25 um in both directions, and the whole is centred on the die, which gives 91 VDD and 78 VSS bumps over the outline. Each bump has a 16 um pad, and the analysis holds the strap of the pad's own net at the supply over the full 16 um, through one source point every strap width (1,690 points in all). A single point at the bump centre would crowd the current into one node and overstate the drop. The lattice's place on the die is an assumption that chip integration must confirm. The lane is fed over its M6 supply pins.
+
+13.4 First figures
+------------------
+
+The first IR analysis was run on the placed databases of both levels, before the clock tree and routing, with the activity of the workload run at 937 ps. Each SRAM drew its Liberty power (3.0 mW) plus the specification's 5 mW, so a lane drew 35.0 mW, of which 3.0 mW was its cells, and the block 284.8 mW, of which 4.8 mW was the top's own cells. Parasitics were estimated and the SRAM's power comes from its typical-only view, so every figure below is an estimate. The worst drop on each rail is given below.
+
+=====  ===============  ===============  ================================================================
+Level  VDD              VSS              Worst place
+=====  ===============  ===============  ================================================================
+Lane   1.60 mV (0.25%)  1.99 mV (0.32%)  probe and fill input buffers in the lowest rows
+Top    8.89 mV (1.41%)  8.62 mV (1.37%)  ``u_lane_5`` (VDD) and ``u_lane_4`` (VSS), which have no bump
+                                         column of their net near their centre line
+=====  ===============  ===============  ================================================================
+
+Both levels are within their shares. The routed lane, at 36.5 mW, drops 2.7 mV (0.43%) in the sign-off analysis (Yarrow-SFB Lane Route, section 2), an estimate for the same reason, and with the top's 1.41% the two levels add to 1.84%. The lane meets its share because its registers are gated. With every register clocked in every cycle it would draw 56.2 mW and drop 0.79%. M5 straps every 2.7 um are the first remedy if a lane comes near its share. The top's share leaves room for lanes of up to about 55 mW.
 
 =======================
 14. Clock tree and scan
@@ -657,21 +754,28 @@ IR analysis feeds the top at the chip's bumps, one for each rail every 50 um in 
 
 The top's core tree runs from ``clk`` on the south edge to the clock pins of the lanes and to the strips' registers. It is balanced to the lanes' insertion delay taken from their timing views. The SRAM clock pins are on the register tree of the lane, not on a separate macro tree. ``axi_clk`` enters on the north edge beside the AXI slave and has a small tree of its own, balanced to the core tree at the crossing registers (section 11.5).
 
+The routed lane's tree reaches its registers in 319 ps on average at SS (189 ps at FF), with 79.6 ps of skew, and its SS timing view carries clock paths of 181.3 to 308.6 ps from the lane's clock pin. The tree builder clocks each bank 54 to 64 ps ahead of the registers that drive it, and the worst hold path of the routed lane, a bank's write data at FF, has 0.8 ps of margin. The top's tree has not been built yet.
+
 14.2 Scan
 ---------
 
 Every flop except the reset synchronizers is a scan flop, and no chain ends on a synchronizer. The chains are listed below, in the order of their bits in ``scan_in`` and ``scan_out``.
 
-========================  =====================  ===========  ================================================================
-Chains                    Bits                   Clock        Length
-========================  =====================  ===========  ================================================================
-4 in each lane *i*        [4\ *i* + 3 : 4\ *i*]  ``clk``      a quarter of the lane's scan flops, set from the first synthesis
-                                                              (section 2)
-4 top core-domain chains  [4N + 3 : 4N]          ``clk``      set from the first synthesis (section 2)
-1 AXI chain               [4N + 4]               ``axi_clk``  set from the first synthesis (section 2)
-========================  =====================  ===========  ================================================================
+========================  =====================  ===========  =============================================  =======
+Chains                    Bits                   Clock        Length                                         Inverts
+========================  =====================  ===========  =============================================  =======
+4 in each lane *i*        [4\ *i* + 3 : 4\ *i*]  ``clk``      1,101 flops each, as stitched in the routed    yes
+                                                              lane
+4 top core-domain chains  [4N + 3 : 4N]          ``clk``      994 flops each, counted from the top's         no
+                                                              netlist
+1 AXI chain               [4N + 4]               ``axi_clk``  106 flops, counted from the top's netlist      no
+========================  =====================  ===========  =============================================  =======
 
-The scan ports stand in the RTL, tied to 0, and the chains are stitched by location after placement. Clock gates are ``ICGx*`` cells behind ``sfb_clock_gate`` with SE on ``scan_en``, so every gated flop shifts in ``shift`` mode. At most 32% of the cells of each level may be SLVT. The base revision is closed with about 20% SLVT cells, to leave room for the ECO revision.
+The scan ports stand in the RTL, tied to 0, and the chains are stitched by location after placement. Each scan flop is assigned to the domain of the clock port that its clock pin reaches through clock gates and buffers. The reset synchronizers' flops stay off the chains, and so does the first stage of the two-flop synchronizer, whose scan input is tied to its own data input so that the crossing behaves in shift mode as in functional mode. Within a domain, the flops of each clock gate's branch are taken together, branch after branch from south to north by the branch's centre, and each branch is walked in rows of alternate direction, with a row height of sqrt(2\ *A*/*n*) for *n* flops over an area *A* (at least 1.08 um). The domain's sequence is then cut into its chains in equal parts, which differ by at most one flop. A shift path therefore crosses between gated branches of the tree only where a chain moves on to the next gate. Every scan port gets a ``BUFx2`` at its pin.
+
+The top's counts follow from its synthesized netlist, which holds 3,976 core-domain scan flops and 106 on ``axi_clk`` (the AXI slave's 105 and the second stage of the synchronizer of the core reset). The top has not been stitched yet. The ASAP7 scan flop has only an inverted output, so a chain of odd length returns its ``scan_in`` data inverted at ``scan_out``.
+
+Clock gates are ``ICGx*`` cells behind ``sfb_clock_gate`` with SE on ``scan_en``, so every gated flop shifts in ``shift`` mode. At most 32% of the cells of each level may be SLVT. The base revision is closed with about 20% SLVT cells, to leave room for the ECO revision.
 
 ================
 15. ECO revision

@@ -21,9 +21,9 @@ inserted 7,565 buffers.
 2. Port registers held at their pins (T2)
 =========================================
 
-The result queues were held in a region over the east strip during global placement, and every
-register that a port reaches through buffers alone was held 3 um inside its pin (1,225 registers),
-then released for legalization, followed by the setup repair of the placement stage. The result
+Every register that a port reaches through buffers alone was held 3 um inside its pin (1,225
+registers) during global placement, then released for legalization, followed by the setup repair
+of the placement stage. The result
 ports then met their budget, and the worst paths moved to the reset synchronizer's output, which is
 ANDed into every ready and valid port on all three edges:
 
