@@ -12,6 +12,7 @@ all: test
 
 include flow/flow.mk
 -include flow/backend.mk
+include flow/signoff.mk
 
 # ============================================================================
 # Function

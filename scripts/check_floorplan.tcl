@@ -3,26 +3,13 @@
 # ============================================================================
 
 source flow/setup.tcl
+source scripts/check_common.tcl
 read_db $build/placed.odb
 
 set db     [ord::get_db]
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die    [$block getDieArea]
-set failed 0
-
-proc verdict {ok item detail} {
-    global failed
-    if {!$ok} {
-        incr failed
-    }
-    puts [format "%-5s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
-}
-
-proc um {value} {
-    global micron
-    return [expr {$value / double($micron)}]
-}
 
 # ----------------------------------------------------------------------------
 # Faults for the check's own test
@@ -154,18 +141,6 @@ set sides {
     sfb       east   {res_*}
     sfb       north  {s_axi_* axi_clk axi_rst_n}
     sfb       south  {clk rst_n scan_*}
-}
-
-proc pin_edge {term} {
-    global die
-    foreach pin [$term getBPins] {
-        set box [$pin getBBox]
-        if {[$box yMin] == [$die yMin]} { return south }
-        if {[$box yMax] == [$die yMax]} { return north }
-        if {[$box xMin] == [$die xMin]} { return west }
-        if {[$box xMax] == [$die xMax]} { return east }
-    }
-    return none
 }
 
 set wrong {}

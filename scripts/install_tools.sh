@@ -16,7 +16,7 @@ fi
 
 # Tools of the machine image
 missing=0
-for tool in signoff verilator iverilog yosys openroad klayout; do
+for tool in signoff verilator iverilog yosys openroad sta klayout; do
     if ! command -v "$tool" >/dev/null; then
         echo "install_tools: $tool is not on PATH" >&2
         missing=1

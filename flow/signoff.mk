@@ -1,0 +1,138 @@
+# ============================================================================
+# signoff.mk: sign-off of both levels and the project's own checks
+# ============================================================================
+
+# Included after flow/flow.mk and flow/backend.mk, whose build folders and
+# final files it uses. The checks write their logs in each level's logs/.
+
+# A check that hangs fails at its time-out
+CHECK_RUN := timeout 1800 openroad -exit -no_init -threads 1
+STA_RUN   := timeout 3600 sta -no_init -exit
+SCAN_RUN  := timeout 1800 python3 scripts/scan_shift_sim.py
+
+.PHONY: signoff signoff-lane signoff-top own-checks own-check-faults \
+        scan-shift-lane scan-shift-top check-targets-lane check-targets-top flat-timing
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+scan-shift-lane: $(LANE)/6_final.v
+	DESIGN=sfb_lane $(SCAN_RUN)
+
+scan-shift-top: $(TOP)/6_final.v $(LANE)/6_final.v
+	DESIGN=sfb $(SCAN_RUN)
+
+# ----------------------------------------------------------------------------
+# Targets on the routed databases
+# ----------------------------------------------------------------------------
+
+check-targets-lane: $(LANE)/6_final.odb
+	DESIGN=sfb_lane $(CHECK_RUN) scripts/check_targets.tcl
+
+check-targets-top: $(TOP)/6_final.odb $(LANE)/6_final.odb
+	DESIGN=sfb $(CHECK_RUN) scripts/check_targets.tcl
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# One session for each mode and corner. Every session runs and prints its
+# figures before the target fails.
+FLAT_RUNS := func:slow func:fast shift:slow shift:fast
+
+flat-timing: $(TOP_FINAL) $(LANE_FINAL)
+	@mkdir -p $(TOP)/logs
+	@status=0; \
+	 for run in $(FLAT_RUNS); do \
+	     log=$(TOP)/logs/flat_timing_$${run/:/_}.log; \
+	     MODE=$${run%:*} CORNER=$${run#*:} $(STA_RUN) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	     if grep -q 'flat timing, mode' $$log; then sed -n '/flat timing, mode/,$$p' $$log; \
+	     else grep '^FLAT TIMING' $$log || tail -5 $$log; fi; \
+	 done; \
+	 exit $$status
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+
+# Each fault must make its check fail on the item it spoils. A pair is
+# fault:item, and the item is a word of the check's failure line.
+SCAN_FAULTS        := tied_input:chain skipped_flop:chain
+LANE_TARGET_FAULTS := utilization:utilization slvt:slvt_share high_wire:routing_layers pin_edge:pin_edges
+TOP_TARGET_FAULTS  := slvt:slvt_share_total high_wire:routing_layers pin_edge:pin_edges \
+                      keepout_wire:keepout_routing keepout_size:keepout_place channel:channels
+FLAT_FAULTS        := lane_spef:unannotated cell_delay:setup
+
+fault = $(word 1,$(subst :, ,$(1)))
+item  = $(word 2,$(subst :, ,$(1)))
+
+# $(call must_fail,PAIR,LOG,COMMAND)
+define must_fail
+	@if $(3) > $(2) 2>&1; then echo "fault $(call fault,$(1)) was not caught"; exit 1; fi; \
+	 grep -m1 -E 'FAIL.*\b$(call item,$(1))\b' $(2) | sed 's/^/fault $(call fault,$(1)): /' | grep . \
+	    || { echo "fault $(call fault,$(1)) failed, but not on $(call item,$(1))"; tail -5 $(2); exit 1; }
+
+endef
+
+own-check-faults: $(LANE_FINAL) $(TOP_FINAL)
+	$(foreach pair,$(SCAN_FAULTS),$(call must_fail,$(pair),$(LANE)/logs/scan_shift_$(call fault,$(pair)).log,\
+	    DESIGN=sfb_lane SCAN_FAULT=$(call fault,$(pair)) $(SCAN_RUN)))
+	$(foreach pair,$(LANE_TARGET_FAULTS),$(call must_fail,$(pair),$(LANE)/logs/targets_$(call fault,$(pair)).log,\
+	    DESIGN=sfb_lane TARGETS_FAULT=$(call fault,$(pair)) $(CHECK_RUN) scripts/check_targets.tcl))
+	$(foreach pair,$(SCAN_FAULTS),$(call must_fail,$(pair),$(TOP)/logs/scan_shift_$(call fault,$(pair)).log,\
+	    DESIGN=sfb SCAN_FAULT=$(call fault,$(pair)) $(SCAN_RUN)))
+	$(foreach pair,$(TOP_TARGET_FAULTS),$(call must_fail,$(pair),$(TOP)/logs/targets_$(call fault,$(pair)).log,\
+	    DESIGN=sfb TARGETS_FAULT=$(call fault,$(pair)) $(CHECK_RUN) scripts/check_targets.tcl))
+	$(foreach pair,$(FLAT_FAULTS),$(call must_fail,$(pair),$(TOP)/logs/flat_timing_$(call fault,$(pair)).log,\
+	    MODE=func CORNER=slow FLAT_FAULT=$(call fault,$(pair)) $(STA_RUN) scripts/flat_timing.tcl))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Only SIGNOFF PASS is signed off: an open item exits 0 but fails here. The
+# verdict is read from the run's own report.
+# $(call signoff_run,NAME)
+define signoff_run
+	@mkdir -p build/logs
+	$(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) > build/logs/signoff_$(1).log 2>&1; \
+	 status=$$?; tail -40 build/logs/signoff_$(1).log; \
+	 verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	     build/signoff/$(1)/report.json 2>/dev/null); \
+	 echo "$(1): signoff exit $$status, verdict $${verdict:-none}"; \
+	 test $$status -eq 0 -a "$$verdict" = PASS
+endef
+
+# The lane is run whole before the top, whose levels check reads its report
+signoff-lane: $(LANE_FINAL) $(LANE_HANDOFF)
+	$(call signoff_run,sfb_lane)
+
+signoff-top: $(TOP_FINAL)
+	$(call signoff_run,sfb)
+
+own-checks: scan-shift-lane check-targets-lane scan-shift-top check-targets-top flat-timing
+
+# Every level from its sources to GDS, lane first, then both sign-off runs and
+# the own checks. A check runs even when an earlier one failed, and the
+# target fails if any did. Without a lane there is nothing to judge; without
+# a top, its checks are counted as failed.
+LANE_STEPS := signoff-lane scan-shift-lane check-targets-lane
+TOP_STEPS  := signoff-top scan-shift-top check-targets-top flat-timing
+
+signoff:
+	@mkdir -p build/logs
+	@$(MAKE) --no-print-directory lane-final lane-views || { echo "make signoff: the lane did not build"; exit 1; }; \
+	 failed=""; \
+	 for step in $(LANE_STEPS); do \
+	     $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	 done; \
+	 if $(MAKE) --no-print-directory top-final; then \
+	     for step in $(TOP_STEPS); do \
+	         $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	     done; \
+	 else \
+	     failed="$$failed top-final $(TOP_STEPS)"; \
+	 fi; \
+	 if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	 echo "make signoff: SIGNOFF PASS at both levels and every own check passed"
