@@ -134,6 +134,147 @@ for {set pass 0} {$pass < 20} {incr pass} {
         $pass [llength $ends] $setup_margin [llength $moves] [worst_slack -max -scene slow]]
 }
 
+# ----------------------------------------------------------------------------
+# Hold at the fast corner
+# ----------------------------------------------------------------------------
+
+# Hold is repaired before this stage on estimated parasitics, which read the
+# register tree about 11 ps slower at FF than extraction does but the banks'
+# own clock feeds about right. Each bank's lead over its write data registers
+# therefore shrinks once routed, and the write data pins were left with under
+# 1 ps. The target covers the 4 to 6 ps by which hold inside the lane reads
+# worse in flat timing, with 2 ps to spare.
+set hold_target 10.0
+
+proc slower_master {master} {
+    set name [$master getName]
+    if {![regexp {^(\w+)_ASAP7_75t_(SL|L)$} $name -> base flavor]} {
+        return ""
+    }
+    if {[string match {ICG*} $base]} {
+        return ""
+    }
+    set next [dict get {SL L L R} $flavor]
+    set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
+    return [expr {$slower eq "NULL" ? "" : $slower}]
+}
+
+proc worst_of {paths} {
+    if {![llength $paths]} {
+        return 1e9
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# Worst setup slack at SS of the paths that a cell launches, passes or captures
+proc setup_through {inst} {
+    set cell    [get_cells [$inst getName]]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set inputs  [get_pins -of_objects $cell -filter "direction == input"]
+    set through [worst_of [find_timing_paths -path_delay max -scenes slow -through $outputs]]
+    set into    [worst_of [find_timing_paths -path_delay max -scenes slow -to $inputs]]
+    return [expr {min($through, $into)}]
+}
+
+proc bank_slack {bank delay scene} {
+    set inputs [get_pins -of_objects [get_cells [$bank getName]] -filter "direction == input"]
+    return [worst_of [find_timing_paths -path_delay $delay -scenes $scene -to $inputs]]
+}
+
+# Bank feeds
+# A bank whose input hold is short takes the faster flavor on its own feed
+# buffers (clkbuf_BANK_k from the clock tree stage), which clocks it about 8 ps
+# earlier at FF. The coordinate banks' address pins close the window loop at
+# SS with a few ps, so a bank whose inputs then fall below the setup margin
+# keeps its feed.
+foreach bank [$block getInsts] {
+    if {[[$bank getMaster] getName] ne "fakeram_256x128"} continue
+    if {[bank_slack $bank min fast] >= $hold_target} continue
+
+    set base clkbuf_[string map {/ _} [$bank getName]]_
+    set feed {}
+    set net [[$bank findITerm clk] getNet]
+    while {1} {
+        set source ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source [$iterm getInst]
+            }
+        }
+        if {$source eq "" || ![string match $base* [$source getName]]} break
+        lappend feed $source
+        set net [[$source findITerm A] getNet]
+    }
+
+    set moved {}
+    foreach buffer $feed {
+        set faster [faster_master [$buffer getMaster]]
+        if {$faster ne ""} {
+            lappend moved [list $buffer [$buffer getMaster]]
+            $buffer swapMaster $faster
+        }
+    }
+    if {[bank_slack $bank max slow] < $setup_margin} {
+        foreach move $moved {
+            [lindex $move 0] swapMaster [lindex $move 1]
+        }
+        set moved {}
+    }
+    utl::info FLW 102 [format "%s: %d of %d feed buffers swapped, input hold %.1f ps at FF, setup %.1f ps at SS" \
+        [$bank getName] [llength $moved] [llength $feed] [bank_slack $bank min fast] [bank_slack $bank max slow]]
+}
+
+# Hold paths
+# Each pass takes the paths below the target and moves the first cell of
+# each data path, the launching register included, to the next slower
+# flavor. A swap that leaves a setup path through the cell under the setup
+# margin is undone, and the cell is not tried again.
+set refused {}
+for {set pass 0} {$pass < 10} {incr pass} {
+    set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 2000 \
+                  -endpoint_path_count 1 -slack_max $hold_target]
+    set moves {}
+    foreach end $ends {
+        set start [get_full_name [get_property $end startpoint]]
+        set on_data 0
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {!$on_data && [get_full_name $pin] ne $start} continue
+            set on_data 1
+            if {[$pin is_top_level_port]} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst in $refused} continue
+            if {[slower_master [$inst getMaster]] eq ""} continue
+            if {$inst ni $moves} {
+                lappend moves $inst
+            }
+            break
+        }
+    }
+    if {![llength $moves]} break
+
+    set masters_before [dict create]
+    foreach inst $moves {
+        dict set masters_before $inst [$inst getMaster]
+        $inst swapMaster [slower_master [$inst getMaster]]
+    }
+    set undone 0
+    foreach inst $moves {
+        if {[setup_through $inst] < $setup_margin} {
+            $inst swapMaster [dict get $masters_before $inst]
+            lappend refused $inst
+            incr undone
+        }
+    }
+    utl::info FLW 103 [format "pass %d: %d paths below %.1f ps at FF, %d cells swapped, %d undone, hold WNS %.1f ps" \
+        $pass [llength $ends] $hold_target [llength $moves] $undone [worst_slack -min -scene fast]]
+}
+set short [find_timing_paths -path_delay min -scenes fast -group_path_count 2000 \
+               -endpoint_path_count 1 -slack_max $hold_target]
+if {[llength $short]} {
+    utl::warn FLW 104 "[llength $short] endpoints stay below $hold_target ps of hold at FF"
+}
+
 set changes [open $reports/route_eco_swaps.rpt w]
 set swapped 0
 foreach inst [$block getInsts] {
@@ -145,7 +286,7 @@ foreach inst [$block getInsts] {
     }
 }
 close $changes
-utl::info FLW 100 "$swapped cells swapped to a faster threshold"
+utl::info FLW 100 "$swapped cells swapped to another threshold"
 
 # A swap speeds up every path through the cell, short ones too
 puts "\n== Slack after the swaps, extracted parasitics"

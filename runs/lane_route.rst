@@ -171,10 +171,105 @@ The DRC deck found no violation in 40 of the die's 200 windows, beside 12,887 ma
 that stock blocks also break. The figures of the passing run were recorded in the run figures file
 with ``--record``.
 
-4. Not done
+4. Hold margin at FF (R3)
+=========================
+
+R2 met hold at FF by 0.8 ps, and 46 endpoints, all bank write data pins, were within 8 ps. The
+lane needs more than the 4 to 6 ps by which hold inside a block reads worse in flat timing, so R3
+takes the worst hold margin at FF to at least 8 ps on R2's routed database. Scan stitching, the
+clock tree and routing were not run again.
+
+The loss comes from the parasitics that hold repair uses. On a global-route estimate redone from
+the database saved at global route, the value bank's write data had 16.3 ps, and extraction took
+15.5 ps of it. The estimate reads the gated register tree 23.8 ps slower at FF than extraction
+does, but the bank's own feed of five buffers on 60 um hops only 12.2 ps slower. The bank's lead over its write data
+registers therefore shrinks by about 11 ps once routed. The worst path at FF is listed below (ps).
+
+=====================================  ===================  =========
+Point                                  Global-route est.    Extracted
+=====================================  ===================  =========
+``g_write[1].data[63]`` clock pin      188.8                165.0
+Register output to ``wd_in[63]``       69.5                 65.6
+``u_value_bank_1`` clock pin           184.0                171.8
+Hold slack                             16.3                 0.8
+=====================================  ===================  =========
+
+The extracted leads of the banks over the mean of their source registers were 44, 40, 30 and
+21 ps at FF, against 66, 57, 55 and 40 ps at SS. The coordinate banks cannot take an earlier
+clock, because their address pins close the window loop at SS with 5.8 and 8.3 ps. A trial swap
+of their feeds took that to -5.1 ps.
+
+A hold step was therefore added to the routed-database ECO (``flow/route_eco.tcl``), after the
+setup swaps, and it works on the extracted parasitics by threshold swaps alone, so no wire
+changes. A bank whose input hold at FF is below 10 ps takes SLVT on its own feed buffers, unless
+its input setup at SS then falls below the 5 ps setup margin. Passes then move the first cell of
+every data path below 10 ps at FF, the launching register included, to the next slower
+threshold, and undo any swap that leaves a setup path through the cell below the margin. The
+stage log reads:
+
+.. code-block:: text
+
+   [INFO FLW-0102] u_coord_bank_0/u_macro: 0 of 3 feed buffers swapped, input hold 3.2 ps at FF, setup 5.8 ps at SS
+   [INFO FLW-0102] u_coord_bank_1/u_macro: 0 of 3 feed buffers swapped, input hold 7.6 ps at FF, setup 8.3 ps at SS
+   [INFO FLW-0102] u_value_bank_1/u_macro: 5 of 5 feed buffers swapped, input hold 8.9 ps at FF, setup 463.4 ps at SS
+   [INFO FLW-0103] pass 0: 93 paths below 10.0 ps at FF, 93 cells swapped, 0 undone, hold WNS 9.5 ps
+   [INFO FLW-0103] pass 1: 8 paths below 10.0 ps at FF, 7 cells swapped, 0 undone, hold WNS 9.5 ps
+   [WARNING FLW-0104] 1 endpoints stay below 10.0 ps of hold at FF
+
+The step swapped 105 cells: the five feed buffers of ``u_value_bank_1`` to SLVT (its clock moves
+from 171.8 to 163.7 ps at FF), 95 scan flops from LVT to RVT (93 of them the banks' write data
+registers) and five ``fill_data`` input buffers from LVT to RVT. The one endpoint left below
+10 ps is ``u_coord_bank_0`` ``wd_in[115]`` at 9.5 ps, whose path holds only RVT cells. The figures
+before and after the hold step are given below. Sign-off figures are from ``signoff run
+signoff/sfb_lane.toml``, and the stage figures from the ECO's own extraction, which sign-off
+matches.
+
+==============================  ===============  ===============
+Figure                          R2               R3
+==============================  ===============  ===============
+Setup WNS, SS (ps)              +5.4             +5.5
+Setup TNS, SS (ps)              0                0
+Setup WNS, TT (ps)              +106.0           +106.0
+Hold WNS, FF (ps)               +0.8             +9.5
+Hold WNS, TT (ps)               +17.2            +17.4
+Hold WNS, SS (ps)               +22.3            +22.3
+Endpoints below 8 ps, FF        46               0
+Endpoints below 12 ps, FF       235              96
+Cells swapped in the ECO        8                113
+SLVT cells                      466 (1.7%)       471 (1.7%)
+DRC violations                  0                0
+Power (mW)                      36.54            36.55
+==============================  ===============  ===============
+
+The shift mode gives the same hold figures at every corner. Of the 96 endpoints still below 12 ps
+at FF, 73 are bank write data pins, 22 scan inputs and one a flop's data input.
+
+``signoff run signoff/sfb_lane.toml --out build/signoff/sfb_lane.hold`` (12.1 minutes on 6 cores)
+ended in ``SIGNOFF PASS sfb_lane: 28 passed``, with frozen, antenna, rebuilt, levels, goals and
+faults not applicable. The stage times on 6 threads are listed below.
+
+===================  =========  ===========
+Stage                Time       Peak memory
+===================  =========  ===========
+Extraction for ECO   0.2 min    0.3 GB
+Route ECO            0.8 min    1.7 GB
+Finish, GDS          1.1 min    not measured
+Views, 3 corners     1.3 min    not measured
+===================  =========  ===========
+
+The flow files were brought to those of commit 22313ca before the run. Its placement, abstract
+and common stage files differ from those that built R2 only in the top's repair, the placed
+lane's timing model, the bump lattice and a ``global_connect`` at the end of placement, which
+routing repeats. The stages up to routing
+were therefore not run again (``make -o build/sfb_lane/5_route.odb``), and a plain ``make`` will
+rebuild the lane from its floorplan.
+
+5. Not done
 ===========
 
-The top was not routed, and no flat timing was run. The lane's hold at FF has 0.8 ps of margin, and
-29 bank write-data endpoints are within 6 ps, which is less than the 4 to 6 ps by which hold inside
-a block can read worse in flat timing. Scan shift was not simulated through the chains, since
-sign-off compares the netlist with ``scan_en`` at 0 only.
+The top was not routed, and no flat timing was run, so the lane's 9.5 ps at FF has not been
+compared with the lane's hold inside the top. Scan shift was not simulated through the chains,
+since sign-off compares the netlist with ``scan_en`` at 0 only. The setup swaps of the ECO look
+up cells by their database name, which carries escaped brackets, so cells with bus indices in
+their names are never chosen there. The hold step converts names through the timer and is not
+affected.
