@@ -10,10 +10,13 @@ package sfb_stimulus_pkg;
     // Fiber image
     // ========================================================================
 
+    // With pad_above, the padding of a short last beat carries coordinates just above the fiber's last one.
+    // Keys equal to them must still miss.
     class fiber_image;
         int        slot;
         int        coordinate[$];
         bit [15:0] value[$];
+        bit        pad_above;
 
         function new(int fiber_slot);
             slot = fiber_slot;
@@ -55,6 +58,8 @@ package sfb_stimulus_pkg;
             for (int j = 0; j < WORD_ENTRIES; j++) begin
                 if (j < count) begin
                     result.data[j] = {16'(coordinate[b * WORD_ENTRIES + j]), value[b * WORD_ENTRIES + j]};
+                end else if (pad_above && coordinate.size() > 0) begin
+                    result.data[j] = {16'(coordinate[coordinate.size() - 1] + 1 + j - count), 16'($urandom())};
                 end else begin
                     result.data[j] = $urandom();
                 end
@@ -88,7 +93,8 @@ package sfb_stimulus_pkg;
     // Same coordinates, own values, for another lane.
     function automatic fiber_image copy_fiber(fiber_image source);
         fiber_image image;
-        image = new(source.slot);
+        image           = new(source.slot);
+        image.pad_above = source.pad_above;
         foreach (source.coordinate[i]) begin
             image.coordinate.push_back(source.coordinate[i]);
             image.value.push_back(16'($urandom()));
@@ -126,6 +132,19 @@ package sfb_stimulus_pkg;
             if (positions[i] && next < keys.size()) begin
                 beat.key[i]       = 16'(keys[next]);
                 beat.key_valid[i] = 1'b1;
+                next++;
+            end
+        end
+        return beat;
+    endfunction
+
+    // Invalid key positions carry the given coordinates, which must neither hit nor give a value.
+    function automatic probe_beat_t with_decoys(probe_beat_t beat, int decoys[$]);
+        int next;
+        next = 0;
+        for (int i = 0; i < 4; i++) begin
+            if (!beat.key_valid[i] && next < decoys.size()) begin
+                beat.key[i] = 16'(decoys[next]);
                 next++;
             end
         end

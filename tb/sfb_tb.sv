@@ -1185,6 +1185,7 @@ module sfb_tb;
     function automatic void random_pass(int s, bit shrink, bit absent);
         int          keys[$];
         int          chunk[$];
+        int          decoys[$];
         int          low;
         int          high;
         int          lane;
@@ -1232,6 +1233,12 @@ module sfb_tb;
                 end
             end
             pass.push_back(make_probe_spread(chunk, positions, s, take_tag(), b == beats - 1, shrink));
+
+            // Some invalid keys carry coordinates of the fiber
+            if (image != null && $urandom_range(3) == 0) begin
+                random_keys(image, low, high, 4, decoys);
+                pass[b] = with_decoys(pass[b], decoys);
+            end
         end
 
         // Now and then a search pass carries a beat that breaks the key order or names another slot
@@ -1352,11 +1359,13 @@ module sfb_tb;
 
     // The same coordinates in every lane, so that one pass walks every lane alike.
     function automatic void fill_all_lanes(int slot, int count, int start, int gap_low, int gap_high);
-        fiber_image shape;
-        shape = make_fiber(slot, count, start, gap_low, gap_high);
+        fill_all_lanes_from(make_fiber(slot, count, start, gap_low, gap_high));
+    endfunction
+
+    function automatic void fill_all_lanes_from(fiber_image shape);
         for (int i = 0; i < NUM_LANES; i++) begin
-            lane_image[i][slot] = copy_fiber(shape);
-            push_fiber(i, lane_image[i][slot]);
+            lane_image[i][shape.slot] = copy_fiber(shape);
+            push_fiber(i, lane_image[i][shape.slot]);
         end
     endfunction
 
@@ -1482,13 +1491,23 @@ module sfb_tb;
     // ========================================================================
 
     task automatic test_latency();
-        int     keys[$];
-        longint from;
-        int     waited;
+        int         keys[$];
+        longint     from;
+        int         waited;
+        int         last;
+        fiber_image shape;
 
         for (int s = 0; s < 4; s++) begin
             fill_all_lanes(s, 64, 50 + 2000 * s, 6, 10);
         end
+
+        // Fibers of 2 and 8 words whose short last word is padded above the last coordinate
+        shape           = make_fiber(4, 12, 9000, 3, 7);
+        shape.pad_above = 1'b1;
+        fill_all_lanes_from(shape);
+        shape           = make_fiber(6, 60, 11000, 3, 7);
+        shape.pad_above = 1'b1;
+        fill_all_lanes_from(shape);
         wait_settled(4000);
         model.measure = 1'b1;
 
@@ -1513,6 +1532,20 @@ module sfb_tb;
         push_single(keys, 3, 1'b0, 1'b1);
         word_keys(lane_image[0][3], 1, keys);
         push_single(keys[3:3], 3, 1'b1, 1'b1);
+        wait_settled(1000);
+
+        // Fibers that end inside the window. Keys on the padding miss, and a closing shrink whose keys lie
+        // beyond the last coordinate frees the last two words together within the credit limit.
+        shape = lane_image[0][4];
+        last  = shape.coordinate[shape.size() - 1];
+        push_single('{shape.coordinate[9], last + 1, last + 3}, 4, 1'b1, 1'b0);
+        wait_settled(1000);
+        push_single('{last + 2, last + 9}, 4, 1'b1, 1'b1);
+        wait_settled(1000);
+        shape = lane_image[0][6];
+        last  = shape.coordinate[shape.size() - 1];
+        push_walk(shape, 0, 6, 1, 1'b1, 1'b0, 0);
+        push_single('{last + 4, last + 9}, 6, 1'b1, 1'b1);
         wait_settled(1000);
         model.measure = 1'b0;
 
@@ -1894,7 +1927,10 @@ module sfb_tb;
     endtask
 
     task automatic test_walk();
-        int slot;
+        int         slot;
+        int         keys[$];
+        longint     when;
+        fiber_image shape;
 
         fill_all_lanes(0, 512, 20, 1, 6);
         wait_fill_done(1000);
@@ -1948,6 +1984,37 @@ module sfb_tb;
         walk_at_rate(lane_image[0][3], 64, 1'b1, "shrink walk");
         push_walk(lane_image[0][4], 0, 0, 1, 1'b1, 1'b1, 0);
         push_walk(lane_image[0][5], 0, 0, 1, 1'b1, 1'b1, 0);
+        wait_settled(1000);
+        check_all_credit_back();
+        check_lane_registers(1'b1);
+
+        // Each lane filled a word a cycle while one-beat passes start beside it, 1 to 3 cycles apart. A pass
+        // start reads both banks and so holds a buffered word, and the next word for that bank must then be
+        // written before the new window advances into it. The probed fibers start in different banks and their
+        // keys end in the second or third word. Walking the filled fiber afterwards shows that no word was lost.
+        fill_all_lanes(6, 24, 500, 2, 6);
+        fill_all_lanes(8, 24, 700, 2, 6);
+        wait_fill_done(400);
+        lead();
+        shape = make_fiber(7, 512, 2000, 1, 4);
+        for (int i = 0; i < NUM_LANES; i++) begin
+            lane_image[i][7] = copy_fiber(shape);
+            push_fiber(i, lane_image[i][7]);
+            when = edge_now + 4;
+            for (int p = 0; p < 24; p++) begin
+                slot = (p / 6) % 2 == 0 ? 6 : 8;
+                word_keys(lane_image[0][slot], 1 + p / 12, keys);
+                push_probe(make_probe(keys, slot, take_tag(), 1'b1, 1'b0), when);
+                when += 1 + p % 3;
+            end
+            wait_fill_done(200);
+            wait_settled(500);
+        end
+        lead();
+        push_walk(shape, 0, shape.beats() - 1, 1, 1'b0, 1'b1, 0);
+        push_walk(lane_image[0][6], 0, 0, 1, 1'b1, 1'b1, 0);
+        push_walk(lane_image[0][8], 0, 0, 1, 1'b1, 1'b1, 0);
+        push_walk(shape, 0, 0, 1, 1'b1, 1'b1, 0);
         wait_settled(1000);
         check_all_credit_back();
         check_lane_registers(1'b1);
@@ -2593,6 +2660,17 @@ module sfb_tb;
         push_single(keys, 0, 1'b1, 1'b0);
         wait_settled(200);
 
+        // Invalid keys that equal coordinates in the window give neither a hit nor a value
+        push_probe(with_decoys(make_probe_spread('{shape[0].coordinate[2]}, 4'b0100, 0, take_tag(), 1'b0, 1'b0),
+                               '{shape[0].coordinate[0], shape[0].coordinate[1], shape[0].coordinate[9]}), 0);
+        push_probe(with_decoys(make_probe_spread('{shape[0].coordinate[17], shape[0].coordinate[21]}, 4'b1010, 0,
+                                                 take_tag(), 1'b0, 1'b0),
+                               '{shape[0].coordinate[16], shape[0].coordinate[19]}), 0);
+        push_probe(with_decoys(make_probe_spread('{}, 4'b0000, 0, take_tag(), 1'b1, 1'b0),
+                               '{shape[0].coordinate[20], shape[0].coordinate[22], shape[0].coordinate[23],
+                                 shape[0].coordinate[24]}), 0);
+        wait_settled(200);
+
         // Fiber change inside a pass, and as the pass's last beat
         word_keys(shape[0], 0, keys);
         push_single(keys, 0, 1'b0, 1'b0);
@@ -2617,8 +2695,11 @@ module sfb_tb;
 
             lane_image[i][3] = copy_fiber(shape[3]);
             push_fill(lane_image[i][3].beat(i, 0), 1'b0, 3, 0);
+
+            // A beat for another slot, in odd lanes with fill_last, leaves the open fiber alone
             beat       = lane_image[i][3].beat(i, 1);
             beat.fiber = 4'd4;
+            beat.last  = 1'(i % 2);
             push_fill(beat, 1'b1, NO_SLOT, 0);
             beat       = lane_image[i][3].beat(i, 1);
             beat.count = 4'(9 + i % 7);
