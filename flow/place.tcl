@@ -84,6 +84,17 @@ set place_density [dict get {sfb_lane 0.60 sfb 0.55} $design]
 
 global_placement -timing_driven -routability_driven \
     -density $place_density -pad_left 1 -pad_right 1
+
+# A floorplan region guides global placement only. The buffers that repair
+# adds inside it are not members, and legalization could not move them out
+# far enough, so the regions are removed once their cells are placed.
+foreach group [[ord::get_db_block] getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+    utl::info FLW 41 "region [$region getName] released after global placement"
+    odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
