@@ -29,6 +29,7 @@ T4     sfb       e9f85f8, lane model without tree path   placement  -187.5     -
 T5     sfb       7465597, repeats every 110 um           placement  -188.3     -17,953     +12.3      n/a       n/a  152,650, 72%
 T6     sfb       b8f886a, result and credit pins moved   placement  +0.3       0           +12.3      n/a       n/a  152,590, 72%
 T7     sfb       5987234, mesh on the bump lines         placement  -1.5       -1.5        +12.3      n/a       n/a  152,583, 72%
+T8     sfb       5ae4193, queues guided to the east      placement  +0.9       0           +12.3      n/a       n/a  152,606, 72%
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records

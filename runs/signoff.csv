@@ -8,10 +8,10 @@ sfb_lane,core_area_um2,17895.4
 sfb_lane,die_area_um2,18580.8
 sfb_lane,excepted_endpoints,0
 sfb_lane,exceptions,1
-sfb_lane,hold_slack_ns,0.000806
+sfb_lane,hold_slack_ns,0.009465
 sfb_lane,period_ns,0.937
-sfb_lane,power_mw,36.5396
-sfb_lane,setup_slack_ns,0.005382
+sfb_lane,power_mw,36.5483
+sfb_lane,setup_slack_ns,0.006186
 sfb_lane,synth_cells,24327
 sfb_lane,timed_endpoints,19070
-sfb_lane,wire_length_um,216209
+sfb_lane,wire_length_um,216208

@@ -149,3 +149,34 @@ pair on each lane's centre line (Yarrow-SFB First IR Analysis). Placed again on 
    axi_clk  WNS      0.0 ps   TNS        0.0 ps        0 violating endpoints
    worst slack min 12.3
    Design area 152583 um^2 72% utilization.
+
+8. Result queues toward the east edge (T8)
+==========================================
+
+A first clock tree on the T7 placement, built in a separate work area and not kept as a run,
+showed setup misses of up to 175 ps from ``res_ready`` into the result queues' clock gate enables:
+
+.. code-block:: text
+
+   res_ready[2] -> g_port[2].u_result_queue/g_entry[0].u_gate/u_icg (ENA)   slack -174.7
+   g_port[2].u_result_queue/place18807/Y   262.0 ps on one wire
+
+Placement had pulled each queue's entries and clock gates toward the lane that feeds it, up to
+430 um west of the port, while the head registers stood at the pins. A clock gate's clock arrives
+ahead of its registers', so its enable has less time than a register's input. The floorplan now
+defines a region over the east strip and the east end of the north strip for the queue cells.
+Kept through legalization, the region made it fail (DPL-0036), because buffers that repair put
+inside it were not members and could not be moved out far enough; it now guides global placement
+only (commits 27692da and 5ae4193). The clock gates then stand within 20 um of the east edge for
+most ports, and the top met 937 ps at placement again:
+
+.. code-block:: text
+
+   clk      WNS      0.0 ps   TNS        0.0 ps        0 violating endpoints
+   worst slack max 0.9
+   worst slack min 12.3
+   Design area 152606 um^2 72% utilization.
+
+Global placement did not hold every entry inside the region: some entries of ports 2 to 4 stand
+up to 300 um west of the east edge. Their clock gates are at the edge, so the ``res_ready`` paths
+are short; the entries' own paths are from registers.
