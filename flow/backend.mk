@@ -75,7 +75,8 @@ $(TOP)/stitch.stamp: $(TOP)/placed.odb $(TOP)/synth.v flow/scan_stitch.tcl $(BAC
 $(TOP)/stitched.odb: $(TOP)/stitch.stamp
 	$(call stage,sfb,flow/scan_stitch.tcl,scan_stitch)
 
-$(TOP)/cts.stamp: $(TOP)/stitched.odb $(LANE_HANDOFF) flow/cts.tcl $(TOP_SDC) $(BACKEND_COMMON) FORCE
+$(TOP)/cts.stamp: $(TOP)/stitched.odb $(LANE_HANDOFF) flow/cts.tcl flow/sfb/clock_tree.tcl $(TOP_SDC) \
+                  $(BACKEND_COMMON) FORCE
 	$(call stamp)
 
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp

@@ -78,23 +78,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The tree builder puts the clock gates on a tree of their own and delays
-# the free registers' tree to match the gated branches. Its dummy loads are
-# left out, because it finds no master for them with two corners loaded
-# (CTS-0118).
-clock_tree_synthesis \
-    -root_buf $clock_buffer \
-    -buf_list $clock_buffer \
-    -sink_clustering_enable \
-    -dont_use_dummy_load \
-    -repair_clock_nets
-
-set_propagated_clock [all_clocks]
-
-# ----------------------------------------------------------------------------
-# Tree walk
-# ----------------------------------------------------------------------------
-
 proc arrival {iterm} {
     return [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
 }
@@ -107,6 +90,28 @@ proc driver {net} {
     }
     return ""
 }
+
+# The tree builder puts the clock gates on a tree of their own and delays
+# the free registers' tree to match the gated branches. Its dummy loads are
+# left out, because it finds no master for them with two corners loaded
+# (CTS-0118). The top builds its trunk and strip trees in a script of its
+# own.
+if {$design eq "sfb"} {
+    source flow/sfb/clock_tree.tcl
+} else {
+    clock_tree_synthesis \
+        -root_buf $clock_buffer \
+        -buf_list $clock_buffer \
+        -sink_clustering_enable \
+        -dont_use_dummy_load \
+        -repair_clock_nets
+}
+
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Tree walk
+# ----------------------------------------------------------------------------
 
 # The nets from a clock pin up to the root buffer's output, or nothing when a
 # clock gate lies on the way
@@ -249,6 +254,7 @@ foreach bank $banks {
 detailed_placement
 estimate_parasitics -placement
 report_corners tree
+write_db $build/4_1_tree.odb
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree

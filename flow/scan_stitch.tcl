@@ -97,6 +97,9 @@ proc clock_source {iterm} {
     return [list "" ""]
 }
 
+# At the top, a branch is also cut into squares of 100 um, as the clock tree
+# stage cuts it, because the ungated registers of every strip share one.
+set branch_span [expr {100 * $micron}]
 set domains [dict create]
 set level_first_stages {}
 foreach inst [$block getInsts] {
@@ -113,8 +116,13 @@ foreach inst [$block getInsts] {
     if {![dict exists $chains $root]} {
         utl::error FLW 61 "[$inst getName] is clocked from '$root', which has no chain"
     }
+    set branch $gate
+    if {$design eq "sfb"} {
+        lassign [$inst getLocation] x y
+        set branch [list $gate [expr {$x / $branch_span}] [expr {$y / $branch_span}]]
+    }
     dict update domains $root branches {
-        dict lappend branches $gate $inst
+        dict lappend branches $branch $inst
     }
 }
 
@@ -134,7 +142,10 @@ foreach inst $level_first_stages {
 # path crosses between gated branches of the tree only where the chain moves
 # on to the next gate. Those crossings need hold buffers; within a branch the
 # skew is small. Branches are taken from south to north by their centre, and
-# the whole sequence of a domain is then cut into its chains. A branch is
+# the whole sequence of a domain is then cut into its chains. The top's
+# registers lie on a ring of strips around the lane row, so there the
+# branches are taken around the ring from the south, or a chain would jump
+# between the west and east strips in one functional cycle. A branch is
 # walked in rows, alternately eastward and westward, with the row height that
 # makes the sweeps and the steps within a row about equal: sqrt(2 A / n) for n
 # flops over an area A.
@@ -180,17 +191,33 @@ proc split_even {items parts} {
 }
 
 proc branch_order {branches} {
+    global design block
+    set die [$block getDieArea]
+    set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
+    set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
+    set pi [expr {acos(-1)}]
+
     set centres {}
     dict for {gate flops} $branches {
-        set total 0
+        set total_x 0
+        set total_y 0
         foreach inst $flops {
-            incr total [lindex [flop_place $inst] 1]
+            lassign [flop_place $inst] x y
+            incr total_x $x
+            incr total_y $y
         }
-        lappend centres [list [expr {$total / [llength $flops]}] $gate]
+        set x [expr {$total_x / double([llength $flops])}]
+        set y [expr {$total_y / double([llength $flops])}]
+        if {$design eq "sfb"} {
+            set key [expr {fmod(atan2($y - $centre_y, $x - $centre_x) + 2.5 * $pi, 2 * $pi)}]
+        } else {
+            set key $y
+        }
+        lappend centres [list $key $gate]
     }
     set order  {}
     set upward 1
-    foreach pair [lsort -integer -index 0 $centres] {
+    foreach pair [lsort -real -index 0 $centres] {
         lappend order {*}[snake [dict get $branches [lindex $pair 1]] $upward]
         set upward [expr {!$upward}]
     }
