@@ -264,12 +264,38 @@ routing repeats. The stages up to routing
 were therefore not run again (``make -o build/sfb_lane/5_route.odb``), and a plain ``make`` will
 rebuild the lane from its floorplan.
 
-5. Not done
+5. Rebuilt from the checkout (R4)
+=================================
+
+The lane was then rebuilt in a clean build folder from the committed files of commit 4ffb468,
+from synthesis to views, and ``signoff run signoff/sfb_lane.toml`` was run on it. The detailed
+route came out slightly different from R2's (-3.3 ps before the ECO against -4.2 ps), since the
+earlier stages were rerun with the later common stage files. The whole run passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS sfb_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+=============================  ==========  =========
+Figure                         R3          R4
+=============================  ==========  =========
+Setup WNS, SS, both modes      +5.5 ps     +6.2 ps
+Hold WNS, FF, both modes       +9.5 ps     +9.5 ps
+DRC violations                 0           0
+Utilization                    53.4%       53.4%
+IR drop                        0.43%       0.43%
+Power                          36.55 mW    36.55 mW
+=============================  ==========  =========
+
+The mutation figures of that run (26 of 30, 18 of 20 in control logic) predate the bench cases of
+commit 0d9afb7, which catch 29 of 30 and 20 of 20 in a run of the mutation check alone.
+
+6. Not done
 ===========
 
-The top was not routed, and no flat timing was run, so the lane's 9.5 ps at FF has not been
-compared with the lane's hold inside the top. Scan shift was not simulated through the chains,
-since sign-off compares the netlist with ``scan_en`` at 0 only. The setup swaps of the ECO look
+No flat timing was run, so the lane's 9.5 ps at FF has not been compared with the lane's hold
+inside the top. The scan shift simulation passed on the R2 netlist (four chains of 1,101 flops)
+and was not repeated on R4's. The setup swaps of the ECO look
 up cells by their database name, which carries escaped brackets, so cells with bus indices in
 their names are never chosen there. The hold step converts names through the timer and is not
 affected.

@@ -21,6 +21,7 @@ L4     sfb_lane  46261a7, setup repair after placement   placement  +0.3       0
 R1     sfb_lane  first lane RTL, back-end stages         routed     -4.2 (SS)  -4.2        +0.9 (FF)  0         2    not kept
 R2     sfb_lane  46261a7, flow d0348cc, route ECO        routed     +5.4 (SS)  0           +0.8 (FF)  0         0    9,559, 53.4%
 R3     sfb_lane  R2 database, hold swaps in route ECO    routed     +5.5 (SS)  0           +9.5 (FF)  0         0    9,559, 53.4%
+R4     sfb_lane  4ffb468, rebuilt from the checkout      routed     +6.2 (SS)  0           +9.5 (FF)  0         0    9,559, 53.4%
 T1     sfb       lanes 46261a7, top 3fcd6b3, no regions  placement  -530.3     -207,933    +12.1      n/a       n/a  152,520, 72%
 T2     sfb       flow cebaa0e, port registers held       placement  -249.1     -40,518     +12.4      n/a       n/a  72.1% util.
 L5     sfb_lane  d0348cc, banks 1.08 um apart            placement  +0.4       0           +11.6      n/a       n/a  9,219, 52%
@@ -40,5 +41,5 @@ The runs that decided something are recorded in their own files:
 * lane placement and the oldest-fiber path (runs L1 to L5): Yarrow-SFB Lane Placement;
 * top placement, the port registers, the lane model and the pin order (runs T1 to T6): Yarrow-SFB
   Top Placement;
-* the routed lanes (runs R1 to R3): Yarrow-SFB Lane Route;
+* the routed lanes (runs R1 to R4): Yarrow-SFB Lane Route;
 * the first IR analysis of both grids: Yarrow-SFB First IR Analysis.
