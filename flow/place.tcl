@@ -55,6 +55,52 @@ proc port_register {term} {
     }
 }
 
+# A clock gate's clock arrives ahead of its registers', so an enable that an
+# input port drives through a few gates (res_ready into the result queues'
+# gates) has less time than a register input. Such clock gates are held
+# 6 um inside their port's pin as well.
+proc port_clock_gates {term depth} {
+    set gates {}
+    set nets  [list [$term getNet]]
+    for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach pin [$net getITerms] {
+                if {![$pin isInputSignal]} continue
+                set inst [$pin getInst]
+                set cell [[$inst getMaster] getName]
+                if {[string match ICG* $cell]} {
+                    if {[[$pin getMTerm] getName] eq "ENA"} {
+                        lappend gates $inst
+                    }
+                    continue
+                }
+                if {[string match SDF* $cell] || [string match DFF* $cell] || [[$inst getMaster] isBlock]} {
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets [lsort -unique $next]
+    }
+    return [lsort -unique $gates]
+}
+
+proc hold_at_pin {inst term inset} {
+    set core [[ord::get_db_block] getCoreArea]
+    set pin  [[lindex [$term getBPins] 0] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+
 set held {}
 if {$design eq "sfb"} {
     set block  [ord::get_db_block]
@@ -64,16 +110,21 @@ if {$design eq "sfb"} {
         if {[[$term getNet] getSigType] ne "SIGNAL"} continue
         set register [port_register $term]
         if {$register eq "" || [$register getPlacementStatus] eq "FIRM"} continue
-        set pin [[lindex [$term getBPins] 0] getBBox]
-        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset - [[$register getMaster] getWidth])}]
-        set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
-        $register setLocation $x $y
-        $register setPlacementStatus FIRM
+        hold_at_pin $register $term $inset
         lappend held $register
     }
-    utl::info FLW 40 "[llength $held] port registers held at their pins"
+    set gates 0
+    foreach term [$block getBTerms] {
+        if {[$term getIoType] ne "INPUT" || [[$term getNet] getSigType] ne "SIGNAL"} continue
+        foreach gate [port_clock_gates $term 5] {
+            if {[$gate getPlacementStatus] eq "FIRM"} continue
+            hold_at_pin $gate $term [expr {2 * $inset}]
+            lappend held $gate
+            incr gates
+        }
+    }
+    utl::info FLW 42 "$gates clock gates held beside the input ports that enable them"
+    utl::info FLW 40 "[llength $held] port registers and clock gates held at their pins"
 }
 
 # ----------------------------------------------------------------------------
@@ -85,16 +136,6 @@ set place_density [dict get {sfb_lane 0.60 sfb 0.55} $design]
 global_placement -timing_driven -routability_driven \
     -density $place_density -pad_left 1 -pad_right 1
 
-# A floorplan region guides global placement only. The buffers that repair
-# adds inside it are not members, and legalization could not move them out
-# far enough, so the regions are removed once their cells are placed.
-foreach group [[ord::get_db_block] getGroups] {
-    odb::dbGroup_destroy $group
-}
-foreach region [[ord::get_db_block] getRegions] {
-    utl::info FLW 41 "region [$region getName] released after global placement"
-    odb::dbRegion_destroy $region
-}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

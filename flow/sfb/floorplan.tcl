@@ -107,37 +107,6 @@ foreach row [$block getRows] {
 }
 
 # ----------------------------------------------------------------------------
-# Result queues
-# ----------------------------------------------------------------------------
-
-# Each queue's head is its port register, held at the east edge, but
-# timing-driven placement pulled the other entries and their clock gates
-# up to 430 um west, toward the lane that feeds them. res_ready then
-# crossed that distance to the clock gate enables, which missed by 175 ps
-# after the tree. The queues are kept in the east strip and the east end
-# of the north strip, so only the lane's wire is long.
-set queue_region [odb::dbRegion_create $block result_queues]
-set strip_x [expr {round(($die_width - $east_strip) * $micron)}]
-set north_y [expr {round(($south_strip + $lane_height) * $micron)}]
-set queue_x [expr {round(($die_width - $east_strip - $lane_width) * $micron)}]
-set core    [$block getCoreArea]
-odb::dbBox_create $queue_region $strip_x [$core yMin] [$core xMax] [$core yMax]
-odb::dbBox_create $queue_region $queue_x $north_y $strip_x [$core yMax]
-
-set queue_group [odb::dbGroup_create $queue_region result_queues]
-set queue_cells 0
-foreach inst [$block getInsts] {
-    if {[string match {g_port*.u_result_queue/*} [$inst getName]]} {
-        $queue_group addInst $inst
-        incr queue_cells
-    }
-}
-if {$queue_cells == 0} {
-    utl::error FLW 32 "no result queue cells found for the east region"
-}
-utl::info FLW 33 "$queue_cells result queue cells kept in the east region"
-
-# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
