@@ -31,6 +31,7 @@ T5     sfb       7465597, repeats every 110 um           placement  -188.3     -
 T6     sfb       b8f886a, result and credit pins moved   placement  +0.3       0           +12.3      n/a       n/a  152,590, 72%
 T7     sfb       5987234, mesh on the bump lines         placement  -1.5       -1.5        +12.3      n/a       n/a  152,583, 72%
 T8     sfb       5ae4193, queues guided to the east      placement  +0.9       0           +12.3      n/a       n/a  152,606, 72%
+T9     sfb       d3fcd4d, scan setup cut in func mode    placement  -652.3     -271,715    +12.3      n/a       n/a  not kept
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records

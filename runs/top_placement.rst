@@ -180,3 +180,27 @@ most ports, and the top met 937 ps at placement again:
 Global placement did not hold every entry inside the region: some entries of ports 2 to 4 stand
 up to 300 um west of the east edge. Their clock gates are at the edge, so the ``res_ready`` paths
 are short; the entries' own paths are from registers.
+
+9. The region pushes port buffers away (T9)
+===========================================
+
+On T8, the top's clock tree and setup repair (in the back-end stages, estimated parasitics) left
+-98 ps on paths from ``scan_in`` to chain heads and from chain tails to ``scan_out``: the top's
+chains start and end around the ring of strips, up to 600 um from the scan ports. In functional
+mode ``scan_en`` is 0 by case analysis, so no flop selects its SI input and nothing on the chip
+reads ``scan_out``; commit d3fcd4d cuts the setup of those paths in functional mode only, with its
+reason, and keeps their hold checks. Shift mode times them at 10 ns.
+
+Placed again with that change (T9), the top missed by 652 ps at 688 endpoints:
+
+.. code-block:: text
+
+   g_port[5].u_result_queue/res_data[72] -> res_data[527]   slack -652.3
+   output1123 (output buffer of res_data[527]) placed at x 10.3 um, its pin at x 654 um
+
+Global placement had moved output buffers of the east ports out of the queue region, whose cells
+it kept inside, and one as far as the west edge. The same region had given T8 its result only by
+chance. The region was removed (commit a75d249). Placement now holds every clock gate that an
+input port enables through a few gates 6 um inside that port's pin, as it holds the port
+registers: the 24 clock gates of the result queues, which ``res_ready`` enables, and the fill and
+probe port gates.
