@@ -32,6 +32,8 @@ T6     sfb       b8f886a, result and credit pins moved   placement  +0.3       0
 T7     sfb       5987234, mesh on the bump lines         placement  -1.5       -1.5        +12.3      n/a       n/a  152,583, 72%
 T8     sfb       5ae4193, queues guided to the east      placement  +0.9       0           +12.3      n/a       n/a  152,606, 72%
 T9     sfb       d3fcd4d, scan setup cut in func mode    placement  -652.3     -271,715    +12.3      n/a       n/a  not kept
+T10    sfb       a75d249, port-enabled gates held        placement  +1.7       0           +12.6      n/a       n/a  152,542, 72%
+C10    sfb       a75d249, strip trees and trunk          tree       -21.0      -75.7       +10.2(FF)  n/a       n/a  estimated parasitics
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records
@@ -43,4 +45,5 @@ The runs that decided something are recorded in their own files:
 * top placement, the port registers, the lane model and the pin order (runs T1 to T6): Yarrow-SFB
   Top Placement;
 * the routed lanes (runs R1 to R4): Yarrow-SFB Lane Route;
-* the first IR analysis of both grids: Yarrow-SFB First IR Analysis.
+* the first IR analysis of both grids: Yarrow-SFB First IR Analysis;
+* the top's clock tree (run C10): Yarrow-SFB Top Clock Tree.

@@ -204,3 +204,18 @@ chance. The region was removed (commit a75d249). Placement now holds every clock
 input port enables through a few gates 6 um inside that port's pin, as it holds the port
 registers: the 24 clock gates of the result queues, which ``res_ready`` enables, and the fill and
 probe port gates.
+
+10. Port-enabled clock gates held (T10)
+=======================================
+
+With the region gone and the 26 port-enabled clock gates held beside their pins (commit a75d249),
+the top met 937 ps at placement:
+
+.. code-block:: text
+
+   [INFO FLW-0042] 26 clock gates held beside the input ports that enable them
+   [INFO FLW-0040] 1227 port registers and clock gates held at their pins
+   clk      WNS      0.0 ps   TNS        0.0 ps        0 violating endpoints
+   worst slack max 1.7
+   worst slack min 12.6
+   Design area 152542 um^2 72% utilization.
