@@ -799,3 +799,13 @@ Proof              equivalence with the frozen netlist, and changed instances
 =================  ================================================================
 
 Both revisions are delivered, because parts at 8,533 MT/s ship the base revision. Their function is the same, so both read the same ID register.
+
+==============
+16. RTL freeze
+==============
+
+The RTL of both levels is frozen at the content of commit e9f85f8, the last change to the RTL,
+with coverage at 100% of lines and branches of the top's bench and the lane signed off on it.
+After the freeze an RTL change needs a reason from a report, a review finding or a failing test,
+and the commit that makes it names that reason. Changes to the testbench, the constraints and the
+flow are not covered by the freeze.
