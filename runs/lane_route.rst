@@ -294,8 +294,10 @@ commit 0d9afb7, which catch 29 of 30 and 20 of 20 in a run of the mutation check
 ===========
 
 No flat timing was run, so the lane's 9.5 ps at FF has not been compared with the lane's hold
-inside the top. The scan shift simulation passed on the R2 netlist (four chains of 1,101 flops)
-and was not repeated on R4's. The setup swaps of the ECO look
+inside the top. The scan shift simulation (``make scan-shift-lane``) passed on R4's netlist, four inverting chains
+of 1,101 flops with 65 bits compared on each, and the target check (``make check-targets-lane``)
+passed on R4's database: 53.4% utilization, 1.7% SLVT (471 of 27,298 cells), no net above M6 and
+all 480 ports on their edges and layers. The setup swaps of the ECO look
 up cells by their database name, which carries escaped brackets, so cells with bus indices in
 their names are never chosen there. The hold step converts names through the timer and is not
 affected.

@@ -10,11 +10,13 @@ then 1,100 MHz by timing ECO. The specification is [doc/specification.rst](doc/s
 port and register behaviour is [doc/interface.rst](doc/interface.rst), and the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed lane, 76.464 x 243.0 um (run R2)](runs/sfb_lane_routed.png)
+![Routed lane, 76.464 x 243.0 um (run R4)](runs/sfb_lane_routed.png)
 
-The design is **not signed off**. The lane is routed and its whole `signoff run` gives SIGNOFF PASS
-(run R2). The top is placed at 937 ps within its target (run T7); its clock tree, routing and GDS are
-not done yet, so the top's `signoff run` has not been made.
+The design is **not signed off**. The lane is routed, rebuilt from this checkout, and its whole
+`signoff run` gives SIGNOFF PASS (run R4). The top is placed at 937 ps within its target (run T10)
+and its clock tree is built (run C10, -21 ps at SS with estimated parasitics); its routing, GDS and
+`signoff run` are not done, so the block as a whole is not signed off. The RTL is frozen
+(Yarrow-SFB Specification, section 16).
 
 ## Targets and results
 
@@ -30,54 +32,60 @@ with its 10% derate, so the placement figures are estimates.
 | Probe to result latency | at most 8 cycles | 7 | `signoff` bench, +test=latency, commit 96ab0eb |
 | Probe to credit latency | at most 5 cycles | 5 | same |
 | Bench runs on RTL | 12 runs pass | 12 of 12 pass | `make test` on a clean clone of commit 1586b8b (6.6 minutes) |
-| Line and branch coverage, top | at least 90% | 100% and 100% | `signoff --only coverage`, commit 96ab0eb |
-| Mutants caught, top | 85%, and 70% in control logic | 96.7%, 100% | `signoff --only mutants`, commit 96ab0eb |
-| Mutants caught, lane | 85%, and 70% in control logic | 86.7%, 90% (four survivors, listed below) | run R2 |
+| Line and branch coverage, top | at least 90% | 100% of 571 lines and 210 branches | `signoff --only coverage`, commit 0d9afb7 |
+| Mutants caught, top | 85%, and 70% in control logic | 29 of 30, 20 of 20 (one survivor, below) | `signoff --only mutants`, commit 0d9afb7 |
+| Mutants caught, lane | 85%, and 70% in control logic | 29 of 30, 20 of 20 (one survivor, below) | `signoff run signoff/sfb_lane.toml --only mutants`, commit 0d9afb7 |
 | Cells, whole block | about 200,000 | 213,100 synthesized (8 x 24,327 + top) | run L3, T1 |
 | Lane count `NUM_LANES` | 8 planned, 6 accepted | 8 (6 lanes would give about 161,000) | run L3, T1 |
-| Lane utilization | 53% | 53.4% routed | run R2 |
+| Lane utilization | 53% | 53.4% routed | run R4 |
 | Lane setup at placement, SS | WNS no worse than -47 ps | +0.4 ps | run L5 |
-| Top setup at placement, SS | WNS no worse than -47 ps | -1.5 ps (one endpoint) | run T7 |
-| Lane setup, routed, SS (func) | 0 ps | +5.4 ps | run R2 |
-| Lane hold, routed, FF | 0 ps | +0.8 ps | run R2 |
-| Lane DRC, antenna | no class beyond a stock block's | 0 violations, 0 antenna | run R2 |
-| Lane `signoff run` | SIGNOFF PASS | SIGNOFF PASS (27 checks passed) | run R2 |
+| Top setup at placement, SS | WNS no worse than -47 ps | +1.7 ps | run T10 |
+| Top after the clock tree, estimated | setup and hold 0 ps | setup -21.0 ps (SS), hold +10.2 ps (FF) | run C10 |
+| Lane setup, routed, SS (both modes) | 0 ps | +6.2 ps | run R4 |
+| Lane hold, routed, FF (both modes) | 0 ps | +9.5 ps | run R4 |
+| Lane DRC, antenna | no class beyond a stock block's | 0 violations, 0 antenna | run R4 |
+| Lane `signoff run` | SIGNOFF PASS | SIGNOFF PASS (28 checks passed) | run R4, commit 4ffb468 |
+| Lane scan shift simulation | every chain shifts | 4 chains of 1,101 flops pass | `make scan-shift-lane` on run R4's netlist |
+| Lane target checks | utilization, SLVT, layers, pin edges | pass (53.4%, 1.7% SLVT, nothing above M6) | `make check-targets-lane` on run R4 |
 | Channels between lanes | at most 12 um | 1.728 um | floorplan |
 | Keep-out 25 x 25 um | no cells, no M1 to M5 | placement and M1 to M5 routing blockages | floorplan check |
-| SLVT share | at most 32% of cells | lane 1.7% | run R2 |
-| Static IR drop | 0.75% lane, 2.25% top | lane 0.43% (routed); top 1.41% on the placed grid (estimate) | run R2; Yarrow-SFB First IR Analysis |
+| SLVT share | at most 32% of cells | lane 1.7%, top 0% at its tree | run R4, C10 |
+| Static IR drop | 0.75% lane, 2.25% top | lane 0.43% (routed); top 1.41% on the placed grid (estimate) | run R4; Yarrow-SFB First IR Analysis |
 | Top `signoff run` | SIGNOFF PASS | not run (top not routed) | |
 | Flat timing, scan shift of the top | pass | not run (top not routed) | |
 | ECO revision at 1,100 MHz | SIGNOFF PASS, 4% of instances | not started | |
 
-The lane's mutation run (run R2) left four survivors in the search unit's window selection among
-the mutants drawn over all logic, and two among those drawn over control logic (the search unit's
-advance and the fill writer's close decision). They are weaknesses of the bench, not of the design,
-and better tests for them are open. The top's run leaves one survivor:
-the probe broadcast's lane-valid register with its reset stuck inactive. It is not visible at the
-ports under the specification's rules, because that register loads `probe_valid` only through a
-ready register that the same reset clears, and a reset of at least the minimum length keeps the
+Each level's mutation run leaves one survivor, listed here as a weakness of the bench. In the
+lane, mutant 28 lets a closing shrink also apply the shrink-free update to the pointer table; the
+closing update takes priority for the credit, and the moved start is used only as the address of
+an unused read, so the ports cannot show it without breaking streamer rule P3. In the top, the
+probe broadcast's lane-valid register with its reset stuck inactive is not visible at the ports
+under the specification's rules, because that register loads `probe_valid` only through a ready
+register that the same reset clears, and a reset of at least the minimum length keeps the
 synchronizer's output low until then.
 
-The lane's hold margin at FF is 0.8 ps, on a value bank's write data. Flat timing can read hold
-inside a block a few picoseconds worse than the block alone, so this margin is a known risk.
+The lane's hold margin at FF is 9.5 ps. Flat timing can read hold inside a block a few picoseconds
+worse than the block alone; flat timing has not been run, because the top is not routed.
 
 ## Status
 
 Closed:
 - specification, interface specification and review table (findings R1 to R12 and S1 to S6);
+- RTL freeze (Yarrow-SFB Specification, section 16);
 - Murphi models of the buffet protocol and the lane pipeline (`make model`, outside CI);
 - full RTL of both levels; self-checking testbench with reference model, 12 runs passing;
 - constraints by mode and level; flow through global placement at both levels, both within target;
-- the lane through scan stitching, clock tree, routing, route ECO, GDS and views, signed off;
+- the lane through scan stitching, clock tree, routing, route ECO, GDS and views, signed off
+  (run R4), with its scan shift simulation and target checks passing;
+- the top's scan stitching and clock tree (run C10);
 - four-state reset simulation (`make reset-x`), seen to fail with `RESET_X_FAULT=result_valid`;
 - own checks written and seen to fail on planted faults: scan shift simulation, target checks, flat
   timing (`make own-check-faults`).
 
 Open (each check is listed in signoff/pending):
-- the top's scan stitching, clock tree, routing, GDS and `signoff run`;
+- the top's routing, GDS and `signoff run`; its setup after the tree (-21 ps, run C10);
 - flat timing, the top's scan shift simulation and target checks, which need the routed top;
-- RTL freeze; the ECO revision.
+- the first IR run on the routed top; the ECO revision.
 
 ## Use
 
