@@ -31,10 +31,10 @@ with its 10% derate, so the placement figures are estimates.
 | Fill rate in the same phase | at least 7.875 nonzeros a cycle | 8.0 | same |
 | Probe to result latency | at most 8 cycles | 7 | `signoff` bench, +test=latency, commit 96ab0eb |
 | Probe to credit latency | at most 5 cycles | 5 | same |
-| Bench runs on RTL | 12 runs pass | 12 of 12 pass | `make test` on a clean clone of commit 1586b8b (6.6 minutes) |
-| Line and branch coverage, top | at least 90% | 100% of 571 lines and 210 branches | `signoff --only coverage`, commit 0d9afb7 |
-| Mutants caught, top | 85%, and 70% in control logic | 29 of 30, 20 of 20 (one survivor, below) | `signoff --only mutants`, commit 0d9afb7 |
-| Mutants caught, lane | 85%, and 70% in control logic | 29 of 30, 20 of 20 (one survivor, below) | `signoff run signoff/sfb_lane.toml --only mutants`, commit 0d9afb7 |
+| Bench runs on RTL | 12 runs pass | 12 of 12 pass | `make test` on a clean clone of commit b64e7e0 (5.4 minutes) |
+| Line and branch coverage, top | at least 90% | 100% of 571 lines and 210 branches | `make test` (coverage), commit b64e7e0 |
+| Mutants caught, top | 85%, and 70% in control logic | 29 of 30, 20 of 20 (one survivor, below) | `make test` (mutants), commit b64e7e0 |
+| Mutants caught, lane | 85%, and 70% in control logic | 29 of 30, 20 of 20 (one survivor, below) | `signoff run signoff/sfb_lane.toml --only mutants`, commit 55a25fe |
 | Cells, whole block | about 200,000 | 213,100 synthesized (8 x 24,327 + top) | run L3, T1 |
 | Lane count `NUM_LANES` | 8 planned, 6 accepted | 8 (6 lanes would give about 161,000) | run L3, T1 |
 | Lane utilization | 53% | 53.4% routed | run R4 |
