@@ -35,13 +35,37 @@ The worst setup paths run from ``u_lane_2`` and ``u_lane_3`` to their result que
 enables (-21.0 and -10.2 ps) and from the credit manager's balances to the counters' read data
 (-14.0 ps). The AXI clock's registers arrive at 519 to 616 ps.
 
-2. Routing not finished
-=======================
+2. Global route does not converge
+=================================
 
-Global routing of the C10 database needed more than 17 extra iterations to remove its overflow,
-against 17 for an earlier trial on the T7 placement in a separate work area, and the stage was
-stopped with the session before detailed routing, together with a second route that had been
-started on the superseded T9 database in the same build folder. No routed top, GDS, extraction or
-top-level `signoff run` exists from the checkout. The congestion has not been located; the held
-clock gates beside the east ports and the result bus down the east strip are the first places to
-read.
+The route stage's global route on the C10 database ran 37 of its 50 extra overflow iterations in
+about an hour, on a machine shared with two other routes, and was stopped as not converging. An
+earlier trial on the T7 placement, in a separate work area and not kept as a run, had needed 17.
+A diagnostic global route with congestion allowed and five extra iterations then gave the
+overflow that remains (six and a half minutes on 8 threads):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1911946        522212           27.31%             1 /  0 / 885
+   M3             2368765        357553           15.09%             0 /  3 / 756
+   M4             1816132        383340           21.11%             3 /  0 / 162
+   M5             1740766        144835            8.32%             0 /  3 / 404
+   M6             1133667        160425           14.15%             1 /  0 / 139
+   M7             1085518         37915            3.49%             0 /  1 / 93
+   Total         10056794       1606280           15.97%             5 /  7 / 2439
+
+The overflow is local. Of its 2,226 markers, 2,225 lie between x 550 and 654 um and y 120 and
+280 um, that is over ``u_lane_7`` and in the east strip beside it, and 1,030 of them in the 50 x 40
+um box at x 600, y 240. Of all markers, 1,595 read capacity 0: nets that cross the edge of the lane,
+where the lane blocks M1 to M6, and the 16 um east strip, which holds the eight result queues,
+their 744 port pins and the clock gates held at those pins. The floorplan specification already
+estimated the east strip's bus at about 600 signals against 582 tracks of M5 and M7. The next
+step is a wider east strip (with the outline kept at 2:1), read again at global route before
+detailed routing.
+
+3. Not done
+===========
+
+No routed top, GDS, extraction or top-level ``signoff run`` exists from the checkout. Flat timing,
+the top's scan shift simulation and its target checks need the routed top and were not run.
