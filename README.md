@@ -14,8 +14,8 @@ port and register behaviour is [doc/interface.rst](doc/interface.rst), and the r
 
 The design is **not signed off**. The lane is routed, rebuilt from this checkout, and its whole
 `signoff run` gives SIGNOFF PASS (run R4). The top is placed at 937 ps within its target (run T10)
-and its clock tree is built (run C10, -21 ps at SS with estimated parasitics); its routing, GDS and
-`signoff run` are not done, so the block as a whole is not signed off. The RTL is frozen
+and its clock tree is built (run C10, -21 ps at SS with estimated parasitics); its global route
+does not converge, so it has no GDS or `signoff run`, and the block as a whole is not signed off. The RTL is frozen
 (Yarrow-SFB Specification, section 16).
 
 ## Targets and results
@@ -83,7 +83,9 @@ Closed:
   timing (`make own-check-faults`).
 
 Open (each check is listed in signoff/pending):
-- the top's routing, GDS and `signoff run`; its setup after the tree (-21 ps, run C10);
+- the top's routing, GDS and `signoff run`: global routing of run C10 does not converge, with its
+  overflow over `u_lane_7` and in the 16 um east strip (Yarrow-SFB Top Clock Tree, section 2), so a
+  wider east strip is next; the top's setup after the tree is -21 ps (run C10);
 - flat timing, the top's scan shift simulation and target checks, which need the routed top;
 - the first IR run on the routed top; the ECO revision.
 
