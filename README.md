@@ -15,8 +15,8 @@ port and register behaviour is [doc/interface.rst](doc/interface.rst), and the r
 The design is **not signed off**. The lane is routed, rebuilt from this checkout, and its whole
 `signoff run` gives SIGNOFF PASS (run R4). The top is placed at 937 ps within its target (run T10)
 and its clock tree is built (run C10, -21 ps at SS with estimated parasitics); its global route
-does not converge, so it has no GDS or `signoff run`, and the block as a whole is not signed off. The RTL is frozen
-(Yarrow-SFB Specification, section 16).
+does not converge, so it has no GDS or `signoff run`, and the block as a whole is not signed off.
+The RTL is frozen (Yarrow-SFB Specification, section 16).
 
 ## Targets and results
 
