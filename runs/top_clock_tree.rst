@@ -60,9 +60,26 @@ The overflow is local. Of its 2,226 markers, 2,225 lie between x 550 and 654 um 
 um box at x 600, y 240. Of all markers, 1,595 read capacity 0: nets that cross the edge of the lane,
 where the lane blocks M1 to M6, and the 16 um east strip, which holds the eight result queues,
 their 744 port pins and the clock gates held at those pins. The floorplan specification already
-estimated the east strip's bus at about 600 signals against 582 tracks of M5 and M7. The next
-step is a wider east strip (with the outline kept at 2:1), read again at global route before
-detailed routing.
+estimated the east strip's bus at about 600 signals against 582 tracks of M5 and M7. A trial in a separate work area, not landed, doubled the east strip to 31.968 um and raised the
+north strip to 56.16 um to keep the outline at 2:1 (670.0 x 335.3 um), then placed the top, built
+its tree and ran the same diagnostic global route:
+
+.. code-block:: text
+
+   worst slack max -62.9                              (placement)
+   repaired   slow  setup WNS   -58.2   hold WNS  13.3 (ps)
+   repaired   fast  setup WNS   200.1   hold WNS   9.8 (ps)
+   M3             2748297        349058           12.70%             0 /  1 / 426
+   M4             2109064        362023           17.17%             1 /  0 / 2
+   Total         11667630       1550961           13.29%             1 /  1 / 428
+   [INFO GRT-0303] Global routing runtime = 00:00:24
+
+The overflow fell from 2,439 to 428 and the global route took 24 s in place of six and a half
+minutes. All 426 M3 markers are vertical, with capacity 0, on one line at x 272.2 um over
+``u_lane_3``, which points at a single blocked column in the lane's abstract or the grid rather
+than at the strips. Setup at placement was 63 ps short in that trial, so the wider strip must be
+judged again at placement. The next step is the wider east strip, the M3 column read in the lane's
+LEF and the top's grid, and the top read again at global route before detailed routing.
 
 3. Not done
 ===========
