@@ -30,9 +30,9 @@ set lane_width   [expr {[$lane_master getWidth]  / 1000.0}]
 set lane_height  [expr {[$lane_master getHeight] / 1000.0}]
 
 set west_strip   14.256
-set east_strip   15.984
+set east_strip   31.968
 set south_strip  36.18
-set north_strip  47.52
+set north_strip  56.16
 set lane_gap     1.728
 
 set die_height   [expr {$south_strip + $lane_height + $north_strip}]
