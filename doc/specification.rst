@@ -71,10 +71,10 @@ The port count of each edge is given below for eight lanes. It sets the pin dens
 =====  ====================================================================  ====  ===========
 Edge   Ports                                                                 Pins  Edge length
 =====  ====================================================================  ====  ===========
-West   fill (271), probe (92), credit (112)                                  475   326.7 um
-East   results (736), ``res_ready`` (8)                                      744   326.7 um
-North  AXI4-Lite (106), ``axi_clk``, ``axi_rst_n``                           108   654.048 um
-South  ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` (37), ``scan_out`` (37)  77    654.048 um
+West   fill (271), probe (92), credit (112)                                  475   335.34 um
+East   results (736), ``res_ready`` (8)                                      744   335.34 um
+North  AXI4-Lite (106), ``axi_clk``, ``axi_rst_n``                           108   670.032 um
+South  ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` (37), ``scan_out`` (37)  77    670.032 um
 =====  ====================================================================  ====  ===========
 
 The pins of an edge stand in spans beside the logic that they serve, which section 12.4 gives with their pitches. The densest span is that of the results on the east edge, with one pin per 0.25 um against the 48 nm horizontal track pitch of M4, so its pins take about one M4 track in five.
@@ -85,7 +85,7 @@ The outline is a 2:1 rectangle. Its width is eight lanes *W* wide and *g* apart 
 
 These sizes were provisional. After the first synthesis the lane's cell area and flop count were read from its netlist, and the lane was resized by the rule above with a core margin of 1.08 um, its width on the 0.432 um site and M5 track grid and its height on the 1.08 um grid of four rows. The result is a lane of 76.464 x 243.0 um around a core of 74.304 x 240.84 um (17,895 um²). Checked against the current lane netlist (3,179 um² of cells besides the banks, 4,404 flops), the rule gives *A*\ :sub:`p` = 3,920 um², so with 69 um² of taps the core is planned at 53.7%. The routed lane reached 53.4% (section 12.3).
 
-The strips were then set on the site grid in x and the 0.54 um grid of row pairs in y, close to their planned widths (west 14.256 um, east 15.984 um, south 36.18 um, north 47.52 um), which makes the outline 326.7 um tall. A 2:1 outline needs 653.4 um of width, which gives *g* = 1.635 um. The gap was rounded to four sites (1.728 um), so the outline is 654.048 x 326.7 um with an aspect ratio of 2.002. The built floorplan is given in section 12. The ECO revision's instance limit (section 15) is still given at the estimated sizes.
+The strips were then set on the site grid in x and the 0.54 um grid of row pairs in y, close to their planned widths (west 14.256 um, east 15.984 um, south 36.18 um, north 47.52 um), which makes the outline 326.7 um tall. A 2:1 outline needs 653.4 um of width, which gives *g* = 1.635 um. The gap was rounded to four sites (1.728 um), so the first outline was 654.048 x 326.7 um with an aspect ratio of 2.002. The top's first global route overflowed in that 16 um east strip (section 12.2), so the east strip was doubled to 31.968 um and the north strip raised to 56.16 um to keep the 2:1 shape. The outline is now 670.032 x 335.34 um (aspect ratio 1.998), and the built floorplan is given in section 12. The ECO revision's instance limit (section 15) is still given at the estimated sizes.
 
 =======================
 3. Levels and hierarchy
@@ -570,7 +570,7 @@ A path between ``clk`` and ``axi_clk`` is timed over one ``clk`` period for setu
 12.1 Outline and regions
 ------------------------
 
-The block is a 2:1 rectangle laid out along the data flow. One row of lanes stands between a south strip, which carries fill and probes east from the streamer, and a north strip, which carries results east to the MAC array. The outline is 654.048 x 326.7 um (aspect ratio 2.002), derived in section 2, and the core lies 1.08 um inside the die edge. Its regions are listed below.
+The block is a 2:1 rectangle laid out along the data flow. One row of lanes stands between a south strip, which carries fill and probes east from the streamer, and a north strip, which carries results east to the MAC array. The outline is 670.032 x 335.34 um (aspect ratio 1.998), derived in section 2, and the core lies 1.08 um inside the die edge. Its regions are listed below.
 
 ===========  ====================================  ================================================================
 Region       Place (um)                            Content
@@ -583,9 +583,9 @@ Keep-out     x 194.5 to 219.5, y 5.5 to 30.5       thermal and process monitor, 
                                                    routing blockage
 Lane row     x 14.256 to 638.064, y 36.18 to       ``u_lane_0`` at the west end to ``u_lane_7`` at the east end,
              279.18                                76.464 um wide and 1.728 um apart
-North strip  y 279.18 to 326.7                     result buses with repeaters, counters, AXI slave and its reset
+North strip  y 279.18 to 335.34                    result buses with repeaters, counters, AXI slave and its reset
                                                    synchronizer
-East strip   x 638.064 to 654.048                  east result queues, each with its reset synchronizer copy
+East strip   x 638.064 to 670.032                  east result queues, each with its reset synchronizer copy
 ===========  ====================================  ================================================================
 
 Lane *i* stands at x = 14.256 + 78.192\ *i* um. No lane is mirrored, so every copy presents the same pins on the same tracks. The strips are not fenced. During global placement every register that a port reaches through buffers or inverters alone is held 3 um inside its pin, so that it ends near the pin (section 11.3), and the rest of each strip's logic is placed by timing.
@@ -602,12 +602,12 @@ Cross-section                      Signals                                     T
 =================================  ==========================================  ==============================================  ===
 South strip over the keep-out      438 (fill 272, probe 91, credit 70,         797 (M6 over 36.18 um, M4 over the 11.18 um     55%
                                    ``probe_room`` 5)                           beside the keep-out)
-North strip at the east end        744 (results 736, ``res_credit`` 8)         1,732 (M4 and M6 over 47.52 um)                 43%
-East strip at the lane row's top   about 600 (93 for each of the six ports     1,026 (M3, M5 and M7 over 15.984 um)            58%
+North strip at the east end        744 (results 736, ``res_credit`` 8)         2,047 (M4 and M6 over 56.16 um)                 36%
+East strip at the lane row's top   about 600 (93 for each of the six ports     2,053 (M3, M5 and M7 over 31.968 um)            29%
                                    below it and part of a seventh)
 =================================  ==========================================  ==============================================  ===
 
-The built heights are the planned 36 and 48 um set on the row-pair grid, so the uses stay at the planned 55% and 43%. The strips' own M6 straps take about 12% of M6, which brings the south strip to 60%. The south strip is tighter than the north one, because M4 is blocked over the keep-out. The east strip's bus is the densest of all. M5 and M7 alone give it 582 tracks, so part of it must use M3 beside the queues' cells or cross ``u_lane_7`` on M7. The top has not been routed, so these uses are estimates.
+The south strip was built at the planned 36 um on the row-pair grid, so its use stays at 55%, and its own M6 straps bring it to about 60%. It is the tightest strip, because M4 is blocked over the keep-out. The east strip was first built at the planned 16 um and the north strip at 48 um, which put the east strip's bus at 58% of its tracks. The global router does not route over a lane on any layer, although the lane's abstract leaves M7 free there, so that bus could not spill onto ``u_lane_7``, and the first global route of the top left 2,439 overflows in the east strip and at its edge (Yarrow-SFB Top Clock Tree, section 2). With the east strip doubled the bus takes 29% of its tracks, and the taller north strip takes the results at 36%. For the same reason every net between the south and north strips runs through the strips at the ends of the lane row or the 3.9 um between the lanes' obstructions.
 
 12.3 Lane
 ---------
