@@ -34,6 +34,8 @@ T8     sfb       5ae4193, queues guided to the east      placement  +0.9       0
 T9     sfb       d3fcd4d, scan setup cut in func mode    placement  -652.3     -271,715    +12.3      n/a       n/a  not kept
 T10    sfb       a75d249, port-enabled gates held        placement  +1.7       0           +12.6      n/a       n/a  152,542, 72%
 C10    sfb       a75d249, strip trees and trunk          tree       -21.0      -75.7       +10.2(FF)  n/a       n/a  estimated parasitics
+C11    sfb       20654cb, east strip 31.968 um           tree       -58.2      -327.8      +9.8 (FF)  n/a       n/a  estimated parasitics
+TR1    sfb       C11 database, route and route ECO       routed     -47.8      -173.4      -11.8(FF)  0         0    153,244, 69%
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records
@@ -46,4 +48,5 @@ The runs that decided something are recorded in their own files:
   Top Placement;
 * the routed lanes (runs R1 to R4): Yarrow-SFB Lane Route;
 * the first IR analysis of both grids: Yarrow-SFB First IR Analysis;
-* the top's clock tree (run C10): Yarrow-SFB Top Clock Tree.
+* the top's clock tree (run C10): Yarrow-SFB Top Clock Tree;
+* the wider east strip and the routed top (runs C11 and TR1): Yarrow-SFB Top Route.

@@ -1,0 +1,91 @@
+=====================
+Yarrow-SFB Top Route
+=====================
+
+1. Wider east strip (C11)
+=========================
+
+The first global route of the top (run C10) left 2,439 overflows, nearly all in the 16 um east
+strip and at the edge of ``u_lane_7`` (Yarrow-SFB Top Clock Tree, section 2). Reading the global
+router's grid on the next database showed why the strip could not spill over the lane. Over every
+lane each gcell's M7 capacity is taken in full (9 of 9 tracks), although the lane's abstract
+obstructs only M1 to M6, and no route guide crosses a lane. Every net between the strips therefore
+runs through the strips or the 3.9 um between two lanes' obstructions, and the east strip must carry
+the result buses alone.
+
+The east strip was doubled to 31.968 um and the north strip raised to 56.16 um to keep the outline
+at 2:1 (670.032 x 335.34 um, commit 20654cb). Placement and the clock tree were run on it with the
+flow of commit 3bcd9e2:
+
+.. code-block:: text
+
+   worst slack max -62.9                                            (placement)
+   repaired   slow  setup WNS   -58.2 TNS     -327.8   hold WNS    13.3 TNS      0.0 (ps)
+   repaired   fast  setup WNS   200.1 TNS        0.0   hold WNS     9.8 TNS      0.0 (ps)
+
+The worst path runs from ``u_fill_demux/lane_fill_data[120]`` to ``u_lane_7``. Global placement
+left five of the fill demux's 548 registers in the north-west corner (y 255 to 331 um), so their
+fill bits run down the west strip and along the whole south strip. At T10 every one of them lay
+below y 100 um. This is a placement fault, and it is still open.
+
+2. Global and detailed route (TR1)
+==================================
+
+The route stage ran on the C11 database. The global route converged after eight of its extra
+iterations with no overflow, in place of the 2,439 of C10:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2214823        535468           24.18%             0 /  0 /  0
+   M3             2748297        345943           12.59%             0 /  0 /  0
+   M4             2109064        363246           17.22%             0 /  0 /  0
+   M5             2021326        121106            5.99%             0 /  0 /  0
+   M6             1313133        159892           12.18%             0 /  0 /  0
+   M7             1260987         18531            1.47%             0 /  0 /  0
+   Total         11667630       1544186           13.23%             0 /  0 /  0
+
+Timing at global route was much worse than after the tree, because the routes go round the lanes
+where the placement's estimate had crossed them. Repair at global route then left 11 endpoints:
+
+.. code-block:: text
+
+   global     slow  setup WNS  -228.6 TNS   -82615.6   hold WNS    16.6 TNS      0.0 (ps)
+   global     fast  setup WNS    99.2 TNS        0.0   hold WNS   -46.0 TNS  -4331.4 (ps)
+   repaired   slow  setup WNS   -78.5 TNS    -1437.1   hold WNS    21.2 TNS      0.0 (ps)
+   repaired   fast  setup WNS   167.3 TNS        0.0   hold WNS    11.0 TNS      0.0 (ps)
+
+Detailed routing took 61 minutes on 8 threads and ended with no violation. The antenna check found
+nothing, which is expected because the technology LEF states no antenna rule. The design area is
+153,244 um² (69% of the core), and the wire length 879,492 um, of which M7 carries 10,875 um.
+
+3. Route ECO and GDS
+====================
+
+The scripted route ECO extracts the routed top and swaps thresholds on the worst setup paths at SS
+and the worst hold paths at FF. It swapped 785 cells. The figures are the flow's own, from its
+extraction with both corners in one session:
+
+.. code-block:: text
+
+   routed     slow  setup WNS   -98.4 TNS    -4991.0   hold WNS   -27.3 TNS      -69.5 (ps)
+   routed     fast  setup WNS   183.1 TNS        0.0   hold WNS   -15.3 TNS      -33.0 (ps)
+   swapped    slow  setup WNS   -47.8 TNS     -173.4   hold WNS   -16.9 TNS      -32.1 (ps)
+   swapped    fast  setup WNS   183.1 TNS        0.0   hold WNS   -11.8 TNS      -24.6 (ps)
+
+The worst setup paths end at ``u_lane_7``'s fill inputs (-47.8 ps from ``lane_fill_data[120]``,
+-35.2 ps from ``lane_fill_drop``, the registers of section 1) and at a result queue's clock gate
+enable from ``u_lane_4`` (-32.8 ps). The worst hold paths at FF run from ``scan_in[32]`` and
+``scan_en`` to the reset tree's lane reset registers (-11.8 and -5.4 ps) and from the credit
+manager to a fill data register (-5.9 ps). Threshold swaps cannot mend these, and the ECO left 198
+endpoints within 10 ps of hold at FF. The finish stage wrote the top's GDS with the lanes' GDS
+merged, its netlist, DEF and SPEF. The routed top is shown below.
+
+.. image:: sfb_routed.png
+
+4. Not done
+===========
+
+The sign-off figures of the routed top are in Yarrow-SFB Runs, with what was and was not run. The
+next placement must keep the fill demux's registers in the south-west. The hold misses need buffers
+on the routed database, which the route ECO does not yet insert.
