@@ -50,3 +50,52 @@ The runs that decided something are recorded in their own files:
 * the first IR analysis of both grids: Yarrow-SFB First IR Analysis;
 * the top's clock tree (run C10): Yarrow-SFB Top Clock Tree;
 * the wider east strip and the routed top (runs C11 and TR1): Yarrow-SFB Top Route.
+
+3. Checks on the routed top (TR1)
+=================================
+
+A whole ``signoff run signoff/sfb.toml`` was started on run TR1 at commit 41a0979. It had not
+reached the layout and timing checks when this record was written, and no report of it is kept. The checks that reported are listed below.
+Where a check failed only on a pending row, the check itself passed and the row was removed.
+
+===========  ======================================================================================
+Check        Result
+===========  ======================================================================================
+lock         pass
+size         pass
+design       pass (14 items)
+bench        pass (16 items)
+coverage     pass
+mutants      pass (2 items)
+gatesim      pass (24 items besides the stale pending row)
+equiv, rtl   pass (6 items each besides the stale pending row), compared with scan_en = 0
+antenna      pass besides the stale pending row; the kit has no antenna rules
+grid         pass (7 items besides the stale pending row)
+structure    open on s_axi_bresp[0] and s_axi_rresp[0]; with them allowed, a run of this check alone
+             passes (8 items)
+crossings    open: 32 paths from ``scan_in`` to the lanes' ``scan_in`` in func mode have no entry
+macros       open: the lane LEF that the top was built with lacks the routed lane's SLVT implant
+             obstructions
+===========  ======================================================================================
+
+The project's own checks ran on the same database. The scan shift simulation passed through all
+37 chains (4,082 flops, 1,059 shift cycles). The target checks passed: SLVT 6.8% of the top's cells
+and 2.3% of the block's, lane gaps of 1.73 um, nothing in the keep-out, no net above M7 and every
+pin on its edge. Flat timing failed in every session:
+
+.. code-block:: text
+
+   flat timing, mode func, corner SS
+     setup WNS                        -119.0 ps   TNS     -13626.9 ps
+     hold WNS                          -46.4 ps   TNS        -53.3 ps
+     clock arrival (ps)               pins      min     mean      max   spread
+     top registers, clk               3996    530.9    569.2    647.2    116.3
+     lane registers                  35232    501.5    555.2    616.1    114.6
+     SRAM clock pins                    32    461.0    487.4    525.5     64.5
+   FLAT TIMING FAIL (func FF): hold WNS -36.8 ps
+   FLAT TIMING FAIL (shift SS): hold WNS -35.4 ps
+   FLAT TIMING FAIL (shift FF): hold WNS -30.6 ps
+
+Flat timing reads setup 71 ps worse than the flow's extraction, and the top's registers spread over
+116 ps, where on the earlier floorplan the tree stage had placed them within 16 ps (run C10). The tree after routing is
+therefore the next item to read, with the fill demux placement of Yarrow-SFB Top Route, section 1.

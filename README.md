@@ -10,13 +10,14 @@ then 1,100 MHz by timing ECO. The specification is [doc/specification.rst](doc/s
 port and register behaviour is [doc/interface.rst](doc/interface.rst), and the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed lane, 76.464 x 243.0 um (run R4)](runs/sfb_lane_routed.png)
+![Routed top, 670.0 x 335.3 um, with its eight lanes (run TR1)](runs/sfb_routed.png)
 
 The design is **not signed off**. The lane is routed, rebuilt from this checkout, and its whole
-`signoff run` gives SIGNOFF PASS (run R4). The top is placed at 937 ps within its target (run T10)
-and its clock tree is built (run C10, -21 ps at SS with estimated parasitics); its global route
-does not converge, so it has no GDS or `signoff run`, and the block as a whole is not signed off.
-The RTL is frozen (Yarrow-SFB Specification, section 16).
+`signoff run` gives SIGNOFF PASS (run R4, again on commit 41a0979). The top is routed to GDS with
+the lanes merged (run TR1, 670.0 x 335.3 um): no overflow, no routing violation, setup -47.8 ps
+at SS and hold -11.8 ps at FF in the flow's extraction. Its first whole `signoff run` had not
+reached the layout and timing checks when this was written, so those have not judged it yet
+(signoff/pending). The RTL is frozen (Yarrow-SFB Specification, section 16).
 
 ## Targets and results
 
@@ -31,7 +32,7 @@ with its 10% derate, so the placement figures are estimates.
 | Fill rate in the same phase | at least 7.875 nonzeros a cycle | 8.0 | same |
 | Probe to result latency | at most 8 cycles | 7 | `signoff` bench, +test=latency, commit 96ab0eb |
 | Probe to credit latency | at most 5 cycles | 5 | same |
-| Bench runs on RTL | 12 runs pass | 12 of 12 pass | `make test` on a clean clone of commit 3bcd9e2 (5.6 minutes) |
+| Bench runs on RTL | 12 runs pass | 12 of 12 pass | `make test` on a clean clone of commit 92ba328 (5.4 minutes) |
 | Line and branch coverage, top | at least 90% | 100% of 571 lines and 210 branches | `make test` (coverage), commit b64e7e0 |
 | Mutants caught, top | 85%, and 70% in control logic | 29 of 30, 20 of 20 (one survivor, below) | `make test` (mutants), commit b64e7e0 |
 | Mutants caught, lane | 85%, and 70% in control logic | 29 of 30, 20 of 20 (one survivor, below) | `signoff run signoff/sfb_lane.toml --only mutants`, commit 55a25fe |
@@ -40,19 +41,24 @@ with its 10% derate, so the placement figures are estimates.
 | Lane utilization | 53% | 53.4% routed | run R4 |
 | Lane setup at placement, SS | WNS no worse than -47 ps | +0.4 ps | run L5 |
 | Top setup at placement, SS | WNS no worse than -47 ps | +1.7 ps | run T10 |
-| Top after the clock tree, estimated | setup and hold 0 ps | setup -21.0 ps (SS), hold +10.2 ps (FF) | run C10 |
+| Top after the clock tree, estimated | setup and hold 0 ps | setup -58.2 ps (SS), hold +9.8 ps (FF) | run C11 |
+| Top global route | no overflow | 0 overflow | run TR1 |
+| Top setup and hold, routed (flow extraction) | 0 ps | setup -47.8 ps (SS), hold -11.8 ps (FF) | run TR1 |
+| Top DRC (detailed router), antenna | no class beyond a stock block's | 0 router violations, 0 antenna; `signoff` drc not reached | run TR1 |
 | Lane setup, routed, SS (both modes) | 0 ps | +6.2 ps | run R4 |
 | Lane hold, routed, FF (both modes) | 0 ps | +9.5 ps | run R4 |
 | Lane DRC, antenna | no class beyond a stock block's | 0 violations, 0 antenna | run R4 |
-| Lane `signoff run` | SIGNOFF PASS | SIGNOFF PASS (28 checks passed) | run R4, commit 4ffb468 |
+| Lane `signoff run` | SIGNOFF PASS | SIGNOFF PASS (27 checks passed) | run R4, `signoff run --record` on commit 41a0979 |
 | Lane scan shift simulation | every chain shifts | 4 chains of 1,101 flops pass | `make scan-shift-lane` on run R4's netlist |
 | Lane target checks | utilization, SLVT, layers, pin edges | pass (53.4%, 1.7% SLVT, nothing above M6) | `make check-targets-lane` on run R4 |
-| Channels between lanes | at most 12 um | 1.728 um | floorplan |
-| Keep-out 25 x 25 um | no cells, no M1 to M5 | placement and M1 to M5 routing blockages | floorplan check |
-| SLVT share | at most 32% of cells | lane 1.7%, top 0% at its tree | run R4, C10 |
+| Channels between lanes | at most 12 um | 1.728 um (gaps of 1.73 um) | `make check-targets-top` on run TR1 |
+| Keep-out 25 x 25 um | no cells, no M1 to M5 | 0 cells, 0 nets with M1 to M5 inside | `make check-targets-top` on run TR1 |
+| SLVT share | at most 32% of cells | lane 1.7%, top 6.8%, block 2.3% | `make check-targets-top` on run TR1 |
 | Static IR drop | 0.75% lane, 2.25% top | lane 0.43% (routed); top 1.41% on the placed grid (estimate) | run R4; Yarrow-SFB First IR Analysis |
-| Top `signoff run` | SIGNOFF PASS | not run (top not routed) | |
-| Flat timing, scan shift of the top | pass | not run (top not routed) | |
+| Top `signoff run` | SIGNOFF PASS | partial: lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, antenna, grid pass; structure passes with the AXI response bit allowed; crossings and macros open; the rest not reached | `signoff run signoff/sfb.toml` on run TR1, commit 41a0979 |
+| Flat timing | setup and hold 0 ps | fails: setup -119.0 ps (func, SS), hold -46.4 ps (func, SS), -36.8 ps (func, FF) | `make flat-timing` on run TR1 |
+| Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `make scan-shift-top` on run TR1 |
+| Top target checks | SLVT, channels, keep-out, layers, pin edges | pass | `make check-targets-top` on run TR1 |
 | ECO revision at 1,100 MHz | SIGNOFF PASS, 4% of instances | not started | |
 
 Each level's mutation run leaves one survivor, listed here as a weakness of the bench. In the
@@ -65,7 +71,8 @@ register that the same reset clears, and a reset of at least the minimum length 
 synchronizer's output low until then.
 
 The lane's hold margin at FF is 9.5 ps. Flat timing can read hold inside a block a few picoseconds
-worse than the block alone; flat timing has not been run, because the top is not routed.
+worse than the block alone. Flat timing of run TR1 reads hold misses of up to 46 ps, with the top's
+and the lanes' registers spread over 116 ps at SS, so the top's tree is the next fix.
 
 ## Status
 
@@ -77,17 +84,22 @@ Closed:
 - constraints by mode and level; flow through global placement at both levels, both within target;
 - the lane through scan stitching, clock tree, routing, route ECO, GDS and views, signed off
   (run R4), with its scan shift simulation and target checks passing;
-- the top's scan stitching and clock tree (run C10);
+- the top's scan stitching, clock tree, routing, route ECO and GDS with the lanes merged (run TR1),
+  with its scan shift simulation and target checks passing;
 - four-state reset simulation (`make reset-x`), seen to fail with `RESET_X_FAULT=result_valid`;
 - own checks written and seen to fail on planted faults: scan shift simulation, target checks, flat
   timing (`make own-check-faults`).
 
 Open (each check is listed in signoff/pending):
-- the top's routing, GDS and `signoff run`: global routing of run C10 does not converge, with its
-  overflow over `u_lane_7` and in the 16 um east strip (Yarrow-SFB Top Clock Tree, section 2), so a
-  wider east strip is next; the top's setup after the tree is -21 ps (run C10);
-- flat timing, the top's scan shift simulation and target checks, which need the routed top;
-- the first IR run on the routed top; the ECO revision.
+- the top's timing: setup -47.8 ps at SS and hold -11.8 ps at FF after the route ECO (run TR1),
+  from five fill demux registers that placement left in the north-west corner and from hold paths
+  that threshold swaps cannot mend; flat timing fails (setup -119.0 ps, hold -46.4 ps);
+- the top reads the placed lane's abstract, whose SLVT implant obstructions differ from the routed
+  lane's LEF (signoff macros check);
+- 32 func-mode paths from `scan_in` to the lanes' `scan_in` without a crossing entry;
+- the rest of the top's whole `signoff run` (placement, routing, power, IR, DRC, LVS, corners,
+  parasitics, slack, clocks, electrical, levels, goals), which the first run did not reach;
+- the ECO revision.
 
 ## Use
 
