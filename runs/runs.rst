@@ -71,6 +71,7 @@ gatesim      pass (24 items besides the stale pending row)
 equiv, rtl   pass (6 items each besides the stale pending row), compared with scan_en = 0
 antenna      pass besides the stale pending row; the kit has no antenna rules
 grid         pass (7 items besides the stale pending row)
+placement    pass (4 items besides the stale pending row)
 structure    open on s_axi_bresp[0] and s_axi_rresp[0]; with them allowed, a run of this check alone
              passes (8 items)
 crossings    open: 32 paths from ``scan_in`` to the lanes' ``scan_in`` in func mode have no entry
