@@ -72,6 +72,8 @@ equiv, rtl   pass (6 items each besides the stale pending row), compared with sc
 antenna      pass besides the stale pending row; the kit has no antenna rules
 grid         pass (7 items besides the stale pending row)
 placement    pass (4 items besides the stale pending row)
+lvs          pass (7 items besides the stale pending row); the GDS's metal and vias traced to the
+             cells' pins, no device extracted, the lanes not checked inside
 structure    open on s_axi_bresp[0] and s_axi_rresp[0]; with them allowed, a run of this check alone
              passes (8 items)
 crossings    open: 32 paths from ``scan_in`` to the lanes' ``scan_in`` in func mode have no entry
