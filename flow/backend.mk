@@ -45,9 +45,6 @@ $(LANE)/final.stamp: $(LANE)/5_eco.odb flow/finish.tcl $(LANE_SDC) $(BACKEND_COM
 $(LANE_FINAL) &: $(LANE)/final.stamp
 	$(call stage,sfb_lane,flow/finish.tcl,finish)
 
-LANE_HANDOFF := $(LANE)/views/sfb_lane.lef $(LANE)/views/sfb_lane_SS.lib \
-                $(LANE)/views/sfb_lane_TT.lib $(LANE)/views/sfb_lane_FF.lib
-
 $(LANE)/views.stamp: $(LANE)/6_final.odb $(LANE)/6_final.spef flow/views.tcl $(LANE_SDC) $(BACKEND_COMMON) FORCE
 	$(call stamp)
 

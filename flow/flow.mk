@@ -100,6 +100,11 @@ $(LANE)/abstract.stamp: $(LANE)/placed.odb flow/abstract.tcl $(LANE_SDC) $(STAGE
 $(LANE_VIEWS) &: $(LANE)/abstract.stamp
 	$(foreach corner,slow typical fast,CORNER=$(corner) $(call stage,sfb_lane,flow/abstract.tcl,abstract_$(corner));)
 
+# The routed lane's hand-off views, made in flow/backend.mk, on which the
+# top is floorplanned and placed
+LANE_HANDOFF := $(LANE)/views/sfb_lane.lef $(LANE)/views/sfb_lane_SS.lib \
+                $(LANE)/views/sfb_lane_TT.lib $(LANE)/views/sfb_lane_FF.lib
+
 .PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-abstract lane
 lane-synth:     $(LANE)/synth.v
 lane-floorplan: $(LANE)/floorplan.odb
@@ -124,7 +129,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	sed -E 's/^( +sfb_lane +)\\g_lane\[([0-9]+)\]\.u_lane +\(/\1u_lane_\2 (/' \
 	    $(TOP)/orfs/results/asap7/sfb/base/1_2_yosys.v > $@
 
-$(TOP)/floorplan.stamp: $(TOP)/synth.v $(LANE)/sfb_lane.lef flow/sfb/floorplan.tcl flow/pins/sfb.pins $(STAGE_COMMON) FORCE
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(LANE)/views/sfb_lane.lef flow/sfb/floorplan.tcl flow/pins/sfb.pins $(STAGE_COMMON) FORCE
 	$(call stamp)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
@@ -142,7 +147,7 @@ $(TOP)/grid.stamp: $(TOP)/scan.odb flow/sfb/pdn.tcl $(STAGE_COMMON) FORCE
 $(TOP)/grid.odb: $(TOP)/grid.stamp
 	$(call stage,sfb,flow/sfb/pdn.tcl,pdn)
 
-$(TOP)/placed.stamp: $(TOP)/grid.odb flow/place.tcl $(TOP_SDC) $(LANE_VIEWS) $(STAGE_COMMON) FORCE
+$(TOP)/placed.stamp: $(TOP)/grid.odb flow/place.tcl $(TOP_SDC) $(LANE_HANDOFF) $(STAGE_COMMON) FORCE
 	$(call stamp)
 
 $(TOP)/placed.odb: $(TOP)/placed.stamp

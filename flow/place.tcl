@@ -136,6 +136,84 @@ set place_density [dict get {sfb_lane 0.60 sfb 0.55} $design]
 global_placement -timing_driven -routability_driven \
     -density $place_density -pad_left 1 -pad_right 1
 
+# ----------------------------------------------------------------------------
+# Fill and probe cells out of the strips
+# ----------------------------------------------------------------------------
+
+# The fill demux and the probe broadcast run from the west pins along the
+# south strip to the lanes' south edges. Global placement spreads the full
+# south strip up the west strip, and in run C11 some fill demux registers
+# landed in the north-west corner, 250 um from both ends of their paths
+# (the worst setup paths of runs C11 and TR1). Each such cell above the
+# west pins' band is moved to the mean of the pins it connects, brought
+# into the south strip, and legalized below.
+proc connected_centroid {inst} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            lassign [$other getAvgXY] found x y
+            if {!$found} {
+                set box [[$other getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+        foreach bterm [$net getBTerms] {
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+            incr count
+        }
+    }
+    if {!$count} {
+        return ""
+    }
+    return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+if {$design eq "sfb"} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set band_top 0
+    foreach term [$block getBTerms] {
+        if {![string match fill_* [$term getName]] && ![string match probe_* [$term getName]]} continue
+        set pin_box  [[lindex [$term getBPins] 0] getBBox]
+        set band_top [expr {max($band_top, [$pin_box yMax])}]
+    }
+    set strip_top [$core yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+        }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match u_fill_demux/* $name] && ![string match u_probe_broadcast/* $name]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [$inst getLocation] x y
+        if {$y <= $band_top} continue
+        set centroid [connected_centroid $inst]
+        if {$centroid eq ""} continue
+        lassign $centroid x y
+        set master [$inst getMaster]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), $strip_top - 2 * [$master getHeight])}]
+        $inst setLocation $x $y
+        incr moved
+    }
+    utl::info FLW 43 [format "%d fill and probe cells above the west pins' band (%.1f um) moved into the south strip" \
+        $moved [expr {$band_top / 1000.0}]]
+}
+
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -74,9 +74,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
+# The hold margin covers the shift from this estimate to extraction. At the
+# top, whose clock tree runs up to 650 um, run TR1 read hold 21.2 ps at SS
+# and 11.0 ps at FF here, and -27.3 ps and -15.3 ps once routed and
+# extracted: a shift of up to 49 ps, against a few ps in the lane.
+set hold_margin [dict get {sfb_lane 12 sfb 40} $design]
+
 estimate_parasitics -global_routing
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 12 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 global_route -start_incremental
 detailed_placement

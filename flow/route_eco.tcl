@@ -68,6 +68,16 @@ puts "\n== Slack before the swaps, extracted parasitics"
 report_corners routed
 
 # ----------------------------------------------------------------------------
+# Clock balance at the top
+# ----------------------------------------------------------------------------
+
+if {$design eq "sfb"} {
+    source flow/sfb/clock_balance.tcl
+    puts "\n== Slack after the clock balance, extracted parasitics"
+    report_corners balanced
+}
+
+# ----------------------------------------------------------------------------
 # Threshold swaps
 # ----------------------------------------------------------------------------
 

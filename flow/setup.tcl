@@ -24,7 +24,10 @@ set cell_lefs    [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                        $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                        $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set sram_lef     $platform/lef/fakeram_256x128.lef
-set lane_lef     $lane_build/sfb_lane.lef
+# The top is floorplanned and placed on the routed lane's abstract and
+# timing views, the same views that its later stages and sign-off read.
+# Only its synthesis reads the placed lane's (flow/sfb/config.mk).
+set lane_lef     $lane_build/views/sfb_lane.lef
 
 # ----------------------------------------------------------------------------
 # Timing libraries, one corner a session
@@ -45,7 +48,7 @@ proc read_libraries {} {
     if {$design eq "sfb_lane"} {
         read_liberty $lib_dir/fakeram_256x128.lib
     } else {
-        read_liberty $lane_build/sfb_lane_$corner.lib
+        read_liberty $lane_build/views/sfb_lane_$corner_tag.lib
     }
 }
 

@@ -1,0 +1,229 @@
+# ============================================================================
+# clock_balance.tcl: the top's clock branches balanced again once routed
+# ============================================================================
+
+# Sourced by flow/route_eco.tcl for the top, with both corners loaded and
+# the routed SPEF read. The clock tree stage balances the strips' branches
+# and the lane clock pins on estimated wires, in whole buffer stages of
+# about 17 ps. Routed and extracted, run TR1 read the branches' mean
+# register arrivals at SS from 533 ps (north strip) to 635 ps (south strip):
+# the long, thin south strip's tree came out slower than its estimate and
+# the north strip's faster.
+#
+# Each delay chain that the clock tree stage laid (clkdelay_* in front of a
+# branch, clkfeed_* from the trunk to a strip root or a lane clock pin) is
+# retimed here by threshold swaps of its own buffers: the first n buffers
+# of a chain take the faster flavor (SL) to move its registers earlier, or
+# the slower one (R) to move them later. A swap keeps the footprint and the
+# pins, so no wire changes and the SPEF stays true.
+#
+# A strip root's feed chain goes on through the root buffer and each level
+# of the tree below it, so that the whole strip can move. The target is the
+# mean late arrival at SS of the top's core registers before balancing. A
+# lane's registers are taken at its clock pin plus the lane's latency from
+# its timing view, as in the clock tree stage. The trunk's chains are set
+# first, then each branch's, and the whole is measured again, four times at
+# most. On run TR1's routed database this brought the chains' means from
+# 533-635 ps to 551-592 ps at SS.
+
+proc balance_view_latency {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set pattern {pin\s*\(\s*"?clk"?\s*\)\s*\{.*?timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE+]+)"}
+    if {![regexp $pattern $text -> value]} {
+        utl::error FLW 110 "$path has no max_clock_tree_path on clk"
+    }
+    return $value
+}
+
+proc balance_arrival {iterm} {
+    set arrival [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+        utl::error FLW 111 "[$iterm getName] has no clock arrival"
+    }
+    return $arrival
+}
+
+proc balance_is_register {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match SDF* $master] || [string match DFF* $master]}]
+}
+
+# Register clock pins and lane clock pins below a net, through buffers and
+# clock gates
+proc balance_sinks_below {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            set inst   [$pin getInst]
+            set master [[$inst getMaster] getName]
+            if {[balance_is_register $inst] || $master eq "sfb_lane"} {
+                lappend found $pin
+            } elseif {[string match ICG* $master]} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            } elseif {[string match BUF* $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+proc balance_sink_arrival {pin} {
+    global balance_lane_latency
+    set arrival [balance_arrival $pin]
+    if {[[[$pin getInst] getMaster] getName] eq "sfb_lane"} {
+        set arrival [expr {$arrival + $balance_lane_latency}]
+    }
+    return $arrival
+}
+
+proc balance_mean {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [balance_sink_arrival $pin]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# A chain is a list of stages, each a list of buffers that every path
+# through the chain passes one of. Its level n > 0 puts its first n stages
+# in R, n < 0 its first -n stages in SL, 0 leaves all in L as built.
+proc balance_set_level {chain level} {
+    set db [ord::get_db]
+    set index 0
+    foreach stage $chain {
+        if {$level > 0 && $index < $level} {
+            set flavor R
+        } elseif {$level < 0 && $index < -$level} {
+            set flavor SL
+        } else {
+            set flavor L
+        }
+        foreach buffer $stage {
+            regexp {^(\w+)_ASAP7_75t_(L|R|SL)$} [[$buffer getMaster] getName] -> base
+            set master [$db findMaster ${base}_ASAP7_75t_$flavor]
+            if {$master ne [$buffer getMaster]} {
+                $buffer swapMaster $master
+            }
+        }
+        incr index
+    }
+}
+
+# The stages of a strip's root: the root buffer, then each level of the
+# tree that the builder laid below it, down to the branches' inputs
+proc balance_root_stages {root} {
+    set stages [list [list $root]]
+    set nets [list [[$root findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set level {}
+        foreach net $nets {
+            foreach pin [$net getITerms] {
+                if {![$pin isInputSignal]} continue
+                set inst [$pin getInst]
+                if {[string match clkbuf_* [$inst getName]]
+                    && [string match BUF* [[$inst getMaster] getName]]} {
+                    lappend level $inst
+                }
+            }
+        }
+        if {![llength $level]} break
+        lappend stages $level
+        set nets [lmap inst $level {[$inst findITerm Y] getNet}]
+    }
+    return $stages
+}
+
+set balance_lane_latency [balance_view_latency $lane_build/views/sfb_lane_SS.lib]
+
+# Chains by name: clkdelay_KEY_k and clkfeed_KEY_k, in stage order
+set balance_chains [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(clk(?:delay|feed)_.+)_(\d+)$} [$inst getName] -> key index]} {
+        dict lappend balance_chains $key [list $index $inst]
+    }
+}
+set balance_order {}
+dict for {key members} $balance_chains {
+    set chain [lmap member [lsort -integer -index 0 $members] {list [lindex $member 1]}]
+    # A strip root's feed goes on through the root and its tree
+    set last [lindex $chain end 0]
+    foreach pin [[[$last findITerm Y] getNet] getITerms] {
+        if {[$pin isInputSignal] && [string match clkroot_* [[$pin getInst] getName]]} {
+            lappend chain {*}[balance_root_stages [$pin getInst]]
+        }
+    }
+    dict set balance_chains $key $chain
+    set sinks [balance_sinks_below [[[lindex $chain 0 0] findITerm Y] getNet]]
+    if {![llength $sinks]} {
+        utl::error FLW 112 "clock chain $key reaches no register"
+    }
+    dict set balance_sinks $key $sinks
+    dict set balance_level $key 0
+    # Trunk chains first: they move every branch of their strip
+    lappend balance_order [list [string match clkfeed_* $key] $key]
+}
+set balance_order [lmap pair [lsort -integer -decreasing -index 0 $balance_order] {lindex $pair 1}]
+
+set balance_registers {}
+foreach inst [$block getInsts] {
+    if {[balance_is_register $inst] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+        set net [[$inst findITerm CLK] getNet]
+        # registers of the core clock only: the AXI tree has its own target
+        lappend balance_registers [$inst findITerm CLK]
+    }
+}
+set axi_sinks [balance_sinks_below [[$block findBTerm axi_clk] getNet]]
+set balance_registers [lmap pin $balance_registers {expr {$pin in $axi_sinks ? [continue] : $pin}}]
+
+proc balance_report {label} {
+    global balance_order balance_sinks balance_registers
+    set means [lmap key $balance_order {balance_mean [dict get $balance_sinks $key]}]
+    utl::info FLW 113 [format "%s: core register mean %.1f ps at SS, chain means %.1f to %.1f ps" \
+        $label [balance_mean $balance_registers] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
+
+# One swap moves a BUFx12f stage by about 3 to 4 ps at SS
+# The target is the registers' mean before balancing, held fixed: chasing
+# the moving mean would let the whole tree drift later.
+set balance_step 3.5
+set balance_tolerance 4.0
+balance_report "before balancing"
+set target [balance_mean $balance_registers]
+for {set pass 0} {$pass < 4} {incr pass} {
+    set changed 0
+    foreach group {1 0} {
+        foreach key $balance_order {
+            if {[string match clkfeed_* $key] != $group} continue
+            set chain [dict get $balance_chains $key]
+            set error [expr {[balance_mean [dict get $balance_sinks $key]] - $target}]
+            if {abs($error) < $balance_tolerance} continue
+            set level [dict get $balance_level $key]
+            set next  [expr {$level - round($error / $balance_step)}]
+            set next  [expr {max(-[llength $chain], min([llength $chain], $next))}]
+            if {$next == $level} continue
+            balance_set_level $chain $next
+            dict set balance_level $key $next
+            set changed 1
+        }
+    }
+    balance_report "balance pass $pass"
+    if {!$changed} break
+}
+
+set swapped 0
+dict for {key level} $balance_level {
+    if {$level != 0} {
+        foreach stage [lrange [dict get $balance_chains $key] 0 [expr {abs($level) - 1}]] {
+            incr swapped [llength $stage]
+        }
+        utl::info FLW 114 [format "%-48s level %+d of %d stages, registers at %.1f ps" $key $level \
+            [llength [dict get $balance_chains $key]] [balance_mean [dict get $balance_sinks $key]]]
+    }
+}
+utl::info FLW 115 "$swapped clock chain buffers swapped to another threshold"
