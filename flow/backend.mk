@@ -85,7 +85,8 @@ $(TOP)/route.stamp: $(TOP)/4_cts.odb $(LANE_HANDOFF) flow/route.tcl $(TOP_SDC) $
 $(TOP)/5_route.odb: $(TOP)/route.stamp
 	$(call stage,sfb,flow/route.tcl,route)
 
-$(TOP)/eco.stamp: $(TOP)/5_route.odb $(LANE_HANDOFF) flow/route_eco.tcl $(TOP_SDC) $(BACKEND_COMMON) FORCE
+$(TOP)/eco.stamp: $(TOP)/5_route.odb $(LANE_HANDOFF) flow/route_eco.tcl flow/sfb/clock_balance.tcl $(TOP_SDC) \
+                  $(BACKEND_COMMON) FORCE
 	$(call stamp)
 
 $(TOP)/5_eco.odb: $(TOP)/eco.stamp
