@@ -195,6 +195,7 @@ if {$design eq "sfb"} {
         }
     }
     set moved 0
+    set moved_cells [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![string match u_fill_demux/* $name] && ![string match u_probe_broadcast/* $name]} continue
@@ -208,10 +209,60 @@ if {$design eq "sfb"} {
         set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
         set y [expr {min(max($y, [$core yMin]), $strip_top - 2 * [$master getHeight])}]
         $inst setLocation $x $y
+        dict set moved_cells $inst 1
         incr moved
     }
-    utl::info FLW 43 [format "%d fill and probe cells above the west pins' band (%.1f um) moved into the south strip" \
-        $moved [expr {$band_top / 1000.0}]]
+
+    # A moved cell takes along the cells that it alone drives: in run TR2's
+    # first placement a fill register moved east left behind the inverter
+    # between it and its lanes, 420 um away in the west strip.
+    proc drivers_of {inst} {
+        set found {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[llength [$net getBTerms]]} {
+                return ""
+            }
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    lappend found [$other getInst]
+                }
+            }
+        }
+        return [lsort -unique $found]
+    }
+    set followers 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[dict exists $moved_cells $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+            set name [$inst getName]
+            if {![string match u_fill_demux/* $name] && ![string match u_probe_broadcast/* $name]} continue
+            set drivers [drivers_of $inst]
+            if {![llength $drivers]} continue
+            set alone 1
+            foreach driver $drivers {
+                if {![dict exists $moved_cells $driver]} {
+                    set alone 0
+                    break
+                }
+            }
+            if {!$alone} continue
+            lassign [connected_centroid $inst] x y
+            set master [$inst getMaster]
+            set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+            set y [expr {min(max($y, [$core yMin]), $strip_top - 2 * [$master getHeight])}]
+            $inst setLocation $x $y
+            dict set moved_cells $inst 1
+            incr followers
+            set changed 1
+        }
+    }
+    utl::info FLW 43 [format "%d fill and probe cells above the west pins' band (%.1f um) moved into the south strip, %d cells that they alone drive with them" \
+        $moved [expr {$band_top / 1000.0}] $followers]
 }
 
 estimate_parasitics -placement
