@@ -147,6 +147,8 @@ global_placement -timing_driven -routability_driven \
 # (the worst setup paths of runs C11 and TR1). Each such cell above the
 # west pins' band is moved to the mean of the pins it connects, brought
 # into the south strip, and legalized below.
+# Nets of more than 16 pins (scan enable, resets) are left out: their mean
+# is the middle of the die, wherever the cell belongs.
 proc connected_centroid {inst} {
     set sum_x 0.0
     set sum_y 0.0
@@ -154,6 +156,7 @@ proc connected_centroid {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 16} continue
         foreach other [$net getITerms] {
             if {[$other getInst] eq $inst} continue
             lassign [$other getAvgXY] found x y
@@ -208,6 +211,8 @@ if {$design eq "sfb"} {
         set master [$inst getMaster]
         set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
         set y [expr {min(max($y, [$core yMin]), $strip_top - 2 * [$master getHeight])}]
+        utl::info FLW 44 [format "%s moved from %.1f %.1f to %.1f %.1f" $name \
+            {*}[lmap value [concat [$inst getLocation] $x $y] {expr {$value / 1000.0}}]]
         $inst setLocation $x $y
         dict set moved_cells $inst 1
         incr moved
@@ -255,6 +260,8 @@ if {$design eq "sfb"} {
             set master [$inst getMaster]
             set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
             set y [expr {min(max($y, [$core yMin]), $strip_top - 2 * [$master getHeight])}]
+            utl::info FLW 44 [format "%s moved from %.1f %.1f to %.1f %.1f with its driver" $name \
+                {*}[lmap value [concat [$inst getLocation] $x $y] {expr {$value / 1000.0}}]]
             $inst setLocation $x $y
             dict set moved_cells $inst 1
             incr followers
