@@ -77,8 +77,13 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # The hold margin covers the shift from this estimate to extraction. At the
 # top, whose clock tree runs up to 650 um, run TR1 read hold 21.2 ps at SS
 # and 11.0 ps at FF here, and -27.3 ps and -15.3 ps once routed and
-# extracted: a shift of up to 49 ps, against a few ps in the lane.
-set hold_margin [dict get {sfb_lane 12 sfb 40} $design]
+# extracted: a shift of up to 49 ps, against a few ps in the lane. Most of
+# it is the skew between strips that the route ECO's clock balance takes
+# back (on TR1's database, hold -16.9 ps at SS and -11.8 ps at FF became
+# +7.8 and -5.0 ps). A margin of 40 ps found 6,189 endpoints to repair and
+# had laid 1,549 buffers after 60 minutes when it was stopped, so the top
+# takes 20 ps.
+set hold_margin [dict get {sfb_lane 12 sfb 20} $design]
 
 estimate_parasitics -global_routing
 repair_timing -setup -verbose
