@@ -54,31 +54,46 @@ The runs that decided something are recorded in their own files:
 3. Checks on the routed top (TR1)
 =================================
 
-A whole ``signoff run signoff/sfb.toml`` was started on run TR1 at commit 41a0979. It had not
-reached the layout and timing checks when this record was written, and no report of it is kept. The checks that reported are listed below.
-Where a check failed only on a pending row, the check itself passed and the row was removed.
+The top's whole ``signoff run signoff/sfb.toml -j 6 --record`` on run TR1, at commit 625b11b,
+ended SIGNOFF OPEN: 25 checks passed, and macros, slack, clocks and electrical are open on their
+rows in signoff/pending. Its figures are in runs/signoff.csv. An earlier whole run on the same
+database (commit 4150af9) had failed nine checks only on pending rows that nothing failed under
+any longer; those rows were removed before this run.
 
 ===========  ======================================================================================
 Check        Result
 ===========  ======================================================================================
-lock         pass
-size         pass
+lock, size   pass
+structure    pass (7 items), with the AXI response bit 0 and the credit count's low bits allowed
 design       pass (14 items)
 bench        pass (16 items)
-coverage     pass
+coverage     pass (3 items)
 mutants      pass (2 items)
-gatesim      pass (24 items besides the stale pending row)
-equiv, rtl   pass (6 items each besides the stale pending row), compared with scan_en = 0
-antenna      pass besides the stale pending row; the kit has no antenna rules
-grid         pass (7 items besides the stale pending row)
-placement    pass (4 items besides the stale pending row)
-lvs          pass (7 items besides the stale pending row); the GDS's metal and vias traced to the
-             cells' pins, no device extracted, the lanes not checked inside
-structure    open on s_axi_bresp[0] and s_axi_rresp[0]; with them allowed, a run of this check alone
-             passes (8 items)
-crossings    open: 32 paths from ``scan_in`` to the lanes' ``scan_in`` in func mode have no entry
+gatesim      pass (24 items)
+equiv, rtl   pass (6 items each), compared with scan_en = 0
+crossings    pass (5 items); the func-mode ``scan_in`` entry is taken on its reason, not verified
+grid         pass (7 items)
+placement    pass (4 items)
+parasitics   pass (3 items)
+corners      pass (11 items)
+power        pass: 307 mW on the workload run, func mode, SS, 100% of 94,634 pins annotated
+ir           pass: static drop 1.51% on VDD (9.49 mV at ``u_lane_7``) and 1.46% on VSS, limit 2.25%
+lvs          pass (7 items); metal and vias traced to the cells' pins, no device extracted, the
+             lanes not checked inside
+sdc          pass (21 items); constrained (19) and exceptions (3) pass
+routing      pass (6 items)
+drc          pass: 0 violations; the deck ran on 463 of the die's 2,312 windows, and 268,897 markers
+             in 18 rules that stock blocks break too are not judged
+levels       pass; goals pass (4 items)
 macros       open: the lane LEF that the top was built with lacks the routed lane's SLVT implant
              obstructions
+slack        open: setup -47.8 ps (func, SS, 8 endpoints at ``u_lane_7``'s fill inputs), output
+             setup -8.7 ps at ``credit_valid[0]``; hold -34.1 ps (SS), -25.8 ps (TT), -22.7 ps (FF,
+             252 endpoints), from ``scan_in[32]`` to the reset tree; the same in shift mode
+clocks       open: port registers up to 47.5 ps from the mean at SS (limit 46.85 ps), 4 of 1,221
+electrical   open: 97 pins over the 320 ps slew limit at SS, 38 at TT, 34 at FF, worst 682 ps at
+             ``wire21255/A``, a net that crosses the lane row between two lanes
+record       not compared: the run wrote the top's 17 figures to runs/signoff.csv
 ===========  ======================================================================================
 
 The project's own checks ran on the same database. The scan shift simulation passed through all

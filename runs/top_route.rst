@@ -83,9 +83,66 @@ merged, its netlist, DEF and SPEF. The routed top is shown below.
 
 .. image:: sfb_routed.png
 
-4. Not done
-===========
+4. Placement on the routed lane's views (TR2)
+=============================================
 
-The sign-off figures of the routed top are in Yarrow-SFB Runs, with what was and was not run. The
-next placement must keep the fill demux's registers in the south-west. The hold misses need buffers
-on the routed database, which the route ECO does not yet insert.
+Three changes went into the next pass of the top (commits a11c9c7 to 8f203ee):
+
+* the floorplan and placement read the routed lane's LEF and Liberty views, which the later stages
+  and sign-off read, instead of the placed lane's abstract, whose LEF lacks the routed lane's SLVT
+  implant obstructions (sign-off's macros check on TR1);
+* after global placement, each fill demux or probe broadcast cell above the west pins' band
+  (89.8 um) is moved to the mean place of the pins it connects, in the south strip, and the cells
+  that it alone drives go with it; nets of more than 16 pins are left out of the mean;
+* the route ECO rebalances the top's clock tree once routed (section 5).
+
+The first two placements with these changes were stopped after the clock tree, each on a fault of
+the move itself, read from the worst path. In the first, a fill register moved east left its
+inverter to the lanes in the west strip, a 420 um round trip (setup -129.6 ps). In the second, the
+register's mean place counted the 4,000 pins of ``scan_en`` and landed in the middle of the die
+(-94.2 ps). The third moved ten cells and two that they alone drive:
+
+.. code-block:: text
+
+   clk      WNS      0.0 ps   TNS        0.0 ps        0 violating endpoints     (placement)
+   worst slack max 14.5
+   worst slack min 12.3
+   repaired   slow  setup WNS   -17.3 TNS      -24.5   hold WNS    13.8 TNS      0.0 (ps)
+   repaired   fast  setup WNS   225.6 TNS        0.0   hold WNS    12.0 TNS      0.0 (ps)
+
+After the tree, setup is 41 ps better than C11's -58.2 ps. The worst path runs from the credit
+manager's lane balance to the counters' read data in the north strip (-17.3 ps); no fill path is
+among the five worst.
+
+5. Clock balance once routed
+============================
+
+Read with run TR1's extraction, the mean register arrival of each of the top's clock branches at
+SS ran from 533 ps (north strip) to 635 ps (south strip), where the tree stage had estimated every
+strip within 7 ps (575.6 to 582.3 ps). The long, thin south strip's tree came out slower than its
+estimate and the north strip's faster. Sign-off's clocks check on TR1 found four port registers
+47.5 ps from the mean (limit 46.85 ps).
+
+``flow/sfb/clock_balance.tcl``, sourced by the route ECO at the top, swaps the threshold flavor of
+the buffers on the tree's own delay chains: the chains in front of each branch, and the feed from
+the trunk to each strip root or lane clock pin, which for a strip goes on through the root buffer
+and each level of the tree below it. The first stages of a late chain take SL, those of an early
+chain R. A swap keeps the footprint and the pins, so the routes and the SPEF stay as they are. The
+target is the core registers' mean before balancing. Tried on TR1's routed database (its route
+ECO's output) with the rest of the route ECO after it:
+
+.. code-block:: text
+
+   before balancing: core register mean 569.2 ps at SS, chain means 532.9 to 634.8 ps
+   balance pass 3: core register mean 570.2 ps at SS, chain means 551.0 to 591.9 ps
+   balanced   slow  setup WNS   -33.4 TNS     -104.1   hold WNS     7.8 TNS      0.0 (ps)
+   balanced   fast  setup WNS   190.0 TNS        0.0   hold WNS    -5.0 TNS     -5.0 (ps)
+
+215 buffers changed flavor. Hold at SS went from -16.9 to +7.8 ps and at FF from -11.8 to -5.0 ps;
+setup went from -47.8 to -33.4 ps. The south strip stays about 20 ps late, because its feed, root and
+tree were all swapped to SL. A version that chased the moving mean reached setup -22.1 ps but let
+the whole tree drift 25 ps later, and was not kept.
+
+At global route, a hold margin of 40 ps, chosen from TR1's shift between the estimate and
+extraction, found 6,189 endpoints to repair and was still laying buffers (1,549) when the stage
+was stopped. With the clock balance taking back most of that shift, the top's margin is 20 ps.
