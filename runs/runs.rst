@@ -36,6 +36,9 @@ T10    sfb       a75d249, port-enabled gates held        placement  +1.7       0
 C10    sfb       a75d249, strip trees and trunk          tree       -21.0      -75.7       +10.2(FF)  n/a       n/a  estimated parasitics
 C11    sfb       20654cb, east strip 31.968 um           tree       -58.2      -327.8      +9.8 (FF)  n/a       n/a  estimated parasitics
 TR1    sfb       C11 database, route and route ECO       routed     -47.8      -173.4      -11.8(FF)  0         0    153,244, 69%
+T11    sfb       822bcf0, lane views, fill cells moved   placement  +14.5      0           +12.3      n/a       n/a  152,620, 69%
+C12    sfb       T11 database                            tree       -17.3      -24.5       +12.0(FF)  n/a       n/a  estimated parasitics
+TR2    sfb       8f203ee, C12 database, clock balance    routed     -40.6      -82.6       -0.2 (FF)  0         0    153,492, 69%
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records
@@ -49,7 +52,7 @@ The runs that decided something are recorded in their own files:
 * the routed lanes (runs R1 to R4): Yarrow-SFB Lane Route;
 * the first IR analysis of both grids: Yarrow-SFB First IR Analysis;
 * the top's clock tree (run C10): Yarrow-SFB Top Clock Tree;
-* the wider east strip and the routed top (runs C11 and TR1): Yarrow-SFB Top Route.
+* the wider east strip and the routed top (runs C11, TR1, T11, C12 and TR2): Yarrow-SFB Top Route.
 
 3. Checks on the routed top (TR1)
 =================================

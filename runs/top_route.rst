@@ -79,9 +79,7 @@ enable from ``u_lane_4`` (-32.8 ps). The worst hold paths at FF run from ``scan_
 ``scan_en`` to the reset tree's lane reset registers (-11.8 and -5.4 ps) and from the credit
 manager to a fill data register (-5.9 ps). Threshold swaps cannot mend these, and the ECO left 198
 endpoints within 10 ps of hold at FF. The finish stage wrote the top's GDS with the lanes' GDS
-merged, its netlist, DEF and SPEF. The routed top is shown below.
-
-.. image:: sfb_routed.png
+merged, its netlist, DEF and SPEF.
 
 4. Placement on the routed lane's views (TR2)
 =============================================
@@ -146,3 +144,45 @@ the whole tree drift 25 ps later, and was not kept.
 At global route, a hold margin of 40 ps, chosen from TR1's shift between the estimate and
 extraction, found 6,189 endpoints to repair and was still laying buffers (1,549) when the stage
 was stopped. With the clock balance taking back most of that shift, the top's margin is 20 ps.
+
+6. Route and route ECO (TR2)
+============================
+
+The route stage ran on the third placement of section 4 with the flow of commit 8f203ee. The
+global route converged with no overflow after two extra iterations (920,928 um). Repair at global
+route laid 39 buffers for slew and capacitance, 251 for setup and 3,851 for hold with the 20 ps
+margin:
+
+.. code-block:: text
+
+   global     slow  setup WNS  -233.8 TNS   -89150.4   hold WNS     8.5 TNS      0.0 (ps)
+   global     fast  setup WNS   104.0 TNS        0.0   hold WNS   -15.5 TNS   -410.9 (ps)
+   repaired   slow  setup WNS   -95.0 TNS    -1965.0   hold WNS    23.5 TNS      0.0 (ps)
+   repaired   fast  setup WNS   180.8 TNS        0.0   hold WNS     5.5 TNS      0.0 (ps)
+
+Detailed routing took 51 minutes on 8 threads and ended with no violation and no antenna
+violation; 862,227 um of wire (M7 9,397 um) and 356,487 vias. The design area is 153,492 um²
+(69%). The route ECO then balanced the clock and swapped thresholds:
+
+.. code-block:: text
+
+   routed     slow  setup WNS  -102.7 TNS    -4561.0   hold WNS   -11.4 TNS    -11.4 (ps)
+   routed     fast  setup WNS   189.6 TNS        0.0   hold WNS    -9.4 TNS    -61.0 (ps)
+   before balancing: core register mean 565.0 ps at SS, chain means 503.6 to 648.4 ps
+   balance pass 3: core register mean 568.9 ps at SS, chain means 543.8 to 610.5 ps
+   balanced   slow  setup WNS   -70.2 TNS    -1509.9   hold WNS    15.2 TNS      0.0 (ps)
+   balanced   fast  setup WNS   199.4 TNS        0.0   hold WNS    -6.8 TNS    -18.4 (ps)
+   swapped    slow  setup WNS   -40.6 TNS      -82.6   hold WNS    25.3 TNS      0.0 (ps)
+   swapped    fast  setup WNS   206.8 TNS        0.0   hold WNS    -0.2 TNS     -0.2 (ps)
+
+The clock balance swapped 315 chain buffers and the ECO 277 more cells. Against TR1 (-47.8 ps
+setup at SS, -11.8 ps hold at FF) the flow's extraction reads -40.6 ps and -0.2 ps, with 23
+endpoints under 10 ps of hold at FF. The worst setup path runs from ``u_lane_4``'s result valid
+to a result queue entry's clock gate enable (-40.6 ps, as in TR1's -32.8 ps); then fill registers
+to ``u_lane_7`` (-14.3 and -13.5 ps) and ``u_lane_3`` to its queue's gate (-14.0 ps). The worst
+hold path is a fill demux register's own data (-0.2 ps at FF).
+
+The finish stage wrote the GDS with the lanes merged, the netlist, DEF and SPEF (its own
+extraction reads the same setup -40.6 ps at SS and hold -0.2 ps at FF). The routed top of TR2:
+
+.. image:: sfb_routed.png
