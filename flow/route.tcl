@@ -81,8 +81,8 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # it is the skew between strips that the route ECO's clock balance takes
 # back (on TR1's database, hold -16.9 ps at SS and -11.8 ps at FF became
 # +7.8 and -5.0 ps). A margin of 40 ps found 6,189 endpoints to repair and
-# had laid 1,549 buffers after 60 minutes when it was stopped, so the top
-# takes 20 ps.
+# had laid 1,549 buffers when the stage was stopped after 55 minutes, so the
+# top takes 20 ps (run TR2: 3,851 hold buffers on 3,482 endpoints).
 set hold_margin [dict get {sfb_lane 12 sfb 20} $design]
 
 estimate_parasitics -global_routing

@@ -10,14 +10,15 @@ then 1,100 MHz by timing ECO. The specification is [doc/specification.rst](doc/s
 port and register behaviour is [doc/interface.rst](doc/interface.rst), and the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed top, 670.0 x 335.3 um, with its eight lanes (run TR1)](runs/sfb_routed.png)
+![Routed top, 670.0 x 335.3 um, with its eight lanes (run TR2)](runs/sfb_routed.png)
 
 The design is **not signed off**. The lane is routed, rebuilt from this checkout, and its whole
 `signoff run` gives SIGNOFF PASS (run R4, again on commit 41a0979). The top is routed to GDS with
-the lanes merged (run TR1, 670.0 x 335.3 um): no overflow, no routing violation, setup -47.8 ps
-at SS and hold -11.8 ps at FF in the flow's extraction. Its first whole `signoff run` had not
-reached the layout and timing checks when this was written, so those have not judged it yet
-(signoff/pending). The RTL is frozen (Yarrow-SFB Specification, section 16).
+the lanes merged (run TR2, 670.0 x 335.3 um, flow of commit 8f203ee): no overflow, no routing
+violation, setup -40.6 ps at SS and hold -0.2 ps at FF in the flow's extraction. The top's whole
+`signoff run` on the previous routed top (run TR1, commit 625b11b) gave SIGNOFF OPEN: 25 checks
+passed, and macros, slack, clocks and electrical are open (signoff/pending). @@TR2SIGNOFF@@ The RTL
+is frozen (Yarrow-SFB Specification, section 16).
 
 ## Targets and results
 
@@ -41,24 +42,24 @@ with its 10% derate, so the placement figures are estimates.
 | Lane utilization | 53% | 53.4% routed | run R4 |
 | Lane setup at placement, SS | WNS no worse than -47 ps | +0.4 ps | run L5 |
 | Top setup at placement, SS | WNS no worse than -47 ps | +1.7 ps | run T10 |
-| Top after the clock tree, estimated | setup and hold 0 ps | setup -58.2 ps (SS), hold +9.8 ps (FF) | run C11 |
-| Top global route | no overflow | 0 overflow | run TR1 |
-| Top setup and hold, routed (flow extraction) | 0 ps | setup -47.8 ps (SS), hold -11.8 ps (FF) | run TR1 |
-| Top DRC (detailed router), antenna | no class beyond a stock block's | 0 router violations, 0 antenna; `signoff` drc not reached | run TR1 |
+| Top after the clock tree, estimated | setup and hold 0 ps | setup -17.3 ps (SS), hold +12.0 ps (FF) | run C12 |
+| Top global route | no overflow | 0 overflow | runs TR1, TR2 |
+| Top setup and hold, routed (flow extraction) | 0 ps | setup -40.6 ps (SS), hold -0.2 ps (FF) | run TR2 |
+| Top DRC, antenna | no class beyond a stock block's | 0 router violations, 0 antenna (TR2); `signoff` drc 0 violations (TR1) | runs TR1, TR2 |
 | Lane setup, routed, SS (both modes) | 0 ps | +6.2 ps | run R4 |
 | Lane hold, routed, FF (both modes) | 0 ps | +9.5 ps | run R4 |
 | Lane DRC, antenna | no class beyond a stock block's | 0 violations, 0 antenna | run R4 |
 | Lane `signoff run` | SIGNOFF PASS | SIGNOFF PASS (27 checks passed) | run R4, `signoff run --record` on commit 41a0979 |
 | Lane scan shift simulation | every chain shifts | 4 chains of 1,101 flops pass | `make scan-shift-lane` on run R4's netlist |
 | Lane target checks | utilization, SLVT, layers, pin edges | pass (53.4%, 1.7% SLVT, nothing above M6) | `make check-targets-lane` on run R4 |
-| Channels between lanes | at most 12 um | 1.728 um (gaps of 1.73 um) | `make check-targets-top` on run TR1 |
-| Keep-out 25 x 25 um | no cells, no M1 to M5 | 0 cells, 0 nets with M1 to M5 inside | `make check-targets-top` on run TR1 |
-| SLVT share | at most 32% of cells | lane 1.7%, top 6.8%, block 2.3% | `make check-targets-top` on run TR1 |
-| Static IR drop | 0.75% lane, 2.25% top | lane 0.43% (routed); top 1.41% on the placed grid (estimate) | run R4; Yarrow-SFB First IR Analysis |
-| Top `signoff run` | SIGNOFF PASS | partial: lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, antenna, grid, placement, lvs pass; structure passes with the AXI response bit allowed; crossings and macros open; the rest not reached | `signoff run signoff/sfb.toml` on run TR1, commit 41a0979 |
-| Flat timing | setup and hold 0 ps | fails: setup -119.0 ps (func, SS), hold -46.4 ps (func, SS), -36.8 ps (func, FF) | `make flat-timing` on run TR1 |
-| Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `make scan-shift-top` on run TR1 |
-| Top target checks | SLVT, channels, keep-out, layers, pin edges | pass | `make check-targets-top` on run TR1 |
+| Channels between lanes | at most 12 um | 1.728 um (gaps of 1.73 um) | `make check-targets-top` on run TR2 |
+| Keep-out 25 x 25 um | no cells, no M1 to M5 | 0 cells, 0 nets with M1 to M5 inside | `make check-targets-top` on run TR2 |
+| SLVT share | at most 32% of cells | lane 1.7%, top 6.9%, block 2.4% | `make check-targets-top` on run TR2 |
+| Static IR drop | 0.75% lane, 2.25% top | lane 0.43% (routed); top 1.51% (`signoff` ir on run TR1) | run R4; run TR1 |
+| Top `signoff run` | SIGNOFF PASS | SIGNOFF OPEN on TR1: 25 passed; macros, slack, clocks, electrical open. @@TR2ROW@@ | `signoff run signoff/sfb.toml --record`, commit 625b11b |
+| Flat timing | setup and hold 0 ps | fails: setup -82.1 ps (func, SS), hold -10.3 ps (func, FF), -5.2 ps (shift, FF); shift SS passes | flat timing scripts on run TR2 |
+| Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `make scan-shift-top` on run TR2 |
+| Top target checks | SLVT, channels, keep-out, layers, pin edges | pass | `make check-targets-top` on run TR2 |
 | ECO revision at 1,100 MHz | SIGNOFF PASS, 4% of instances | not started | |
 
 Each level's mutation run leaves one survivor, listed here as a weakness of the bench. In the
@@ -71,8 +72,10 @@ register that the same reset clears, and a reset of at least the minimum length 
 synchronizer's output low until then.
 
 The lane's hold margin at FF is 9.5 ps. Flat timing can read hold inside a block a few picoseconds
-worse than the block alone. Flat timing of run TR1 reads hold misses of up to 46 ps, with the top's
-and the lanes' registers spread over 116 ps at SS, so the top's tree is the next fix.
+worse than the block alone. Flat timing of run TR2 reads hold misses of up to 10.3 ps at FF and
+setup -82.1 ps at SS into `u_lane_7`'s fill registers, against -14.3 ps on the lane's timing view:
+in flat timing the lanes' registers are clocked 31 ps earlier on average than the top's (537.3
+against 568.8 ps at SS), which the view's single latency figure does not show.
 
 ## Status
 
@@ -84,21 +87,21 @@ Closed:
 - constraints by mode and level; flow through global placement at both levels, both within target;
 - the lane through scan stitching, clock tree, routing, route ECO, GDS and views, signed off
   (run R4), with its scan shift simulation and target checks passing;
-- the top's scan stitching, clock tree, routing, route ECO and GDS with the lanes merged (run TR1),
-  with its scan shift simulation and target checks passing;
+- the top's scan stitching, clock tree, routing, route ECO with its clock balance, and GDS with the
+  lanes merged (runs TR1, TR2), with its scan shift simulation and target checks passing;
+- the top's whole `signoff run` on TR1 (SIGNOFF OPEN, every miss on a row in signoff/pending);
 - four-state reset simulation (`make reset-x`), seen to fail with `RESET_X_FAULT=result_valid`;
 - own checks written and seen to fail on planted faults: scan shift simulation, target checks, flat
   timing (`make own-check-faults`).
 
 Open (each check is listed in signoff/pending):
-- the top's timing: setup -47.8 ps at SS and hold -11.8 ps at FF after the route ECO (run TR1),
-  from five fill demux registers that placement left in the north-west corner and from hold paths
-  that threshold swaps cannot mend; flat timing fails (setup -119.0 ps, hold -46.4 ps);
-- the top reads the placed lane's abstract, whose SLVT implant obstructions differ from the routed
-  lane's LEF (signoff macros check);
-- 32 func-mode paths from `scan_in` to the lanes' `scan_in` without a crossing entry;
-- the rest of the top's whole `signoff run` (routing, power, IR, DRC, corners,
-  parasitics, slack, clocks, electrical, levels, goals), which the first run did not reach;
+- the top's timing: setup -40.6 ps at SS (a result queue's clock gate enable from `u_lane_4`) and
+  hold -0.2 ps at FF after the route ECO (run TR2); flat timing fails (setup -82.1 ps, hold
+  -10.3 ps);
+- slew: nets that cross the lane row between two lanes run 243 um with no place for a repeater
+  (97 pins over the limit at SS on TR1);
+- port register skew at SS just over 5% of the period on TR1 (47.5 against 46.85 ps); TR2 carries
+  the clock balance that answers it, not yet judged by the whole run;
 - the ECO revision.
 
 ## Use
