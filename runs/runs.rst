@@ -120,3 +120,55 @@ pin on its edge. Flat timing failed in every session:
 Flat timing reads setup 71 ps worse than the flow's extraction, and the top's registers spread over
 116 ps, where on the earlier floorplan the tree stage had placed them within 16 ps (run C10). The tree after routing is
 therefore the next item to read, with the fill demux placement of Yarrow-SFB Top Route, section 1.
+
+4. Checks on the routed top (TR2)
+=================================
+
+The top's whole ``signoff run signoff/sfb.toml -j 11 --record`` on run TR2, at commit ee028cc,
+ended SIGNOFF FAIL on two pending rows alone: the macros and clocks checks passed every item of
+their own (8 and 17) and failed only because their rows from TR1 were still in signoff/pending.
+Those rows were removed after the run; a whole run with the rows removed was not made. The run's
+figures are in runs/signoff.csv.
+
+===========  ======================================================================================
+Check        Result
+===========  ======================================================================================
+pass         lock, size, structure, design, equiv, rtl, bench, coverage, gatesim, mutants, grid,
+             placement, crossings, lvs, power (308.4 mW), parasitics, corners, drc (0 violations;
+             463 of 2,312 windows), exceptions, constrained, sdc, ir (1.50% on VDD, 1.46% on VSS),
+             routing, levels, goals
+macros       every item passes: the top is now built on the routed lane's LEF
+clocks       every item passes: port registers within 33.4 ps of the mean at SS (limit 46.85 ps),
+             clock slew 54 ps, after the route ECO's clock balance
+slack        open: setup -40.6 ps (func, SS, 5 endpoints, worst ``u_lane_4``'s ``res_valid`` to a
+             result queue clock gate enable); hold -0.2 ps at FF at one fill demux register, in
+             both modes
+electrical   open: 87 pins over the 320 ps slew limit at SS, 67 at TT, 62 at FF; the two worst (705
+             and 642 ps) are nets that cross the lane row between two lanes
+record       not compared: the run wrote the top's 17 figures to runs/signoff.csv
+===========  ======================================================================================
+
+The project's own checks on TR2: the scan shift simulation passed through all 37 chains (4,082
+flops, 1,059 shift cycles); the target checks passed (SLVT 6.9% of the top's 32,876 cells and 2.4%
+of the block's 251,260; gaps 1.73 um; keep-out clean; nothing above M7; pins on their edges). Flat
+timing, run session by session with ``scripts/flat_timing.tcl``:
+
+.. code-block:: text
+
+   flat timing, mode func, corner SS
+     setup WNS                         -82.1 ps   TNS      -4392.2 ps
+     hold WNS                            7.3 ps   TNS          0.0 ps
+     clock arrival (ps)               pins      min     mean      max   spread
+     top registers, clk               3996    543.1    568.8    631.0     87.9
+     top registers, axi_clk            109    557.9    568.0    577.0     19.1
+     lane registers                  35232    493.0    537.3    586.8     93.8
+     SRAM clock pins                    32    452.5    469.3    496.0     43.6
+     skew between groups              99.5 ps between the core clock's group means
+   FLAT TIMING FAIL (func SS): setup WNS -82.1 ps
+   FLAT TIMING FAIL (func FF): hold WNS -10.3 ps
+   FLAT TIMING PASS (shift SS)
+   FLAT TIMING FAIL (shift FF): hold WNS -5.2 ps
+
+The worst flat setup path runs from ``u_fill_demux/lane_fill_data[130]`` into ``u_lane_7``'s fill
+input register (-82.1 ps, against -14.3 ps on the lane's timing view): the lanes' registers are
+clocked 31 ps earlier on average than the top's, which the view's one latency figure hides.

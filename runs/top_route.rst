@@ -26,7 +26,7 @@ flow of commit 3bcd9e2:
 The worst path runs from ``u_fill_demux/lane_fill_data[120]`` to ``u_lane_7``. Global placement
 left five of the fill demux's 548 registers in the north-west corner (y 255 to 331 um), so their
 fill bits run down the west strip and along the whole south strip. At T10 every one of them lay
-below y 100 um. This is a placement fault, and it is still open.
+below y 100 um. This is a placement fault; section 4 gives the fix.
 
 2. Global and detailed route (TR1)
 ==================================

@@ -17,7 +17,7 @@ The design is **not signed off**. The lane is routed, rebuilt from this checkout
 the lanes merged (run TR2, 670.0 x 335.3 um, flow of commit 8f203ee): no overflow, no routing
 violation, setup -40.6 ps at SS and hold -0.2 ps at FF in the flow's extraction. The top's whole
 `signoff run` on the previous routed top (run TR1, commit 625b11b) gave SIGNOFF OPEN: 25 checks
-passed, and macros, slack, clocks and electrical are open (signoff/pending). @@TR2SIGNOFF@@ The RTL
+passed, and macros, slack, clocks and electrical are open (signoff/pending). Its whole run on TR2 passed every item but slack and electrical; it ended SIGNOFF FAIL only on the stale pending rows of macros and clocks, since removed (Yarrow-SFB Runs, section 4). The RTL
 is frozen (Yarrow-SFB Specification, section 16).
 
 ## Targets and results
@@ -56,7 +56,7 @@ with its 10% derate, so the placement figures are estimates.
 | Keep-out 25 x 25 um | no cells, no M1 to M5 | 0 cells, 0 nets with M1 to M5 inside | `make check-targets-top` on run TR2 |
 | SLVT share | at most 32% of cells | lane 1.7%, top 6.9%, block 2.4% | `make check-targets-top` on run TR2 |
 | Static IR drop | 0.75% lane, 2.25% top | lane 0.43% (routed); top 1.51% (`signoff` ir on run TR1) | run R4; run TR1 |
-| Top `signoff run` | SIGNOFF PASS | SIGNOFF OPEN on TR1: 25 passed; macros, slack, clocks, electrical open. @@TR2ROW@@ | `signoff run signoff/sfb.toml --record`, commit 625b11b |
+| Top `signoff run` | SIGNOFF PASS | SIGNOFF OPEN on TR1: 25 passed; macros, slack, clocks, electrical open. On TR2 (commit ee028cc): every item passes but slack (setup -40.6 ps, hold -0.2 ps) and electrical (87 slew pins); FAIL only on the stale macros and clocks rows, since removed | `signoff run signoff/sfb.toml --record`, commit 625b11b |
 | Flat timing | setup and hold 0 ps | fails: setup -82.1 ps (func, SS), hold -10.3 ps (func, FF), -5.2 ps (shift, FF); shift SS passes | flat timing scripts on run TR2 |
 | Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `make scan-shift-top` on run TR2 |
 | Top target checks | SLVT, channels, keep-out, layers, pin edges | pass | `make check-targets-top` on run TR2 |
@@ -99,9 +99,9 @@ Open (each check is listed in signoff/pending):
   hold -0.2 ps at FF after the route ECO (run TR2); flat timing fails (setup -82.1 ps, hold
   -10.3 ps);
 - slew: nets that cross the lane row between two lanes run 243 um with no place for a repeater
-  (97 pins over the limit at SS on TR1);
-- port register skew at SS just over 5% of the period on TR1 (47.5 against 46.85 ps); TR2 carries
-  the clock balance that answers it, not yet judged by the whole run;
+  (87 pins over the limit at SS on TR2);
+- a whole top run that reads OPEN with the current open items (the TR2 run failed only on the
+  two rows that it showed to be stale);
 - the ECO revision.
 
 ## Use
