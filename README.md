@@ -33,7 +33,7 @@ with its 10% derate, so the placement figures are estimates.
 | Fill rate in the same phase | at least 7.875 nonzeros a cycle | 8.0 | same |
 | Probe to result latency | at most 8 cycles | 7 | `signoff` bench, +test=latency, commit 96ab0eb |
 | Probe to credit latency | at most 5 cycles | 5 | same |
-| Bench runs on RTL | 12 runs pass | 12 of 12 pass | `make test` on a clean clone of commit 92ba328 (5.4 minutes) |
+| Bench runs on RTL | 12 runs pass | 12 of 12 pass | `make test` on a clean clone of commit 2a7f81d (about 5 minutes) |
 | Line and branch coverage, top | at least 90% | 100% of 571 lines and 210 branches | `make test` (coverage), commit b64e7e0 |
 | Mutants caught, top | 85%, and 70% in control logic | 29 of 30, 20 of 20 (one survivor, below) | `make test` (mutants), commit b64e7e0 |
 | Mutants caught, lane | 85%, and 70% in control logic | 29 of 30, 20 of 20 (one survivor, below) | `signoff run signoff/sfb_lane.toml --only mutants`, commit 55a25fe |
