@@ -70,3 +70,8 @@ max = 8
 [[goal]]
 figure = "bench_credit_latency"
 max = 5
+
+# Outline at RTL freeze: 670.032 x 335.34 um
+[[goal]]
+figure = "die_area_um2"
+max = 224700

@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze: 76.464 x 243.0 um, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18590
