@@ -57,6 +57,17 @@ file mkdir $reports
 # leaves the congestion map in the report for the placement to be revisited.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
+# The global router blocks its top layer over a macro that obstructs the
+# layer below, because a wire there could not turn. At the top that closed M7
+# over every lane (run TR2: no M7 guide over a lane, and every net between
+# the south and north strips squeezed between two lanes). M8 joins the range
+# with no capacity, so M7 stays open over the lanes, and detailed routing
+# keeps to M7.
+if {$design eq "sfb"} {
+    set_routing_layers -signal $min_routing_layer-M8 -clock M4-$max_routing_layer
+    set_global_routing_layer_adjustment M8 1.0
+}
+
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
@@ -75,15 +86,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
 # The hold margin covers the shift from this estimate to extraction. At the
-# top, whose clock tree runs up to 650 um, run TR1 read hold 21.2 ps at SS
-# and 11.0 ps at FF here, and -27.3 ps and -15.3 ps once routed and
-# extracted: a shift of up to 49 ps, against a few ps in the lane. Most of
-# it is the skew between strips that the route ECO's clock balance takes
-# back (on TR1's database, hold -16.9 ps at SS and -11.8 ps at FF became
-# +7.8 and -5.0 ps). A margin of 40 ps found 6,189 endpoints to repair and
-# had laid 1,549 buffers when the stage was stopped after 55 minutes, so the
-# top takes 20 ps (run TR2: 3,851 hold buffers on 3,482 endpoints).
-set hold_margin [dict get {sfb_lane 12 sfb 20} $design]
+# top, run TR2 read hold 5.5 ps at FF here and -9.4 ps once routed and
+# extracted, a shift of 15 ps, with its clock balanced on the lane's latest
+# register rather than the mean. Its 20 ps margin laid 3,851 hold buffers
+# (12% of the top's cells). With the lanes' registers aligned to the top's,
+# the top takes the measured 15 ps.
+set hold_margin [dict get {sfb_lane 12 sfb 15} $design]
 
 estimate_parasitics -global_routing
 repair_timing -setup -verbose
@@ -112,7 +120,8 @@ write_db $build/5_1_global.odb
 # ----------------------------------------------------------------------------
 
 set_thread_count 8
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 
 check_antennas -report_file $reports/antenna.rpt
 write_db $build/5_2_detailed.odb

@@ -139,7 +139,9 @@ proc balance_root_stages {root} {
     return $stages
 }
 
-set balance_lane_latency [balance_view_latency $lane_build/views/sfb_lane_SS.lib]
+# The view gives the lane registers' mean insertion at nominal delay, and
+# this session times the lane's own tree 5% late as flat timing does.
+set balance_lane_latency [expr {1.05 * [balance_view_latency $lane_build/views/sfb_lane_SS.lib]}]
 
 # Chains by name: clkdelay_KEY_k and clkfeed_KEY_k, in stage order
 set balance_chains [dict create]

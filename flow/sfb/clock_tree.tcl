@@ -46,7 +46,7 @@ proc strip {x y} {
 # Lane latency from its timing views
 # ----------------------------------------------------------------------------
 
-# The view's clk pin carries the lane's own tree as max_clock_tree_path
+# The view's clk pin carries its registers' mean insertion as max_clock_tree_path
 proc view_latency {path} {
     set file [open $path]
     set text [read $file]
