@@ -1,0 +1,72 @@
+=======================
+Yarrow-SFB Top Closure
+=======================
+
+1. M7 over the lanes (probe G1)
+===============================
+
+In every routed top so far no signal crossed a lane. The global router's grid in run TR2's
+``5_1_global.odb`` shows why. Along a line through the middle of ``u_lane_3`` (y = 150 um), each
+gcell's M7 reads as fully used over the lane and mostly free in the gaps (capacity/usage):
+
+.. code-block:: text
+
+   M7 246.24:9.0/3.0 ... 249.09:9.0/3.0 249.66:9.0/9.0 250.23:9.0/9.0 ... 323.76:9.0/9.0 324.33:9.0/3.0
+
+The blocked span is exactly the lane's M6 obstruction (x 249.912 to 324.216 um), although the
+abstract obstructs only M1 to M6 and the top's M7 straps take 1.6 um in every 9.8 um. Across the
+whole top, no M7 guide lies over a lane interior. The global router blocks its top routing layer
+over a macro that obstructs the layer below, because a wire there has no layer to turn on. With
+M7 as the top layer, that closed the whole lane row to M7.
+
+Probe G1 repeated the global route of TR2's tree database with M8 in the router's range at no
+capacity (adjustment 1.0). M7 over the lane then read 6 of 9 tracks taken, three guides crossed
+the middle of ``u_lane_3``, M7's derated resources rose from 1,260,987 to 2,371,143, and no guide
+used M8. The route stage takes this setting from commit c4b121d, and detailed routing is held to
+M2 to M7 by its own layer options.
+
+2. View against flat timing on a fill path (TR2)
+================================================
+
+On TR2's final netlists, the fill path from ``u_fill_demux/lane_fill_data[130]`` into ``u_lane_7``
+read -14.3 ps on the lane's view and -82.1 ps flat. Both reports carry the same top clock and the
+same launch. The difference lies at the lane pin:
+
+=====================================  =========  =========
+Term at ``u_lane_7/fill_data[130]``     View       Flat
+=====================================  =========  =========
+Slew at the pin (SS)                    480 ps     480 ps
+Setup against the lane's clk pin        +74.6 ps   +7.0 ps
+=====================================  =========  =========
+
+The model's checks are scalars, taken by write_timing_model at the slew that the lane's view
+constraints give an input. These gave none, so the input buffer's delay at 480 ps of slew
+(172 ps flat, from the driver to the buffer's output) was missing from the view. 783 of the
+2,928 lane data pins saw more than 100 ps at SS, and 53 more than 320 ps.
+
+The lanes' registers were also early. The view's clock tree path was the latest register's
+insertion (307.8 ps at SS, nominal), and the tree and the clock balance aligned that with the
+top's registers. The registers' mean insertion is 266.1 ps, so flat timing put the lanes' registers
+31 ps before the top's on average (537.3 against 568.8 ps).
+
+From commit c4b121d the view carries the registers' mean insertion as its clock tree path, at each
+corner, and its SS checks are taken at 100 ps of input slew, which every data pin carries as its
+``max_transition``. At 100 ps the setup check of ``fill_data[130]`` reads -36.7 ps against -55.4
+ps at no slew. FF and TT views stay at no slew, which is the safe side for hold.
+
+3. ECO headroom at 909 ps
+=========================
+
+Both routed levels were timed at the ECO revision's 909 ps with the constraints' own shares,
+SS only, by ``scripts/eco_headroom.tcl``. Each violating endpoint counts the cells of its worst
+path, so the count is an upper estimate of the instances that sizing and swaps would change.
+
+=========  ==============  =========  ==========  =========  ==========================
+Level      Database        WNS (ps)   TNS (ps)    Endpoints  Cells on the paths
+=========  ==============  =========  ==========  =========  ==========================
+sfb_lane   R4              -21.0      -869.8      100        582 of 27,302 (2.1%)
+sfb        TR2             -67.7      -6,651.8    366        2,291 of 32,884 (7.0%)
+=========  ==============  =========  ==========  =========  ==========================
+
+The lane fits the ECO's 4% of instances. The top, timed on the lane's view, does not, so its
+margin has to come from the base revision, which the closure runs below address first.
