@@ -224,9 +224,9 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_c
 # Clock arrival by group
 # ----------------------------------------------------------------------------
 
-# Late arrival of the rising edge at each clock pin, in four groups: the
-# top's registers on each clock, the lanes' registers and the SRAM clock
-# pins. A register that no clock reaches is untimed and fails the check.
+# Late arrival of the rising edge at each clock pin, by group: the top's
+# registers on each clock, each lane's registers and the SRAM clock pins. A
+# register that no clock reaches is untimed and fails the check.
 set pins      {}
 set groups    [dict create]
 set unclocked {}
@@ -234,8 +234,8 @@ foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x128"} continue
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-    if {[string match u_lane_* $name]} {
-        set group "lane registers"
+    if {[regexp {^(u_lane_\d+)/} $name -> lane]} {
+        set group "$lane registers"
     } else {
         set group "top registers, [join $clocks]"
     }
@@ -274,12 +274,13 @@ dict for {group arrivals} $groups {
     set high [tcl::mathfunc::max {*}$arrivals]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
     puts [format "  %-28s %8d %8.1f %8.1f %8.1f %8.1f" $group [llength $arrivals] $low $mean $high [expr {$high - $low}]]
-    if {$group ne "top registers, axi_clk"} {
+    if {[string match "*registers*" $group] && $group ne "top registers, axi_clk"} {
         lappend core_means $mean
     }
 }
+# The SRAMs are clocked early on purpose and stay out of this figure
 if {[llength $core_means]} {
-    puts [format "  %-28s %8.1f ps between the core clock's group means" "skew between groups" \
+    puts [format "  %-28s %8.1f ps between the core clock's register group means" "skew between groups" \
               [expr {[tcl::mathfunc::max {*}$core_means] - [tcl::mathfunc::min {*}$core_means]}]]
 }
 puts ""
