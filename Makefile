@@ -6,7 +6,8 @@ SHELL            := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF          ?= signoff
 
-.PHONY: all test function lock bench mutants coverage reset-x model early check-floorplan-lane
+.PHONY: all test function lock bench mutants coverage reset-x model early check-floorplan-lane \
+        check-floorplan-top
 
 all: test
 
@@ -62,6 +63,12 @@ check-floorplan-lane: lane-place
 	        echo "fault $$fault was not caught"; exit 1; fi; \
 	    grep "^FAIL" build/sfb_lane/logs/check_$$fault.log; done
 
+# The top's floorplan, made on the placed lane in its own folder, then each
+# planted top fault must fail it on its item
+check-floorplan-top: $(TOP_CI)/build/sfb/floorplan.odb
+	DESIGN=sfb FLOORPLAN_DB=$< openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+	$(call check_top_faults,$<,$(TOP_CI)/logs)
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -70,7 +77,8 @@ check-floorplan-lane: lane-place
 test:
 	@mkdir -p build/logs
 	@$(MAKE) --no-print-directory function > build/logs/function.log 2>&1 & function=$$!; \
-	 $(MAKE) --no-print-directory early check-floorplan-lane > build/logs/layout.log 2>&1; layout=$$?; \
+	 $(MAKE) --no-print-directory early check-floorplan-lane check-floorplan-top \
+	     > build/logs/layout.log 2>&1; layout=$$?; \
 	 wait $$function; function=$$?; \
 	 cat build/logs/function.log build/logs/layout.log; \
 	 echo "function checks exit $$function, layout checks exit $$layout"; \

@@ -170,9 +170,26 @@ check-floorplan: $(LANE)/placed.odb $(TOP)/placed.odb
 	DESIGN=sfb_lane openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 	DESIGN=sfb      openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
-# Each fault must make the check fail
+# Each fault must make the check fail. A top fault is written fault:item and
+# must fail the check on that item.
 LANE_FAULTS := bank_orientation pin_side plain_flop routing_layer
-TOP_FAULTS  := keepout_cell
+TOP_FAULTS  := keepout_cell:keepout_cells       keepout_routing:keepout_routing \
+               pin_side:pin_sides               pin_span:pin_places \
+               lane_place:lane_row              lane_order:lane_row \
+               lane_orientation:macro_orientation \
+               routing_layer:routing_setting    high_pin:routing_layers
+
+# $(call check_top_faults,DATABASE,LOG FOLDER)
+define check_top_faults
+	@for pair in $(TOP_FAULTS); do \
+	    fault=$${pair%:*}; item=$${pair#*:}; log=$(2)/check_$$fault.log; \
+	    if DESIGN=sfb FLOORPLAN_DB=$(1) FLOORPLAN_FAULT=$$fault openroad -exit -no_init -threads 1 \
+	        scripts/check_floorplan.tcl > $$log 2>&1; then \
+	        echo "fault $$fault was not caught"; exit 1; fi; \
+	    grep "^FAIL" $$log | sed "s/^/fault $$fault: /"; \
+	    grep -qE "^FAIL +$$item " $$log || { echo "fault $$fault failed, but not on $$item"; tail -5 $$log; exit 1; }; \
+	done
+endef
 
 check-floorplan-faults: $(LANE)/placed.odb $(TOP)/placed.odb
 	@for fault in $(LANE_FAULTS); do \
@@ -180,11 +197,29 @@ check-floorplan-faults: $(LANE)/placed.odb $(TOP)/placed.odb
 	        scripts/check_floorplan.tcl > $(LANE)/logs/check_$$fault.log 2>&1; then \
 	        echo "fault $$fault was not caught"; exit 1; fi; \
 	    grep "^FAIL" $(LANE)/logs/check_$$fault.log; done
-	@for fault in $(TOP_FAULTS); do \
-	    if DESIGN=sfb FLOORPLAN_FAULT=$$fault openroad -exit -no_init -threads 1 \
-	        scripts/check_floorplan.tcl > $(TOP)/logs/check_$$fault.log 2>&1; then \
-	        echo "fault $$fault was not caught"; exit 1; fi; \
-	    grep "^FAIL" $(TOP)/logs/check_$$fault.log; done
+	$(call check_top_faults,$(TOP)/placed.odb,$(TOP)/logs)
+
+# ----------------------------------------------------------------------------
+# Top floorplan for CI
+# ----------------------------------------------------------------------------
+
+# CI builds no routed lane, so the top is floorplanned there on the placed
+# lane's abstract and slow Liberty. The stage writes build/sfb/floorplan.odb
+# below the folder that it runs in, so it runs in a folder of its own with
+# links to the flow scripts and the top's netlist, and build/sfb is left alone.
+TOP_CI := build/sfb_ci
+
+$(TOP_CI)/floorplan.stamp: $(TOP)/synth.v $(LANE)/sfb_lane.lef $(LANE)/sfb_lane_slow.lib \
+                           flow/sfb/floorplan.tcl flow/pins/sfb.pins $(STAGE_COMMON) FORCE
+	$(call stamp)
+
+$(TOP_CI)/build/sfb/floorplan.odb: $(TOP_CI)/floorplan.stamp
+	@mkdir -p $(@D)
+	ln -sfn $(CURDIR)/flow $(TOP_CI)/flow
+	ln -sfn $(CURDIR)/$(TOP)/synth.v $(@D)/synth.v
+	cd $(TOP_CI) && DESIGN=sfb LANE_LEF=$(CURDIR)/$(LANE)/sfb_lane.lef \
+	    LANE_LIB=$(CURDIR)/$(LANE)/sfb_lane_slow.lib $(OPENROAD_RUN) flow/sfb/floorplan.tcl \
+	    > logs/floorplan.log 2>&1 || { tail -40 logs/floorplan.log; exit 1; }
 
 # The top's IR source points stand under the bump pads on the grid's M9
 # straps. signoff/sfb_bumps.toml is generated here and committed, and must be

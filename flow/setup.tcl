@@ -26,8 +26,9 @@ set cell_lefs    [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 set sram_lef     $platform/lef/fakeram_256x128.lef
 # The top is floorplanned and placed on the routed lane's abstract and
 # timing views, the same views that its later stages and sign-off read.
-# Only its synthesis reads the placed lane's (flow/sfb/config.mk).
-set lane_lef     $lane_build/views/sfb_lane.lef
+# Only its synthesis reads the placed lane's (flow/sfb/config.mk). CI builds
+# no routed lane, so it points LANE_LEF and LANE_LIB at the placed lane's.
+set lane_lef     [expr {[info exists ::env(LANE_LEF)] ? $::env(LANE_LEF) : "$lane_build/views/sfb_lane.lef"}]
 
 # ----------------------------------------------------------------------------
 # Timing libraries, one corner a session
@@ -47,6 +48,8 @@ proc read_libraries {} {
     }
     if {$design eq "sfb_lane"} {
         read_liberty $lib_dir/fakeram_256x128.lib
+    } elseif {[info exists ::env(LANE_LIB)]} {
+        read_liberty $::env(LANE_LIB)
     } else {
         read_liberty $lane_build/views/sfb_lane_$corner_tag.lib
     }

@@ -32,7 +32,8 @@ proc pin_edge {term} {
     return none
 }
 
-# Edge and layer of every port as a pin file of flow/pins places it
+# Edge, layer and span (from, to in um) of every port as a pin file of
+# flow/pins places it
 proc pin_file_places {path} {
     set file [open $path]
     set lines [split [read $file] "\n"]
@@ -44,7 +45,7 @@ proc pin_file_places {path} {
         if {$line eq "" || [string index $line 0] eq "#"} continue
         set names [lassign $line edge layer from to]
         foreach term [edge_terms [ord::get_db_block] $names] {
-            dict set places [$term getName] [list $edge $layer]
+            dict set places [$term getName] [list $edge $layer $from $to]
         }
     }
     return $places

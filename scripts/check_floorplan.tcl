@@ -1,10 +1,21 @@
 # ============================================================================
-# check_floorplan.tcl: placed layout against floorplan and scan targets
+# check_floorplan.tcl: floorplan or placed layout against its targets
 # ============================================================================
 
 source flow/setup.tcl
 source scripts/check_common.tcl
-read_db $build/placed.odb
+
+# FLOORPLAN_DB names another database of the level, such as the CI build of
+# the top's floorplan. The file name gives the stage, floorplan or placed,
+# because some checks need placed cells or scan flops.
+set database [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build/placed.odb"}]
+set stage    [file rootname [file tail $database]]
+if {$stage ni {floorplan placed} || ![file exists $database]} {
+    puts "FLOORPLAN CHECK FAIL ($design): $database is missing or not a floorplan.odb or placed.odb"
+    exit 1
+}
+read_db $database
+puts "INFO  database               $database ($stage)"
 
 set db     [ord::get_db]
 set block  [ord::get_db_block]
@@ -33,12 +44,63 @@ if {[info exists ::env(FLOORPLAN_FAULT)]} {
         }
         keepout_cell {
             set cell [lindex [$block getInsts] end]
+            $cell setPlacementStatus PLACED
             $cell setLocation [expr {round(200 * $micron)}] [expr {round(10 * $micron)}]
+        }
+        keepout_routing {
+            # The M3 routing blockage taken away
+            foreach obstruction [$block getObstructions] {
+                if {[[[$obstruction getBBox] getTechLayer] getName] eq "M3"} {
+                    odb::dbObstruction_destroy $obstruction
+                }
+            }
         }
         pin_side {
             place_pin -pin_name clk -layer M5 -pin_size {0.024 0.24} \
                 -location [list [um [expr {([$die xMin] + [$die xMax]) / 2}]] [um [$die yMax]]] \
                 -force_to_die_boundary
+        }
+        pin_span {
+            # A result pin moved to the south end of the east edge
+            place_pin -pin_name {res_valid[0]} -layer M4 -pin_size {0.24 0.024} \
+                -location [list [um [$die xMax]] 20.0] -force_to_die_boundary
+        }
+        high_pin {
+            place_pin -pin_name probe_valid -layer M8 -pin_size {0.4 0.04} \
+                -location [list [um [$die xMin]] 50.0] -force_to_die_boundary
+        }
+        lane_place {
+            # Lane 5 moved 20 um north, out of the row
+            set lane   [$block findInst u_lane_5]
+            set status [$lane getPlacementStatus]
+            lassign [$lane getLocation] x y
+            $lane setPlacementStatus PLACED
+            $lane setLocation $x [expr {$y + round(20 * $micron)}]
+            $lane setPlacementStatus $status
+        }
+        lane_order {
+            # Lanes 0 and 1 swap places
+            set west   [$block findInst u_lane_0]
+            set east   [$block findInst u_lane_1]
+            set status [$west getPlacementStatus]
+            lassign [$west getLocation] west_x west_y
+            lassign [$east getLocation] east_x east_y
+            foreach lane [list $west $east] {
+                $lane setPlacementStatus PLACED
+            }
+            $west setLocation $east_x $east_y
+            $east setLocation $west_x $west_y
+            foreach lane [list $west $east] {
+                $lane setPlacementStatus $status
+            }
+        }
+        lane_orientation {
+            # Lane 3 mirrored
+            set lane   [$block findInst u_lane_3]
+            set status [$lane getPlacementStatus]
+            $lane setPlacementStatus PLACED
+            $lane setOrient MX
+            $lane setPlacementStatus $status
         }
         plain_flop {
             foreach inst [$block getInsts] {
@@ -91,15 +153,22 @@ if {$design eq "sfb_lane"} {
 if {$design eq "sfb"} {
     lassign [lmap value {194.5 5.5 219.5 30.5} {expr {round($value * $micron)}}] x1 y1 x2 y2
 
+    # Before placement only the lanes and taps have places
     set intruders {}
+    set unplaced  0
     foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+            incr unplaced
+            continue
+        }
         set box [$inst getBBox]
         if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
             lappend intruders [$inst getName]
         }
     }
     verdict [expr {[llength $intruders] == 0}] keepout_cells \
-        "[llength $intruders] instances overlap x 194.5-219.5, y 5.5-30.5 [lrange $intruders 0 4]"
+        "[llength $intruders] instances overlap x 194.5-219.5, y 5.5-30.5, $unplaced not placed yet\
+         [lrange $intruders 0 4]"
 
     set covered 0
     foreach blockage [$block getBlockages] {
@@ -163,6 +232,41 @@ foreach term [$block getBTerms] {
 }
 verdict [expr {[llength $wrong] == 0}] pin_sides "[llength $wrong] ports off their edge [lrange $wrong 0 4]"
 
+# Each port on the edge and layer, and within the span, of its line in the
+# level's pin file
+set places [pin_file_places flow/pins/$design.pins]
+set wrong {}
+set ports 0
+foreach term [$block getBTerms] {
+    if {[[$term getNet] getSigType] in {POWER GROUND}} continue
+    incr ports
+    set name [$term getName]
+    if {![dict exists $places $name]} {
+        lappend wrong "$name:not in the pin file"
+        continue
+    }
+    lassign [dict get $places $name] edge layer from to
+    set pins [$term getBPins]
+    if {[llength $pins] != 1} {
+        lappend wrong "$name:[llength $pins] pins"
+        continue
+    }
+    set box    [[lindex $pins 0] getBBox]
+    set layers [lsort -unique [lmap shape [[lindex $pins 0] getBoxes] {[$shape getTechLayer] getName}]]
+    if {$edge in {south north}} {
+        set along [um [expr {([$box xMin] + [$box xMax]) / 2 - [$die xMin]}]]
+    } else {
+        set along [um [expr {([$box yMin] + [$box yMax]) / 2 - [$die yMin]}]]
+    }
+    if {[pin_edge $term] ne $edge || $layers ne $layer || $along < $from || $along > $to} {
+        lappend wrong [format "%s:%s/%s/%.2f, file %s/%s/%s-%s" \
+                           $name [pin_edge $term] $layers $along $edge $layer $from $to]
+    }
+}
+verdict [expr {[llength $wrong] == 0 && $ports > 0}] pin_places \
+    "[llength $wrong] of $ports ports off the edge, layer or span of flow/pins/$design.pins\
+     [lrange $wrong 0 2]"
+
 # ----------------------------------------------------------------------------
 # Macro orientation
 # ----------------------------------------------------------------------------
@@ -185,6 +289,52 @@ foreach inst [$block getInsts] {
     }
 }
 verdict [expr {[llength $wrong] == 0}] macro_orientation "[llength $wrong] macros wrong [lrange $wrong 0 4]"
+
+# ----------------------------------------------------------------------------
+# Lane row
+# ----------------------------------------------------------------------------
+
+# u_lane_0 to u_lane_7 stand west to east in one row inside the core, one
+# pitch apart, with channels of at most 12 um.
+if {$design eq "sfb"} {
+    set core  [$block getCoreArea]
+    set wrong {}
+    set boxes [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {![regexp {^u_lane_([0-7])$} [$inst getName] -> index]} {
+            lappend wrong "[$inst getName]:not a lane name"
+        } elseif {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+                  || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend wrong "[$inst getName]:outside the core"
+        }
+        dict set boxes [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
+    set names [lmap index {0 1 2 3 4 5 6 7} {string cat u_lane_ $index}]
+    if {[lsort [dict keys $boxes]] ne $names} {
+        lappend wrong "lanes [lsort -dictionary [dict keys $boxes]]"
+        set row "no row"
+    } else {
+        lassign [dict get $boxes u_lane_0] row_x row_y lane_east
+        set pitch   [expr {[lindex [dict get $boxes u_lane_1] 0] - $row_x}]
+        set channel [um [expr {$pitch - ($lane_east - $row_x)}]]
+        if {$channel < 0 || $channel > 12.0} {
+            lappend wrong [format "channel %.3f um" $channel]
+        }
+        foreach name $names index {0 1 2 3 4 5 6 7} {
+            lassign [dict get $boxes $name] x y
+            set expected_x [expr {$row_x + $index * $pitch}]
+            if {$x != $expected_x || $y != $row_y} {
+                lappend wrong [format "%s:%.3f,%.3f/%.3f,%.3f" $name [um $x] [um $y] [um $expected_x] [um $row_y]]
+            }
+        }
+        set row [format "row at x %.3f, y %.3f um, pitch %.3f, channels %.3f um" \
+                     [um $row_x] [um $row_y] [um $pitch] $channel]
+    }
+    verdict [expr {[llength $wrong] == 0}] lane_row "$row, [llength $wrong] wrong [lrange $wrong 0 3]"
+}
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -227,42 +377,48 @@ verdict [expr {[llength $high] == 0}] routing_layers "[llength $high] shapes abo
 # Scan flops
 # ----------------------------------------------------------------------------
 
-# Every flop is a scan flop except the two stages of each reset synchronizer
-set synchronizers [module_instances $build/synth.v $design sfb_reset_sync]
-set scan   0
-set kept   0
-set plain  {}
-foreach inst [$block getInsts] {
-    set cell [[$inst getMaster] getName]
-    set name [$inst getName]
-    if {[string match SDF* $cell]} {
-        incr scan
-        continue
-    }
-    if {![string match DFF* $cell] && ![string match DHL* $cell] && ![string match DLL* $cell]} continue
-    set inside 0
-    foreach prefix $synchronizers {
-        if {[string first $prefix/ $name] == 0} {
-            set inside 1
+# Every flop is a scan flop except the two stages of each reset synchronizer.
+# The scan stage swaps the flops after the floorplan, so its database has none.
+if {$stage eq "floorplan"} {
+    puts [format "%-5s %-22s %s" SKIP scan_flops \
+              "not applicable: the flops are swapped to scan after the floorplan"]
+} else {
+    set synchronizers [module_instances $build/synth.v $design sfb_reset_sync]
+    set scan   0
+    set kept   0
+    set plain  {}
+    foreach inst [$block getInsts] {
+        set cell [[$inst getMaster] getName]
+        set name [$inst getName]
+        if {[string match SDF* $cell]} {
+            incr scan
+            continue
+        }
+        if {![string match DFF* $cell] && ![string match DHL* $cell] && ![string match DLL* $cell]} continue
+        set inside 0
+        foreach prefix $synchronizers {
+            if {[string first $prefix/ $name] == 0} {
+                set inside 1
+            }
+        }
+        if {$inside} {
+            incr kept
+        } else {
+            lappend plain $name
         }
     }
-    if {$inside} {
-        incr kept
-    } else {
-        lappend plain $name
-    }
+    set expected_kept [expr {2 * [llength $synchronizers]}]
+    verdict [expr {[llength $plain] == 0 && $kept == $expected_kept && $scan > 0}] scan_flops \
+        [format "%d scan, %d synchronizer (%d expected), %d plain %s" \
+             $scan $kept $expected_kept [llength $plain] [lrange $plain 0 4]]
 }
-set expected_kept [expr {2 * [llength $synchronizers]}]
-verdict [expr {[llength $plain] == 0 && $kept == $expected_kept && $scan > 0}] scan_flops \
-    [format "%d scan, %d synchronizer (%d expected), %d plain %s" \
-         $scan $kept $expected_kept [llength $plain] [lrange $plain 0 4]]
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
 if {$failed} {
-    puts "FLOORPLAN CHECK FAIL ($design): $failed failed"
+    puts "FLOORPLAN CHECK FAIL ($design, $stage): $failed failed"
     exit 1
 }
-puts "FLOORPLAN CHECK PASS ($design)"
+puts "FLOORPLAN CHECK PASS ($design, $stage)"

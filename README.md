@@ -113,7 +113,7 @@ SIGNOFF PASS is signed off. `scripts/install_tools.sh` checks them.
 
 | Command | Does |
 |---|---|
-| `make test` | the CI test: lock, design, bench, coverage and mutants, the four-state reset simulation, the lane through global placement and the top through synthesis, `signoff run --early` on the placed lane and the top's netlist, the floorplan check and its planted faults |
+| `make test` | the CI test: lock, design, bench, coverage and mutants, the four-state reset simulation, the lane through global placement and the top through synthesis, `signoff run --early` on the placed lane and the top's netlist, the floorplan check on the placed lane and on the top's floorplan (made on the placed lane's abstract, in build/sfb_ci), each with its planted faults |
 | `make lane-place`, `make top-place` | one level through global placement, in build/ |
 | `make lane-final lane-views`, `make top-final` | a level through scan stitching, clock tree, routing, route ECO and GDS, and the lane's hand-off views |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` on each, and the own checks below; fails unless every level gives SIGNOFF PASS and every check passes |
