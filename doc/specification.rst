@@ -556,7 +556,7 @@ Lane ports                             Top end                                  
 
 ``res_credit`` first shared the probe budget of 52% (487 ps). In an early top placement, with the port of ``u_lane_0`` still at the south end of the east edge, the route from the east queue of ``u_lane_0`` to its ``res_credit`` pin missed by 91 ps, so the top's part took 578 ps (Yarrow-SFB Top Placement, section 2). The share was raised to 62% (581 ps), which leaves the lane 356 ps from the pin to its result credit counter. The routed lane meets that budget (Yarrow-SFB Lane Route, section 2), and the later pin order (section 12.4) shortened the route.
 
-Every share scales with the period. At 909 ps the probe share leaves the top 473 ps against the estimate of 478 ps, and the ``res_credit`` share 564 ps against the 578 ps measured on the old pin order. Both must therefore be closed in the flat timing of the top in the ECO revision. The minimum delays are 0 because the top's registers hold their outputs for a whole cycle. The lane's inputs are driven and its outputs loaded as the block's ports are (section 11.3), except that its timing views are written without the driver.
+Every share scales with the period. At 909 ps the probe share leaves the top 473 ps against the estimate of 478 ps, and the ``res_credit`` share 564 ps against the 578 ps measured on the old pin order. Both must therefore be closed in the flat timing of the top in the ECO revision. The minimum delays are 0 because the top's registers hold their outputs for a whole cycle. The lane's inputs are driven and its outputs loaded as the block's ports are (section 11.3), except in its timing views. The views are written without a driver, because the model would count its delay into every arc that starts at a lane pin. Their checks are single values, so the SS view takes every data input at 100 ps of slew and gives each data pin a ``max_transition`` of 100 ps, which the top must meet. The TT and FF views take the inputs at no slew, which is the safe side for hold.
 
 11.5 Crossing between the clocks
 --------------------------------
@@ -752,9 +752,11 @@ Both levels are within their shares. The routed lane, at 36.5 mW, drops 2.7 mV (
 14.1 Clock tree
 ---------------
 
-The top's core tree runs from ``clk`` on the south edge to the clock pins of the lanes and to the strips' registers. It is balanced to the lanes' insertion delay taken from their timing views. The SRAM clock pins are on the register tree of the lane, not on a separate macro tree. ``axi_clk`` enters on the north edge beside the AXI slave and has a small tree of its own, balanced to the core tree at the crossing registers (section 11.5).
+The top's core tree runs from ``clk`` on the south edge to the clock pins of the lanes and to the strips' registers. Each lane's clock pin is delivered so that the lane's registers, at the pin's arrival plus their mean insertion, arrive with the top's registers at SS. The mean insertion is taken from the routed lane at nominal delay and is carried by the lane's timing view as the clock tree path of its ``clk`` pin, 266.1 ps at SS, 205.3 ps at TT and 171.1 ps at FF (run R4). The SRAM clock pins are on the register tree of the lane, not on a separate macro tree, and are clocked ahead of the registers that drive them. ``axi_clk`` enters on the north edge beside the AXI slave and has a small tree of its own, balanced to the core tree at the crossing registers (section 11.5).
 
-The routed lane's tree reaches its registers in 319 ps on average at SS (189 ps at FF), with 79.6 ps of skew, and its SS timing view carries clock paths of 181.3 to 308.6 ps from the lane's clock pin. The tree builder clocks each bank 54 to 64 ps ahead of the registers that drive it, and the worst hold path of the routed lane, a bank's write data at FF, has 0.8 ps of margin. The top's tree has not been built yet.
+Once routed, the top's branches are balanced again by threshold swaps on the tree's own buffers: the trunk's feeds, each strip's root and levels, and each clock gate with the tree below it. A swap keeps the cell's footprint and pins, so no wire changes. Flat timing, in which the lanes are read from their netlists and parasitics, is the measure of the alignment, and it reports the mean and spread of each lane's registers and of the top's groups at SS and FF.
+
+The routed lane's tree reaches its registers with a spread of 84.7 ps inside the lane, and the tree builder clocks each bank 54 to 64 ps ahead of the registers that drive it. The worst hold path of the routed lane, a bank's write data at FF, has 9.5 ps of margin (run R4).
 
 14.2 Scan
 ---------

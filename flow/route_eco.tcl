@@ -119,7 +119,7 @@ for {set pass 0} {$pass < 20} {incr pass} {
         foreach point [get_property $end points] {
             set pin  [get_property $point pin]
             set time [get_property $point arrival]
-            set inst [$block findInst [get_full_name [$pin instance]]]
+            set inst [expr {[$pin is_top_level_port] ? "NULL" : [sta::sta_to_db_inst [$pin instance]]}]
             if {$previous_pin ne "" && $inst ne "NULL"
                 && [$previous_pin instance] eq [$pin instance]
                 && [faster_master [$inst getMaster]] ne ""} {

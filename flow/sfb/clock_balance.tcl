@@ -115,11 +115,11 @@ proc balance_set_level {chain level} {
     }
 }
 
-# The stages of a strip's root: the root buffer, then each level of the
-# tree that the builder laid below it, down to the branches' inputs
-proc balance_root_stages {root} {
-    set stages [list [list $root]]
-    set nets [list [[$root findITerm Y] getNet]]
+# The stages below a tree cell: the cell itself, then each level of the
+# tree that the builder laid below its output, down to the registers
+proc balance_tree_stages {first output} {
+    set stages [list [list $first]]
+    set nets [list [[$first findITerm $output] getNet]]
     while {[llength $nets]} {
         set level {}
         foreach net $nets {
@@ -157,7 +157,7 @@ dict for {key members} $balance_chains {
     set last [lindex $chain end 0]
     foreach pin [[[$last findITerm Y] getNet] getITerms] {
         if {[$pin isInputSignal] && [string match clkroot_* [[$pin getInst] getName]]} {
-            lappend chain {*}[balance_root_stages [$pin getInst]]
+            lappend chain {*}[balance_tree_stages [$pin getInst] Y]
         }
     }
     dict set balance_chains $key $chain
@@ -171,6 +171,20 @@ dict for {key members} $balance_chains {
     lappend balance_order [list [string match clkfeed_* $key] $key]
 }
 set balance_order [lmap pair [lsort -integer -decreasing -index 0 $balance_order] {lindex $pair 1}]
+
+# A clock gate's branch is the gate and the tree below it. Run TR2's fill
+# repeater registers, behind one gate of the south strip, came 62 ps after
+# the core mean. Gates are set last, inside their strip's setting.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set key gate_[$inst getName]
+    set sinks [balance_sinks_below [[$inst findITerm GCLK] getNet]]
+    if {![llength $sinks]} continue
+    dict set balance_chains $key [balance_tree_stages $inst GCLK]
+    dict set balance_sinks $key $sinks
+    dict set balance_level $key 0
+    lappend balance_order $key
+}
 
 set balance_registers {}
 foreach inst [$block getInsts] {
