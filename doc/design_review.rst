@@ -129,3 +129,52 @@ The plan of the block was reviewed against the requirements before design work b
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 
 The removal of the probe repeater register changes the architecture, so it was reviewed against the same checklist as the plan. Its new risk is the probe broadcast of 91 bits to every lane in one cycle over about 610 um, past the keep-out, which the Yarrow-SFB Specification budgets in section 11.4 and the placed timing of the probe broadcast covers.
+
+The first routed tops were reviewed against the same checklist, by reading their worst paths, the global router's grid and flat timing. Findings C1 to C7 come from that review.
+
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| No. | Failing case                             | Severity | Fix                                  | Covered by                     |
++=====+==========================================+==========+======================================+================================+
+| C1  | Flat timing put the lanes' registers     | serious  | The view carries the registers' mean | flat timing of run TR3, with   |
+|     | 31 ps before the top's (run TR2, 537.3   |          | insertion as its clock tree path,    | each lane's mean and spread;   |
+|     | against 568.8 ps at SS). The tree and    |          | which the tree and the clock balance | Yarrow-SFB Top Closure,        |
+|     | the clock balance aligned the latest     |          | align with the top's registers. Its  | section 2                      |
+|     | lane register, the view's only clock     |          | SS checks are taken at 100 ps of     |                                |
+|     | figure. The view also read a fill path   |          | input slew, the limit of each data   |                                |
+|     | 68 ps better than flat, because its      |          | pin.                                 |                                |
+|     | checks were taken at no input slew.      |          |                                      |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| C2  | No signal crossed a lane on M7. The      | serious  | M8 joins the global router's range   | probe G1 and run TR3, with the |
+|     | global router blocks its top layer over  |          | with no capacity, so M7 stays open   | crossing list of               |
+|     | a macro that obstructs the layer below,  |          | over the lanes. Detailed routing     | ``scripts/crossing_nets.py``;  |
+|     | so nets between the strips ran 243 um    |          | keeps to M7.                         | Yarrow-SFB Top Closure,        |
+|     | between two lanes with no repeater (run  |          |                                      | section 1                      |
+|     | TR2: 87 pins over the slew limit).       |          |                                      |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| C3  | ``u_lane_4``'s ``res_valid`` missed a    | serious  | The setup pass finds cells by their  | run TR3                        |
+|     | result queue clock gate's enable by      |          | database names. The gate's clock pin |                                |
+|     | 40.6 ps (run TR2). Its five repeaters    |          | stays ahead of its registers, so the |                                |
+|     | and an ``AO21x1`` stayed RVT, because    |          | path is closed by threshold and is   |                                |
+|     | the route ECO's setup pass never found   |          | listed if it stays open.             |                                |
+|     | a cell with a bracketed name, and the    |          |                                      |                                |
+|     | gate's clock pin is reached 160 ps       |          |                                      |                                |
+|     | before the queue's registers.            |          |                                      |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| C4  | Hold at the top was repaired with a      | moderate | The margin is the measured shift     | run TR3                        |
+|     | 20 ps margin that stood in for the       |          | from the global-route estimate to    |                                |
+|     | misaligned lanes, and it laid 3,851      |          | extraction, 15 ps, with the lanes    |                                |
+|     | hold buffers (12% of the top's cells).   |          | aligned (finding C1).                |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| C5  | Neither level had been timed at the      | moderate | Both routed levels are timed at      | Yarrow-SFB Top Closure,        |
+|     | ECO revision's 909 ps.                   |          | 909 ps by                            | section 3                      |
+|     |                                          |          | ``scripts/eco_headroom.tcl``.        |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| C6  | CI did not hold the top's floorplan to   | minor    | ``make test`` builds the top's       | ``check-floorplan-top`` in     |
+|     | its keep-out, pin edges and lane places. |          | floorplan on the placed lane's       | ``make test``, with nine       |
+|     |                                          |          | abstract and checks keep-out, pins,  | planted faults                 |
+|     |                                          |          | the lane row and the routing layers. |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
+| C7  | The last whole run of the top ended on   | minor    | A whole run on the latest routed top | whole run on TR3,              |
+|     | stale pending rows, and no whole run     |          | with the current pending list.       | ``runs/signoff.csv``           |
+|     | read the current list.                   |          |                                      |                                |
++-----+------------------------------------------+----------+--------------------------------------+--------------------------------+

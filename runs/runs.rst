@@ -39,6 +39,8 @@ TR1    sfb       C11 database, route and route ECO       routed     -47.8      -
 T11    sfb       822bcf0, lane views, fill cells moved   placement  +14.5      0           +12.3      n/a       n/a  152,620, 69%
 C12    sfb       T11 database                            tree       -17.3      -24.5       +12.0(FF)  n/a       n/a  estimated parasitics
 TR2    sfb       8f203ee, C12 database, clock balance    routed     -40.6      -82.6       -0.2 (FF)  0         0    153,492, 69%
+G1     sfb       TR2 tree database, M8 in the router     global     n/a        n/a         n/a        0         n/a  probe, not kept
+TR3    sfb       c4b121d, lane mean insertion, M7 open   tree       -308.3     -1,715.4    +11.7(FF)  n/a       n/a  152,809, 69%; stopped
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records
@@ -52,7 +54,9 @@ The runs that decided something are recorded in their own files:
 * the routed lanes (runs R1 to R4): Yarrow-SFB Lane Route;
 * the first IR analysis of both grids: Yarrow-SFB First IR Analysis;
 * the top's clock tree (run C10): Yarrow-SFB Top Clock Tree;
-* the wider east strip and the routed top (runs C11, TR1, T11, C12 and TR2): Yarrow-SFB Top Route.
+* the wider east strip and the routed top (runs C11, TR1, T11, C12 and TR2): Yarrow-SFB Top Route;
+* M7 over the lanes, the lane's view against flat timing, the headroom at 909 ps and the closure
+  runs (probe G1, runs TR3 and on): Yarrow-SFB Top Closure.
 
 3. Checks on the routed top (TR1)
 =================================

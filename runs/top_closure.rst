@@ -70,3 +70,35 @@ sfb        TR2             -67.7      -6,651.8    366        2,291 of 32,884 (7.
 
 The lane fits the ECO's 4% of instances. The top, timed on the lane's view, does not, so its
 margin has to come from the base revision, which the closure runs below address first.
+
+4. Result queues pulled over the lanes (TR3)
+============================================
+
+Run TR3 (commit c4b121d) took the top from placement with the lane's new views. Placement ended at
+-20.4 ps, and the tree stage at -308.3 ps at SS and -9.1 ps at FF, against -17.3 ps for run C12:
+
+.. code-block:: text
+
+   repaired   slow  setup WNS  -308.3 TNS    -1715.4   hold WNS    18.7 TNS      0.0 (ps)
+   repaired   fast  setup WNS    -9.1 TNS       -9.1   hold WNS    11.7 TNS      0.0 (ps)
+
+The worst path runs from ``u_lane_3``'s ``res_valid`` to a copy of a result queue entry's clock
+gate. Global placement had left 579 cells of port 3's queue, 582 of port 4's and 435 of port 5's
+over the lanes whose results they take, up to 370 um west of the east strip (run TR2: 396 cells,
+port 5 only). The tree stage gives a gate a copy for each 100 um square of its registers, so
+``g_entry[2].u_gate/u_icg_1`` stood at x 292 um over ``u_lane_3`` while the enable logic stayed
+beside the original gate in the east strip (x 660 um). The enable ran from the lane's pin to the east
+strip and back, with 422 ps on one repeater's wire. No repair can close that, so the run was
+stopped in its global route.
+
+From commit 63e9879 placement moves every result queue cell west of the east strip into it, at the
+height of the pins that it connects, before legalization.
+
+5. Setup swaps in the route ECO
+===============================
+
+The route ECO's setup pass looked cells up by their plain names. A cell in a bracketed hierarchy
+(``g_port[4].u_result_queue``, ``u_counters/g_counter[12]``) was never found, so none was swapped,
+and TR2's worst path kept five RVT repeaters and an ``AO21x1_R``. From commit 648f547 the pass takes
+the cell from the timer. On the lane's routed database the fixed pass swaps the same 113 cells as
+before, so run R4 stands.
