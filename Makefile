@@ -14,6 +14,7 @@ all: test
 include flow/flow.mk
 -include flow/backend.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 # ============================================================================
 # Function

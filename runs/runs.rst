@@ -54,6 +54,9 @@ The runs that decided something are recorded in their own files:
 * the top's clock tree (run C10): Yarrow-SFB Top Clock Tree;
 * the wider east strip and the routed top (runs C11, TR1, T11, C12 and TR2): Yarrow-SFB Top Route.
 
+A routed run that is recorded also gets a row in runs/handoff_runs.txt with the sha256 of its final
+netlist, by which ``make handoff`` names the run of each level in its manifest.
+
 3. Checks on the routed top (TR1)
 =================================
 

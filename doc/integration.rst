@@ -1,0 +1,217 @@
+============================
+Yarrow-SFB Integration Notes
+============================
+
+=========
+1. Design
+=========
+
+The sparse fiber buffer ``sfb`` is a hard block of 670.032 x 335.34 um in ASAP7, one in each of the die's 16 tensor cores. It holds eight instances of the hardened lane ``sfb_lane`` in one row. The streamer connects on the west edge, the MAC array on the east edge, the AXI4-Lite master on the north edge, and the core clock, core reset and scan ports are on the south edge. Every port and register is specified in the Yarrow-SFB Interface Specification, and the floorplan, clocking and power grid in the Yarrow-SFB Specification.
+
+============
+2. Revisions
+============
+
+Two revisions are delivered. They have the same function, pins, outline, floorplan, macro placement and clock tree, because the ECO revision only resizes, swaps, buffers and moves cells of the routed base revision (Yarrow-SFB Specification, section 15). Both read the same ID register (0x5346_4201), so software cannot tell them apart by it. The revisions are listed below.
+
+==========  ===================  ==========================  ===================  ====================================
+Revision    Core clock           AXI clock                   Parts                Build folders
+==========  ===================  ==========================  ===================  ====================================
+Base        1,067 MHz (937 ps)   533.6 MHz (1,874 ps)        8,533 MT/s           build/sfb_lane, build/sfb
+ECO         1,100 MHz (909 ps)   550 MHz (1,818 ps)          8,800 MT/s           build/sfb_lane_eco, build/sfb_eco
+==========  ===================  ==========================  ===================  ====================================
+
+=================
+3. Hand-off views
+=================
+
+``make handoff`` gathers the base revision's views into build/handoff/base, and ``make handoff-eco`` gathers the ECO revision's into build/handoff/eco. The target reads the final files that the flow has left and never starts the flow, so a missing file fails the target with its name. From a clean checkout, ``make handoff HANDOFF_BUILD=yes`` builds the revision first. The folder holds the files listed below.
+
+=================================  ================================================================
+File                               Content
+=================================  ================================================================
+gds/sfb.gds                        top level with the eight lanes merged
+gds/sfb_lane.gds                   lane
+lef/sfb_lane.lef                   lane abstract
+lib/sfb_lane_{SS,TT,FF}.lib        lane timing models at SS, TT and FF
+netlist/sfb.v, netlist/sfb_lane.v  final netlists, without filler and tap cells
+spef/sfb.spef, spef/sfb_lane.spef  extracted parasitics
+sdc/                               constraints of each level by mode, with the common files they source
+pins/sfb.pins, pins/sfb_lane.pins  edge pin orders
+MANIFEST                           size, sha256, run and commit of each file
+=================================  ================================================================
+
+The manifest names each level's run by looking up the sha256 of the level's final netlist in the committed table runs/handoff_runs.txt, which gains a row whenever a run is recorded. A build that was never recorded as a run fails the hand-off. The manifest also gives the commit at which the folder was assembled and says whether the working tree held uncommitted changes.
+
+The top's GDS is streamed with the lane's GDS, and the target checks that the lane cell inside it equals the lane's own GDS. ``fakeram_256x128`` is an empty cell in both files, because the kit holds only the SRAM's abstract and its typical timing view. The kit has one set of extraction rules, so one SPEF serves every corner. No abstract or timing model of the top level is made.
+
+The lane's models carry as the clock tree path of ``clk`` the mean insertion of the lane's registers, 266.1 ps at SS, 205.3 ps at TT and 171.1 ps at FF (run R4). The SS model takes every data input at 100 ps of slew and gives every data pin a ``max_transition`` of 100 ps, which the top must meet. The TT and FF models take the inputs at no slew. The models in the hand-off were written from run R4's database by the views stage of commit c4b121d (Yarrow-SFB Top Closure, section 2).
+
+Each mode file sets its period and mode and sources its level's common file. The common files source ``/opt/signoff/sdc.tcl`` from the sign-off tool, whose ``at_mean_arrival`` procedure sets the port delays against the mean clock arrival at the block's registers. That file is not part of the hand-off, and the manifest records its sha256, so a timing tool that reads the constraints needs it or a procedure of the same name. The functional files take the period from ``CLOCK_PERIOD`` in the environment and give 937 ps without it. The ECO revision reads them with ``CLOCK_PERIOD=909`` and adds constraint files of its own, which its manifest lists.
+
+============================
+4. Outline, pins and layers
+============================
+
+The outline is 670.032 x 335.34 um with the core 1.08 um inside the die edge, and the lane is 76.464 x 243.0 um (Yarrow-SFB Specification, section 12.1). The lanes are not mirrored. The top's pins stand in the spans listed below.
+
+=====  =====  ================================================  ========================================================  ====
+Edge   Layer  Span (um)                                         Ports                                                     Pins
+=====  =====  ================================================  ========================================================  ====
+West   M4     y 2.0 to 90.0                                     ``fill_*``                                                271
+West   M6     y 2.0 to 90.0                                     ``probe_*``                                               92
+West   M4     y 92.0 to 150.0                                   ``credit_valid``, ``credit_count``                        112
+East   M4     y 130.0 to 316.0                                  ``res_valid``, ``res_ready``, ``res_data``, lane 7 at     744
+                                                                the south end to lane 0 at the north end
+North  M5     x 400.0 to 500.0                                  ``axi_clk``, ``axi_rst_n``, ``s_axi_*``                   108
+South  M5     32 um under each lane, 20 um under ``u_lane_2``   ``scan_in`` and ``scan_out`` of the lanes' chains         64
+South  M5     x 315.0 to 337.0                                  ``clk``, ``rst_n``, ``scan_en``, the top's own chains     13
+=====  =====  ================================================  ========================================================  ====
+
+Within a span the pins stand at even spacing in the order of pins/sfb.pins, each on the nearest track of its layer. The routed top of run TR2 has these 1,404 signal pins. The lane has 480 signal pins, all on M5 on its south and north edges, in the order of pins/sfb_lane.pins (run R4). The lane routes signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the top's supply mesh.
+
+===========
+5. Supplies
+===========
+
+The block has one supply domain with the nets ``VDD`` and ``VSS``, at 0.63 V at SS and 0.77 V at FF. The supply pins of both levels are listed below.
+
+=====  ======  ==============  ================================================================
+Level  Layer   Pins a net      Form
+=====  ======  ==============  ================================================================
+Top    M9      53              straps 1.6 um wide over the full height, a VSS and VDD pair every
+                               12.5 um on the bump columns (run TR2)
+Lane   M6      46              straps 0.288 um wide across the lane, a pair every 5.4 um, which
+                               the top's M7 straps cross (run R4)
+=====  ======  ==============  ================================================================
+
+The mesh was laid out for bumps of each rail every 50 um in x and y, with the VSS lattice offset from the VDD lattice by 25 um in both directions and the whole centred on the die (91 VDD and 78 VSS bumps with 16 um pads). The M8 pairs run along the bump rows and the M9 pairs along the bump columns, so each pad lies over the crossing of its own net's straps. This lattice is an assumption that chip integration must confirm, because the mesh and the IR figures of section 11 follow it (Yarrow-SFB Specification, section 13.3).
+
+===========
+6. Keep-out
+===========
+
+A keep-out in the south half of the block holds the core's thermal and process monitor where the chip's sensor grid puts it. Its place is given below.
+
+=========================  ================================
+Item                       Place (um)
+=========================  ================================
+Keep-out                   x 194.5 to 219.5, y 5.5 to 30.5
+Cell rows cut around it    x 193.42 to 220.58, y 4.42 to 31.58
+=========================  ================================
+
+The block places no cell and routes nothing on M1 to M5 inside the keep-out. Its fill and probe buses may cross it on M6 and M7, and the M8 and M9 mesh passes over it. The target check on run TR2 found no cell and no net on M1 to M5 inside. The block provides no route to the monitor, so its connections are for the chip to plan.
+
+=====================
+7. Clocks and resets
+=====================
+
+The block has two clocks, which are listed below for each revision and mode.
+
+=============  =====  ==============================================  ========  ========  =======
+Port           Edge   Source                                          Base      ECO       Shift
+=============  =====  ==============================================  ========  ========  =======
+``clk``        South  chip clock controller                           937 ps    909 ps    10 ns
+``axi_clk``    North  ``clk`` divided by 2 at the clock controller    1,874 ps  1,818 ps  10 ns
+=============  =====  ==============================================  ========  ========  =======
+
+The rising edges of ``axi_clk`` must coincide with every second rising edge of ``clk``. Paths between the two domains are timed as synchronous over one ``clk`` period and pass no synchronizer. Measured from the clock pins, the top's registers are clocked at a mean of 568.8 ps on ``clk`` and 568.0 ps on ``axi_clk`` at SS, and 364.7 and 360.2 ps at FF (run TR2, flat timing, estimates).
+
+The resets are listed below. Both are active low, asserted asynchronously and released through synchronizers inside the block, so neither has a hold requirement.
+
+===============  =====  ======================  ==================================
+Reset            Edge   Minimum length          Delay to its synchronizers, at most
+===============  =====  ======================  ==================================
+``rst_n``        South  4 ``clk`` cycles        75% of the ``clk`` period
+``axi_rst_n``    North  4 ``axi_clk`` cycles    40% of the ``axi_clk`` period
+===============  =====  ======================  ==================================
+
+Both clocks must run while either reset is asserted, because the core reset reaches the counters through ``axi_clk``. The lengths are derived in the Yarrow-SFB Specification, section 4.3, and the readies after each release are given in the Yarrow-SFB Interface Specification, section 8.
+
+================
+8. Port budgets
+================
+
+A port's budget is its input or output delay outside the block, as a share of its clock's period (Yarrow-SFB Specification, section 11.3). The constraints count it from the mean clock arrival at the block's registers, and every minimum delay is 0. The budgets are listed below in ps.
+
+==============================================  ===========  =====  ===============  ==============  =========
+Ports                                           Clock        Share  ``func``, base   ``func``, ECO   ``shift``
+==============================================  ===========  =====  ===============  ==============  =========
+``fill_*``, ``probe_*``, ``credit_*``           ``clk``      40%    374.8            363.6           4,000
+``res_*``                                       ``clk``      35%    328.0            318.2           3,500
+``s_axi_*``                                     ``axi_clk``  55%    1,030.7          999.9           5,500
+``scan_en``, ``scan_in``, ``scan_out``          ``clk``      40%    374.8            363.6           4,000
+==============================================  ===========  =====  ===============  ==============  =========
+
+In ``func`` mode ``scan_en`` is held at 0, and setup is not checked from ``scan_in`` or to ``scan_out``, because no flop selects its scan input and the chip reads nothing from ``scan_out``. Their hold is checked. Each port path has its register within 30 um of its pin, and no output depends combinationally on any input.
+
+====================
+9. Drivers and loads
+====================
+
+Every input is timed as driven by a ``BUFx2_ASAP7_75t_R`` and every output as loading 4 fF. The chip's drivers and loads at the ports must be no weaker and no heavier than these. Every scan port has a ``BUFx2`` at its pin.
+
+========
+10. Scan
+========
+
+The block has 37 scan chains, which are listed below in the order of their bits in ``scan_in`` and ``scan_out``.
+
+========================  ======================  ===========  ======  =======  ======
+Chains                    Bits                    Clock        Length  Inverts  Run
+========================  ======================  ===========  ======  =======  ======
+4 in each lane *i*        [4\ *i* + 3 : 4\ *i*]   ``clk``      1,101   yes      R4
+4 top core-domain chains  [35:32]                 ``clk``      994     no       TR2
+1 AXI chain               [36]                    ``axi_clk``  106     no       TR2
+========================  ======================  ===========  ======  =======  ======
+
+In ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns, and each chain shifts on its own clock. A lane chain has an odd number of scan flops, whose output is inverted, so ``scan_out`` returns the data of ``scan_in`` inverted. The chains hold 39,314 flops, and the longest takes 1,101 shift cycles to load. The reset synchronizers and the first stage of each two-flop synchronizer are not on a chain, and every clock gate is enabled by ``scan_en``. The scan shift simulation passed through the lane's four chains on run R4's netlist and through all 37 chains on run TR2's top netlist.
+
+=====================
+11. Power and IR drop
+=====================
+
+The power figures are given below. Each comes from the testbench's workload run at 937 ps in ``func`` mode at SS, with each SRAM at its typical-only Liberty power plus the specification's 5 mW, so every figure is an estimate.
+
+====================  ======================================  ======
+Figure                Value                                   Run
+====================  ======================================  ======
+Block                 308.4 mW                                TR2
+Lane                  36.55 mW, of which the banks 32.1 mW    R4
+====================  ======================================  ======
+
+The static IR drop limit of 3% on each rail is shared between the levels, because their drops add. The shares and the measured drops are given below, also as estimates for the same reason.
+
+=====  =====  ==============  ==============================  ======
+Level  Share  Drop at 0.63 V  Measured                        Run
+=====  =====  ==============  ==============================  ======
+Lane   0.75%  4.7 mV          0.43% (2.7 mV)                  R4
+Top    2.25%  14.2 mV         1.50% on VDD, 1.46% on VSS      TR2
+Total  3%     18.9 mV         1.93%                           R4, TR2
+=====  =====  ==============  ==============================  ======
+
+The analysis holds the supply at the bump pads of section 5, so the drop in the package and the bumps lies outside these figures. The ECO revision's power and drop have not been measured, and its own runs will give them.
+
+==========
+12. Status
+==========
+
+Every timing, power and IR figure in these notes rests on the SRAM's typical-only view, and the top's own timing also rests on the lane's timing model, so all of them are estimates. The state of each revision is given below.
+
+=========================  ====================================================================  =====================================
+Item                       Base revision                                                         ECO revision
+=========================  ====================================================================  =====================================
+Lane                       Signed off, SIGNOFF PASS with 28 checks (run R4), scan shift          ECO rounds in progress, not signed off
+                           simulation and target checks passing
+Top                        Routed to GDS (run TR2), not signed off. Setup misses by 40.6 ps at   Not started
+                           SS and hold by 0.2 ps at FF, and 87 pins exceed the slew limit at
+                           SS. Every other check of the whole sign-off run passed.
+Flat timing                Fails on TR2, with setup -82.1 ps (``func``, SS) and hold -10.3 ps    Not run
+                           (``func``, FF) and -5.2 ps (``shift``, FF)
+Hand-off                   ``make handoff`` assembled from runs R4 and TR2                       ``make handoff-eco`` fails until both
+                                                                                                 levels are built and recorded
+=========================  ====================================================================  =====================================
+
+A new routed top, run TR3, is being built, and its figures are not yet known. When it is recorded, it replaces TR2 in the base revision's hand-off and in the figures above. Until then the base hand-off holds run TR2's top, which was built on the lane's earlier timing models, before commit c4b121d.
+
+The following were not run. The top's LVS traces metal and vias to the pins of the cells and lanes and does not check inside the lanes, which are checked in the lane's own sign-off (run R4). The top's DRC deck ran on 463 of the die's 2,312 windows (run TR2). No timing, IR or DRC analysis of the block inside the chip was made, and the bump lattice of section 5 has not been confirmed.

@@ -7,8 +7,9 @@ array. Eight identical hardened lanes (`sfb_lane`), each a 4,096-entry buffet in
 sit in one row in the top level (`sfb`), which holds the fill demux, the probe broadcast, the credit
 manager, eight 92-bit result ports and an AXI4-Lite register slave. The target is ASAP7 at 1,067 MHz,
 then 1,100 MHz by timing ECO. The specification is [doc/specification.rst](doc/specification.rst), the
-port and register behaviour is [doc/interface.rst](doc/interface.rst), and the review table is
-[doc/design_review.rst](doc/design_review.rst).
+port and register behaviour is [doc/interface.rst](doc/interface.rst), the review table is
+[doc/design_review.rst](doc/design_review.rst), and what chip integration needs is
+[doc/integration.rst](doc/integration.rst).
 
 ![Routed top, 670.0 x 335.3 um, with its eight lanes (run TR2)](runs/sfb_routed.png)
 
@@ -121,6 +122,7 @@ SIGNOFF PASS is signed off. `scripts/install_tools.sh` checks them.
 | `make check-targets-lane`, `make check-targets-top` | utilization, channels, SLVT share, keep-out, routing layers and pin edges on the routed database |
 | `make flat-timing` | the top with its eight lanes timed flat in both modes at SS and FF |
 | `make own-check-faults` | each planted fault must make its own check fail |
+| `make handoff`, `make handoff-eco` | the hand-off views of the base or ECO revision (GDS, LEF, Liberty, netlists, SPEF, SDC, pin orders) in build/handoff/, from the final files as they stand, with a MANIFEST. With `HANDOFF_BUILD=yes` the revision is built first. Each level's run is found by its final netlist's sha256 in runs/handoff_runs.txt, which gets a row for every recorded run |
 | `make bumps` | the top's IR source points under the bump pads (signoff/sfb_bumps.toml, generated) |
 | `make model` | the Murphi models, about 10 minutes |
 | `make bench` | the twelve bench runs under `signoff` |
