@@ -58,6 +58,9 @@ The runs that decided something are recorded in their own files:
 * M7 over the lanes, the lane's view against flat timing, the headroom at 909 ps and the closure
   runs (probe G1, runs TR3 and on): Yarrow-SFB Top Closure.
 
+A routed run that is recorded also gets a row in runs/handoff_runs.txt with the sha256 of its final
+netlist, by which ``make handoff`` names the run of each level in its manifest.
+
 3. Checks on the routed top (TR1)
 =================================
 
