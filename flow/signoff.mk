@@ -11,7 +11,7 @@ STA_RUN   := timeout 3600 sta -no_init -exit
 SCAN_RUN  := timeout 1800 python3 scripts/scan_shift_sim.py
 
 .PHONY: signoff signoff-lane signoff-top own-checks own-check-faults \
-        scan-shift-lane scan-shift-top check-targets-lane check-targets-top flat-timing
+        scan-shift-lane scan-shift-top check-targets-lane check-targets-top flat-timing eco-headroom
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation
@@ -51,6 +51,17 @@ flat-timing: $(TOP_FINAL) $(LANE_FINAL)
 	     else grep '^FLAT TIMING' $$log || tail -5 $$log; fi; \
 	 done; \
 	 exit $$status
+
+# ----------------------------------------------------------------------------
+# Headroom at the ECO revision's period
+# ----------------------------------------------------------------------------
+
+# Both routed levels at 909 ps, SS, with the cells on the violating paths
+eco-headroom: $(LANE_FINAL) $(TOP_FINAL)
+	@mkdir -p $(LANE)/logs $(TOP)/logs
+	DESIGN=sfb_lane $(STA_RUN) scripts/eco_headroom.tcl > $(LANE)/logs/eco_headroom.log 2>&1
+	DESIGN=sfb      $(STA_RUN) scripts/eco_headroom.tcl > $(TOP)/logs/eco_headroom.log 2>&1
+	@sed -n '/^eco headroom/,/ECO limit/p' $(LANE)/logs/eco_headroom.log $(TOP)/logs/eco_headroom.log
 
 # ----------------------------------------------------------------------------
 # Planted faults

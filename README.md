@@ -121,6 +121,7 @@ SIGNOFF PASS is signed off. `scripts/install_tools.sh` checks them.
 | `make scan-shift-lane`, `make scan-shift-top` | scan shift simulation of the level's final netlist through every chain |
 | `make check-targets-lane`, `make check-targets-top` | utilization, channels, SLVT share, keep-out, routing layers and pin edges on the routed database |
 | `make flat-timing` | the top with its eight lanes timed flat in both modes at SS and FF |
+| `make eco-headroom` | both routed levels timed at the ECO revision's 909 ps at SS, with the violating endpoints, TNS and the cells on their worst paths against 4% of the level's instances (an upper estimate) |
 | `make own-check-faults` | each planted fault must make its own check fail |
 | `make handoff`, `make handoff-eco` | the hand-off views of the base or ECO revision (GDS, LEF, Liberty, netlists, SPEF, SDC, pin orders) in build/handoff/, from the final files as they stand, with a MANIFEST. With `HANDOFF_BUILD=yes` the revision is built first. Each level's run is found by its final netlist's sha256 in runs/handoff_runs.txt, which gets a row for every recorded run |
 | `make bumps` | the top's IR source points under the bump pads (signoff/sfb_bumps.toml, generated) |
