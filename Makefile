@@ -13,6 +13,7 @@ all: test
 include flow/flow.mk
 -include flow/backend.mk
 include flow/signoff.mk
+include flow/eco.mk
 
 # ============================================================================
 # Function

@@ -22,7 +22,7 @@ name = "fakeram_256x128"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/sfb_lane.func.sdc"]
+sdc  = ["constraints/sfb_lane.func.sdc", "eco/sfb_lane_eco.sdc"]
 vars = { CLOCK_PERIOD = "909" }
 
 [[mode]]
@@ -43,12 +43,13 @@ reason = "function, floorplan, pins, macro placement and clock tree of the base 
 # Clock of the ECO revision
 # ============================================================================
 
-# 1,100 MHz, with the setup uncertainty at 3% of the period
+# 1,100 MHz. The locked 28.1 ps of setup uncertainty stays the floor, above
+# 3% of 909 ps.
 [[timing.clock]]
 name           = "clk"
 modes          = ["func"]
 period_ns      = 0.909
-uncertainty_ns = [0.008, 0.02727]
+uncertainty_ns = [0.008, 0.0281]
 
 # ============================================================================
 # Power and IR drop

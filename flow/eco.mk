@@ -1,0 +1,105 @@
+# ============================================================================
+# eco.mk: lane timing ECO at 909 ps on a copy of the frozen database
+# ============================================================================
+
+# Included after flow/backend.mk, whose lane build folder and final files it
+# reads and never writes. The ECO runs in a build folder of its own, on three
+# threads, beside a top-level run.
+
+LANE_ECO     := build/sfb_lane_eco
+ECO_RUN      := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 3
+ECO_COMMON   := eco/sfb_lane_eco_setup.tcl eco/sfb_lane_eco.sdc $(LANE_SDC) $(STAGE_COMMON)
+
+# The last round's database, which the final stage reads
+ECO_LAST     := $(LANE_ECO)/1_round1.odb
+
+# $(call eco_stage,SCRIPT,LOG)
+define eco_stage
+	$(ECO_RUN) $(1) > $(LANE_ECO)/logs/$(2).log 2>&1 \
+	    || { tail -40 $(LANE_ECO)/logs/$(2).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Copy of the frozen database
+# ----------------------------------------------------------------------------
+
+$(LANE_ECO)/base.stamp: $(LANE)/6_final.odb $(LANE)/6_final.spef FORCE
+	$(call stamp)
+
+$(LANE_ECO)/0_base.odb $(LANE_ECO)/0_base.spef &: $(LANE_ECO)/base.stamp
+	cp $(LANE)/6_final.odb  $(LANE_ECO)/0_base.odb
+	cp $(LANE)/6_final.spef $(LANE_ECO)/0_base.spef
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+
+# Round 1 also writes the base table that every later count reads
+$(LANE_ECO)/round1.stamp: $(LANE_ECO)/0_base.odb $(LANE_ECO)/0_base.spef eco/sfb_lane_round1.tcl $(ECO_COMMON) FORCE
+	$(call stamp)
+
+$(LANE_ECO)/1_round1.odb $(LANE_ECO)/base_cells.txt &: $(LANE_ECO)/round1.stamp
+	$(call eco_stage,eco/sfb_lane_round1.tcl,round1)
+
+# ----------------------------------------------------------------------------
+# Final files and views
+# ----------------------------------------------------------------------------
+
+LANE_ECO_FINAL   := $(addprefix $(LANE_ECO)/6_final.,odb def v spef gds)
+LANE_ECO_HANDOFF := $(LANE_ECO)/views/sfb_lane.lef $(LANE_ECO)/views/sfb_lane_SS.lib \
+                    $(LANE_ECO)/views/sfb_lane_TT.lib $(LANE_ECO)/views/sfb_lane_FF.lib
+
+$(LANE_ECO)/final.stamp: $(ECO_LAST) $(LANE_ECO)/base_cells.txt eco/sfb_lane_finish.tcl $(ECO_COMMON) FORCE
+	$(call stamp)
+
+$(LANE_ECO_FINAL) &: $(LANE_ECO)/final.stamp
+	ECO_INPUT=$(ECO_LAST) $(call eco_stage,eco/sfb_lane_finish.tcl,finish)
+
+$(LANE_ECO)/views.stamp: $(LANE_ECO)/6_final.odb $(LANE_ECO)/6_final.spef eco/sfb_lane_views.tcl $(ECO_COMMON) FORCE
+	$(call stamp)
+
+# One session a corner: with several loaded, every view gets the slow
+# corner's clock to output
+$(LANE_ECO_HANDOFF) &: $(LANE_ECO)/views.stamp
+	$(foreach corner,slow typical fast,CORNER=$(corner) $(call eco_stage,eco/sfb_lane_views.tcl,views_$(corner));)
+
+.PHONY: lane-eco-round1 lane-eco-final lane-eco-views lane-eco
+lane-eco-round1: $(ECO_LAST)
+lane-eco-final:  $(LANE_ECO_FINAL)
+lane-eco-views:  $(LANE_ECO_HANDOFF)
+lane-eco:        lane-eco-final lane-eco-views
+
+# ----------------------------------------------------------------------------
+# Checks of the ECO revision
+# ----------------------------------------------------------------------------
+
+.PHONY: check-eco-changes check-eco-changes-fault check-targets-lane-eco scan-shift-lane-eco signoff-lane-eco
+
+check-eco-changes: $(LANE_ECO_FINAL)
+	DESIGN=sfb_lane $(CHECK_RUN) eco/check_eco_changes.tcl
+
+# The planted fault must make the count fail
+check-eco-changes-fault: $(LANE_ECO_FINAL)
+	@if ECO_FAULT=swaps DESIGN=sfb_lane $(CHECK_RUN) eco/check_eco_changes.tcl \
+	        > $(LANE_ECO)/logs/check_changes_swaps.log 2>&1; then \
+	    echo "fault swaps was not caught"; exit 1; fi; \
+	 grep -m1 'FAIL.*changed_instances' $(LANE_ECO)/logs/check_changes_swaps.log \
+	    || { echo "fault swaps failed, but not on changed_instances"; tail -5 $(LANE_ECO)/logs/check_changes_swaps.log; exit 1; }
+
+# SLVT share, utilization, routing layers and pin edges, on the ECO database
+check-targets-lane-eco: $(LANE_ECO_FINAL)
+	DESIGN=sfb_lane TARGETS_ODB=$(LANE_ECO)/6_final.odb $(CHECK_RUN) scripts/check_targets.tcl
+
+scan-shift-lane-eco: $(LANE_ECO)/6_final.v
+	DESIGN=sfb_lane SCAN_NETLIST=$(LANE_ECO)/6_final.v $(SCAN_RUN)
+
+# As signoff_run in flow/signoff.mk, on three cores: only SIGNOFF PASS passes
+signoff-lane-eco: $(LANE_ECO_FINAL) $(LANE_ECO_HANDOFF)
+	@mkdir -p build/logs
+	$(SIGNOFF) run signoff/sfb_lane_eco.toml -j 3 --out build/signoff/sfb_lane_eco \
+	    > build/logs/signoff_sfb_lane_eco.log 2>&1; \
+	 status=$$?; tail -40 build/logs/signoff_sfb_lane_eco.log; \
+	 verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	     build/signoff/sfb_lane_eco/report.json 2>/dev/null); \
+	 echo "sfb_lane_eco: signoff exit $$status, verdict $${verdict:-none}"; \
+	 test $$status -eq 0 -a "$$verdict" = PASS
