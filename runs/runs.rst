@@ -39,6 +39,7 @@ TR1    sfb       C11 database, route and route ECO       routed     -47.8      -
 T11    sfb       822bcf0, lane views, fill cells moved   placement  +14.5      0           +12.3      n/a       n/a  152,620, 69%
 C12    sfb       T11 database                            tree       -17.3      -24.5       +12.0(FF)  n/a       n/a  estimated parasitics
 TR2    sfb       8f203ee, C12 database, clock balance    routed     -40.6      -82.6       -0.2 (FF)  0         0    153,492, 69%
+E1     sfb_lane  R4 database, ECO round 1 at 909 ps      routed     +3.1 (SS)  0           +9.5 (FF)  0         0    9,559, 53.4%
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records
@@ -52,7 +53,8 @@ The runs that decided something are recorded in their own files:
 * the routed lanes (runs R1 to R4): Yarrow-SFB Lane Route;
 * the first IR analysis of both grids: Yarrow-SFB First IR Analysis;
 * the top's clock tree (run C10): Yarrow-SFB Top Clock Tree;
-* the wider east strip and the routed top (runs C11, TR1, T11, C12 and TR2): Yarrow-SFB Top Route.
+* the wider east strip and the routed top (runs C11, TR1, T11, C12 and TR2): Yarrow-SFB Top Route;
+* the lane's timing ECO at 909 ps (run E1): Yarrow-SFB Lane ECO.
 
 3. Checks on the routed top (TR1)
 =================================

@@ -32,3 +32,19 @@ sfb_lane,setup_slack_ns,0.006186
 sfb_lane,synth_cells,24327
 sfb_lane,timed_endpoints,19070
 sfb_lane,wire_length_um,216208
+sfb_lane_eco,bench_credit_latency,5
+sfb_lane_eco,bench_fill_rate,8
+sfb_lane_eco,bench_result_latency,7
+sfb_lane_eco,bench_search_rate,32
+sfb_lane_eco,cell_area_um2,3872.1
+sfb_lane_eco,core_area_um2,17895.4
+sfb_lane_eco,die_area_um2,18580.8
+sfb_lane_eco,excepted_endpoints,0
+sfb_lane_eco,exceptions,1
+sfb_lane_eco,hold_slack_ns,0.009465
+sfb_lane_eco,period_ns,0.909
+sfb_lane_eco,power_mw,37.041
+sfb_lane_eco,setup_slack_ns,0.003126
+sfb_lane_eco,synth_cells,24327
+sfb_lane_eco,timed_endpoints,19070
+sfb_lane_eco,wire_length_um,216208

@@ -60,7 +60,8 @@ with its 10% derate, so the placement figures are estimates.
 | Flat timing | setup and hold 0 ps | fails: setup -82.1 ps (func, SS), hold -10.3 ps (func, FF), -5.2 ps (shift, FF); shift SS passes | flat timing scripts on run TR2 |
 | Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `make scan-shift-top` on run TR2 |
 | Top target checks | SLVT, channels, keep-out, layers, pin edges | pass | `make check-targets-top` on run TR2 |
-| ECO revision at 1,100 MHz | SIGNOFF PASS, 4% of instances | not started | |
+| Lane ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed, SLVT at most 32% | SIGNOFF PASS: setup +3.1 ps (SS), hold +9.5 ps (FF), 89 of 27,302 instances (0.33%) swapped to SLVT, SLVT 2.1% | run E1, `signoff run signoff/sfb_lane_eco.toml --record` |
+| Top ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed | not started | |
 
 Each level's mutation run leaves one survivor, listed here as a weakness of the bench. In the
 lane, mutant 28 lets a closing shrink also apply the shrink-free update to the pointer table; the
@@ -102,7 +103,7 @@ Open (each check is listed in signoff/pending):
   (87 pins over the limit at SS on TR2);
 - a whole top run that reads OPEN with the current open items (the TR2 run failed only on the
   two rows that it showed to be stale);
-- the ECO revision.
+- the top's ECO revision at 1,100 MHz, on the ECO lane's views (the lane's ECO is signed off, run E1).
 
 ## Use
 
@@ -116,6 +117,8 @@ SIGNOFF PASS is signed off. `scripts/install_tools.sh` checks them.
 | `make test` | the CI test: lock, design, bench, coverage and mutants, the four-state reset simulation, the lane through global placement and the top through synthesis, `signoff run --early` on the placed lane and the top's netlist, the floorplan check and its planted faults |
 | `make lane-place`, `make top-place` | one level through global placement, in build/ |
 | `make lane-final lane-views`, `make top-final` | a level through scan stitching, clock tree, routing, route ECO and GDS, and the lane's hand-off views |
+| `make lane-eco`, `make signoff-lane-eco` | the lane's 1,100 MHz ECO on a copy of its routed database, with GDS and views in build/sfb_lane_eco, and its `signoff run` |
+| `make check-eco-changes`, `make check-eco-changes-fault` | the ECO's changed instances against the 4% limit, and the planted fault that must fail it |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` on each, and the own checks below; fails unless every level gives SIGNOFF PASS and every check passes |
 | `make scan-shift-lane`, `make scan-shift-top` | scan shift simulation of the level's final netlist through every chain |
 | `make check-targets-lane`, `make check-targets-top` | utilization, channels, SLVT share, keep-out, routing layers and pin edges on the routed database |
