@@ -4,7 +4,7 @@
 
 # Included after flow/backend.mk, whose lane build folder and final files it
 # reads and never writes. The ECO runs in a build folder of its own, on three
-# threads, beside a top-level run.
+# threads.
 
 LANE_ECO     := build/sfb_lane_eco
 ECO_RUN      := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 3

@@ -115,6 +115,14 @@ off:
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS sfb_lane_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
+A plain run through ``make signoff-lane-eco`` on commit c308e3d, which compares the figures with
+that record, gave the same verdict with record passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS sfb_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   sfb_lane_eco: signoff exit 0, verdict PASS
+
 The frozen check found no change of logic, ports, pins, pin order, outline or clock tree against the
 base database, and counted 89 resized cells, none added, removed or moved, and no net rerouted.
 Equivalence with the base revision's synthesized netlist was proved in functional mode. The drc
