@@ -128,7 +128,8 @@ base database, and counted 89 resized cells, none added, removed or moved, and n
 Equivalence with the base revision's synthesized netlist was proved in functional mode. The drc
 check passed with no violation (40 of 200 windows), lvs and grid passed, and the static drop was
 0.44% against the lane's 0.75%. Sign-off's figures are those of the flow to within 0.1 ps: setup
-+3.1 ps at SS, hold +9.5 ps at FF, and the port registers within 31.0 ps of the mean clock arrival (limit 45.5 ps).
++3.1 ps at SS and hold +9.5 ps at FF. The port registers lie within 31.0 ps of the mean clock
+arrival (limit 45.5 ps).
 
 The project's own checks passed on the ECO database. The target checks gave SLVT 2.1% (560 of
 27,298 cells), utilization 53.4%, no net above M6 and every pin on its edge. The scan shift
