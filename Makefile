@@ -15,6 +15,7 @@ include flow/flow.mk
 -include flow/backend.mk
 include flow/signoff.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # ============================================================================
 # Function
