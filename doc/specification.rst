@@ -505,8 +505,9 @@ Item               Value
 =================  ================================================================
 Setup corner       SS, 0.63 V, 100 C
 Hold corners       SS, and FF at 0.77 V, 0 C
-Setup uncertainty  3% of the period (28.1 ps at 937 ps, 27.3 ps at 909 ps, 56.2 ps
-                   on ``axi_clk``, 300 ps in shift)
+Setup uncertainty  3% of the period (28.1 ps at 937 ps, 56.2 ps on ``axi_clk``,
+                   300 ps in shift), and at least 28.1 ps on ``clk``, which the
+                   locked limits set, so 28.1 ps at 909 ps
 Hold uncertainty   8 ps
 On-chip variation  5% derate, early and late, on cells and nets
 SRAM               10% derate on its typical-only view
