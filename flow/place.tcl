@@ -270,38 +270,6 @@ if {$design eq "sfb"} {
     }
     utl::info FLW 43 [format "%d fill and probe cells above the west pins' band (%.1f um) moved into the south strip, %d cells that they alone drive with them" \
         $moved [expr {$band_top / 1000.0}] $followers]
-
-    # Result queues
-    # Each east queue belongs in the east strip beside its port. Global
-    # placement pulled up to 582 cells of a queue about 370 um west, over the
-    # lane whose results it takes (run TR3, ports 3 to 5). The tree then gave
-    # the queue's gates copies there, and an enable ran from the lane to the
-    # east strip and back (-308 ps after the tree). Every queue cell west of
-    # the strip is moved into it, at the height of the pins it connects.
-    set strip_west 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set strip_west [expr {max($strip_west, [[$inst getBBox] xMax])}]
-        }
-    }
-    set strip_west [expr {$strip_west + round(1.08 * [$block getDbUnitsPerMicron])}]
-    set queue_cells 0
-    foreach inst [$block getInsts] {
-        if {![string match {g_port*u_result_queue/*} [$inst getName]]} continue
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        lassign [$inst getLocation] x y
-        if {$x >= $strip_west} continue
-        set centroid [connected_centroid $inst]
-        if {$centroid ne ""} {
-            set y [lindex $centroid 1]
-        }
-        set master [$inst getMaster]
-        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-        $inst setLocation $strip_west $y
-        incr queue_cells
-    }
-    utl::info FLW 45 [format "%d result queue cells moved into the east strip (x %.1f um)" \
-        $queue_cells [expr {$strip_west / 1000.0}]]
 }
 
 estimate_parasitics -placement
