@@ -66,10 +66,12 @@ Level      Database        WNS (ps)   TNS (ps)    Endpoints  Cells on the paths
 =========  ==============  =========  ==========  =========  ==========================
 sfb_lane   R4              -21.0      -869.8      100        582 of 27,302 (2.1%)
 sfb        TR2             -67.7      -6,651.8    366        2,291 of 32,884 (7.0%)
+sfb        TR2b            -30.6      -2,387.6    207        1,628 of 32,884 (5.0%)
 =========  ==============  =========  ==========  =========  ==========================
 
-The lane fits the ECO's 4% of instances. The top, timed on the lane's view, does not, so its
-margin has to come from the base revision, which the closure runs below address first.
+The lane fits the ECO's 4% of instances, and its ECO (run E1, Yarrow-SFB Lane ECO) changed 89
+cells. The top, timed on the lane's view, does not, even after the route ECO of TR2b (section 7),
+so its margin has to come from the base revision.
 
 4. Result queues pulled over the lanes (TR3)
 ============================================
@@ -102,3 +104,61 @@ The route ECO's setup pass looked cells up by their plain names. A cell in a bra
 and TR2's worst path kept five RVT repeaters and an ``AO21x1_R``. From commit 648f547 the pass takes
 the cell from the timer. On the lane's routed database the fixed pass swaps the same 113 cells as
 before, so run R4 stands.
+
+6. Result queues moved into the east strip (TR4, probe G2)
+==========================================================
+
+Run TR4 (commit 63e9879) moved 1,612 result queue cells into the east strip after global
+placement. Placement ended at -121.6 ps and the tree stage at -74.8 ps at SS (+195.2 ps at FF,
+hold +12.2 and +11.9 ps). The worst placed path, from ``u_lane_3``'s ``res_data[26]`` to its head
+register, runs through a chain of repeaters laid from the moved mux at x 638 um west to x 319 um
+and back east. The global route did not converge: after 50 minutes it was still in its extra
+iterations, and the run was stopped.
+
+Probe G2 repeated that global route on TR4's tree database with five congestion iterations and the
+overflow allowed. With M8 in the range it left 1,247 overflows, and with M7 closed over the lanes
+1,655. Almost all lie at x 600 to 700 um and y 200 to 300 um, in the east strip beside ``u_lane_7``,
+where the queues of every port now stand, and the wire grew to 1.19 m against TR2's 0.92 m. The move
+and not M7 over the lanes caused the overflow, so the move was taken back (commit a11b4e1). Where the
+queues stand stays open: spread over the east strip by port, or kept whole where placement puts
+them with their gates unsplit.
+
+7. TR2 with the current route ECO (TR2b)
+========================================
+
+Run TR2b takes TR2's routed database (flow of commit 8f203ee) through the route ECO and GDS stages
+of commit 648f547, with the lane's current views: the clock balance now aligns the lanes' mean
+insertion and the branches behind clock gates, and the setup pass reaches bracketed hierarchies.
+It was run in its own folder and copied into the build, so a rebuild from the checkout does not
+reproduce it.
+
+.. code-block:: text
+
+   [INFO FLW-0113] before balancing: core register mean 565.0 ps at SS, chain means 503.6 to 648.4 ps
+   [INFO FLW-0113] balance pass 3: core register mean 565.8 ps at SS, chain means 541.6 to 596.1 ps
+   [INFO FLW-0115] 409 clock chain buffers swapped to another threshold
+   [INFO FLW-0101] pass 5: 3 paths below 5.0 ps, 1 cells swapped, WNS -8.1 ps
+   swapped    slow  setup WNS    -8.1 TNS      -12.7   hold WNS    19.7 TNS      0.0 (ps)
+   swapped    fast  setup WNS   218.0 TNS        0.0   hold WNS    10.2 TNS      0.0 (ps)
+
+The worst path left runs from ``res_ready[5]`` to a copy of a port 5 queue gate, which stands over
+the lanes (TR2's placement left 396 cells of that queue there).
+
+Flat timing of TR2b, against TR2:
+
+==========================================  ============  ============
+Figure                                      TR2           TR2b
+==========================================  ============  ============
+Setup WNS, func, SS                         -82.1 ps      -55.3 ps
+Hold WNS, func, FF                          -10.3 ps      -5.0 ps
+Lanes' register means, SS                   533.9-543.0   541.7-562.5
+Top registers' mean, SS                     568.8 ps      565.8 ps
+Skew between register group means, SS       34.9 ps       24.0 ps
+==========================================  ============  ============
+
+The worst flat setup paths run into ``u_lane_7``, whose registers stay 24 ps ahead of the top's:
+the probe broadcast (-55.3 ps) and the fill repeaters (-45.9 ps). The worst flat hold path at FF
+runs from ``scan_in[32]`` to a reset tree register in functional mode (-5.0 ps). Shift mode passes
+at both corners (hold +0.4 ps at FF, against -5.2 ps for TR2). The scan shift simulation (37
+chains, 4,082 flops) and the target checks (SLVT 6.9% of the top's cells, 2.4% of the block's)
+pass on TR2b.
