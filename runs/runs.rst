@@ -41,6 +41,9 @@ C12    sfb       T11 database                            tree       -17.3      -
 TR2    sfb       8f203ee, C12 database, clock balance    routed     -40.6      -82.6       -0.2 (FF)  0         0    153,492, 69%
 G1     sfb       TR2 tree database, M8 in the router     global     n/a        n/a         n/a        0         n/a  probe, not kept
 TR3    sfb       c4b121d, lane mean insertion, M7 open   tree       -308.3     -1,715.4    +11.7(FF)  n/a       n/a  152,809, 69%; stopped
+TR4    sfb       63e9879, queue cells moved east         tree       -74.8      -533.3      +11.9(FF)  not conv.  n/a  153,036, 69%; stopped
+G2     sfb       TR4 tree database, 5 GR iterations      global     n/a        n/a         n/a        1,247     n/a  probe, not kept
+TR2b   sfb       TR2 routed, route ECO of 648f547        routed     -8.1       -12.7       +10.2(FF)  0         0    153,492, 69%
 E1     sfb_lane  R4 database, ECO round 1 at 909 ps      routed     +3.1 (SS)  0           +9.5 (FF)  0         0    9,559, 53.4%
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 

@@ -11,15 +11,17 @@ port and register behaviour is [doc/interface.rst](doc/interface.rst), the revie
 [doc/design_review.rst](doc/design_review.rst), and what chip integration needs is
 [doc/integration.rst](doc/integration.rst).
 
-![Routed top, 670.0 x 335.3 um, with its eight lanes (run TR2)](runs/sfb_routed.png)
+![Routed top, 670.0 x 335.3 um, with its eight lanes (run TR2b)](runs/sfb_routed.png)
 
 The design is **not signed off**. The lane is routed, rebuilt from this checkout, and its whole
-`signoff run` gives SIGNOFF PASS (run R4, again on commit 41a0979). The top is routed to GDS with
-the lanes merged (run TR2, 670.0 x 335.3 um, flow of commit 8f203ee): no overflow, no routing
-violation, setup -40.6 ps at SS and hold -0.2 ps at FF in the flow's extraction. The top's whole
-`signoff run` on the previous routed top (run TR1, commit 625b11b) gave SIGNOFF OPEN: 25 checks
-passed, and macros, slack, clocks and electrical are open (signoff/pending). Its whole run on TR2 passed every item but slack and electrical; it ended SIGNOFF FAIL only on the stale pending rows of macros and clocks, since removed (Yarrow-SFB Runs, section 4). The RTL
-is frozen (Yarrow-SFB Specification, section 16).
+`signoff run` gives SIGNOFF PASS (run R4, commit 41a0979); its 1,100 MHz ECO also gives SIGNOFF
+PASS (run E1). The best routed top is run TR2b: the routed database of run TR2 (flow of commit
+8f203ee) taken through the route ECO and GDS stages of commit 648f547 in a folder of its own, so a
+rebuild from this checkout does not reproduce it. Its whole `signoff run` (commit 29e5e30, with the
+current signoff/pending) gave VERDICT_TR2B. Two top runs with this session's flow fixes were stopped
+before routing (TR3 after the tree at -308.3 ps, TR4 in a global route that did not converge), and
+no routed top yet carries them (Yarrow-SFB Top Closure, sections 4 and 6). The RTL is frozen
+(Yarrow-SFB Specification, section 16).
 
 ## Targets and results
 
@@ -44,8 +46,8 @@ with its 10% derate, so the placement figures are estimates.
 | Lane setup at placement, SS | WNS no worse than -47 ps | +0.4 ps | run L5 |
 | Top setup at placement, SS | WNS no worse than -47 ps | +1.7 ps | run T10 |
 | Top after the clock tree, estimated | setup and hold 0 ps | setup -17.3 ps (SS), hold +12.0 ps (FF) | run C12 |
-| Top global route | no overflow | 0 overflow | runs TR1, TR2 |
-| Top setup and hold, routed (flow extraction) | 0 ps | setup -40.6 ps (SS), hold -0.2 ps (FF) | run TR2 |
+| Top global route | no overflow | 0 overflow (TR2); TR4 did not converge (1,247 overflows in probe G2) | runs TR1, TR2, TR4 |
+| Top setup and hold, routed (flow extraction) | 0 ps | setup -8.1 ps (SS), hold +10.2 ps (FF) | run TR2b |
 | Top DRC, antenna | no class beyond a stock block's | 0 router violations, 0 antenna (TR2); `signoff` drc 0 violations (TR1) | runs TR1, TR2 |
 | Lane setup, routed, SS (both modes) | 0 ps | +6.2 ps | run R4 |
 | Lane hold, routed, FF (both modes) | 0 ps | +9.5 ps | run R4 |
@@ -53,16 +55,17 @@ with its 10% derate, so the placement figures are estimates.
 | Lane `signoff run` | SIGNOFF PASS | SIGNOFF PASS (27 checks passed) | run R4, `signoff run --record` on commit 41a0979 |
 | Lane scan shift simulation | every chain shifts | 4 chains of 1,101 flops pass | `make scan-shift-lane` on run R4's netlist |
 | Lane target checks | utilization, SLVT, layers, pin edges | pass (53.4%, 1.7% SLVT, nothing above M6) | `make check-targets-lane` on run R4 |
-| Channels between lanes | at most 12 um | 1.728 um (gaps of 1.73 um) | `make check-targets-top` on run TR2 |
-| Keep-out 25 x 25 um | no cells, no M1 to M5 | 0 cells, 0 nets with M1 to M5 inside | `make check-targets-top` on run TR2 |
-| SLVT share | at most 32% of cells | lane 1.7%, top 6.9%, block 2.4% | `make check-targets-top` on run TR2 |
+| Channels between lanes | at most 12 um | 1.728 um (gaps of 1.73 um) | `scripts/check_targets.tcl` on run TR2b |
+| Keep-out 25 x 25 um | no cells, no M1 to M5 | 0 cells, 0 nets with M1 to M5 inside | `scripts/check_targets.tcl` on run TR2b |
+| SLVT share | at most 32% of cells | lane 1.7%, top 6.9%, block 2.4% | `scripts/check_targets.tcl` on run TR2b |
 | Static IR drop | 0.75% lane, 2.25% top | lane 0.43% (routed); top 1.51% (`signoff` ir on run TR1) | run R4; run TR1 |
-| Top `signoff run` | SIGNOFF PASS | SIGNOFF OPEN on TR1: 25 passed; macros, slack, clocks, electrical open. On TR2 (commit ee028cc): every item passes but slack (setup -40.6 ps, hold -0.2 ps) and electrical (87 slew pins); FAIL only on the stale macros and clocks rows, since removed | `signoff run signoff/sfb.toml --record`, commit 625b11b |
-| Flat timing | setup and hold 0 ps | fails: setup -82.1 ps (func, SS), hold -10.3 ps (func, FF), -5.2 ps (shift, FF); shift SS passes | flat timing scripts on run TR2 |
-| Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `make scan-shift-top` on run TR2 |
-| Top target checks | SLVT, channels, keep-out, layers, pin edges | pass | `make check-targets-top` on run TR2 |
+| Top `signoff run` | SIGNOFF PASS | VERDICT_ROW | `signoff run signoff/sfb.toml --record` on run TR2b, commit 29e5e30 |
+| Flat timing | setup and hold 0 ps | fails: setup -55.3 ps (func, SS), hold -5.0 ps (func, FF); shift passes at SS and FF; register group means within 24.0 ps at SS (TR2: 34.9 ps) | `scripts/flat_timing.tcl` on run TR2b |
+| Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `scripts/scan_shift_sim.py` on run TR2b |
+| Top target checks | SLVT, channels, keep-out, layers, pin edges | pass | `scripts/check_targets.tcl` on run TR2b |
 | Lane ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed, SLVT at most 32% | SIGNOFF PASS: setup +3.1 ps (SS), hold +9.5 ps (FF), 89 of 27,302 instances (0.33%) swapped to SLVT, SLVT 2.1% | run E1, `signoff run signoff/sfb_lane_eco.toml --record` |
-| Top ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed | not started | |
+| Top at 909 ps before any ECO | within reach of 4% of instances | setup -30.6 ps, 207 endpoints, 1,628 cells on their paths (5.0%, an upper estimate) | `scripts/eco_headroom.tcl` on run TR2b |
+| Top ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed | TOP_ECO_STATUS | |
 
 Each level's mutation run leaves one survivor, listed here as a weakness of the bench. In the
 lane, mutant 28 lets a closing shrink also apply the shrink-free update to the pointer table; the
@@ -74,10 +77,16 @@ register that the same reset clears, and a reset of at least the minimum length 
 synchronizer's output low until then.
 
 The lane's hold margin at FF is 9.5 ps. Flat timing can read hold inside a block a few picoseconds
-worse than the block alone. Flat timing of run TR2 reads hold misses of up to 10.3 ps at FF and
-setup -82.1 ps at SS into `u_lane_7`'s fill registers, against -14.3 ps on the lane's timing view:
-in flat timing the lanes' registers are clocked 31 ps earlier on average than the top's (537.3
-against 568.8 ps at SS), which the view's single latency figure does not show.
+worse than the block alone. On run TR2 flat timing read setup -82.1 ps into `u_lane_7` against
+-14.3 ps on the lane's view, for two reasons: the view's checks were taken at no input slew, and
+the tree aligned the lane's latest register, not its registers' mean, with the top's (Yarrow-SFB Top
+Closure, section 2). Both are fixed in the views and the clock balance, and TR2b reads -55.3 ps
+flat. The lane's SS view now takes its data inputs at 100 ps and limits them to it, which TR2's
+placement did not know, so TR2b breaks that limit on 784 lane pins at SS.
+
+The ECO revision's constraints keep the locked setup uncertainty of 28.1 ps on `clk` at 909 ps,
+0.8 ps above its 3% share, because the locked limits set that floor for the period of either
+revision.
 
 ## Status
 
@@ -90,21 +99,34 @@ Closed:
 - the lane through scan stitching, clock tree, routing, route ECO, GDS and views, signed off
   (run R4), with its scan shift simulation and target checks passing;
 - the top's scan stitching, clock tree, routing, route ECO with its clock balance, and GDS with the
-  lanes merged (runs TR1, TR2), with its scan shift simulation and target checks passing;
-- the top's whole `signoff run` on TR1 (SIGNOFF OPEN, every miss on a row in signoff/pending);
+  lanes merged (runs TR1, TR2, TR2b), with its scan shift simulation and target checks passing;
+- whole top runs with every miss on a row of signoff/pending (TR1; TR2b, see the table);
+- the cause of the closed M7 over the lanes (the global router blocks its top layer over a macro
+  that obstructs the layer below) and its fix in the route stage (probe G1);
+- the lane's view carries its registers' mean insertion and a 100 ps data pin slew at SS, and the
+  top's clock balance aligns the lanes and each gated branch (flat timing of TR2b: register group
+  means within 24.0 ps, against 34.9 ps);
+- the route ECO's setup pass reaches cells in bracketed hierarchies;
+- both routed levels timed at 909 ps (`make eco-headroom`), and the lane's ECO at 1,100 MHz signed
+  off (run E1, 89 cells swapped);
+- the top's floorplan checked in CI with nine planted faults; the hand-off target (`make handoff`)
+  and the integration notes;
 - four-state reset simulation (`make reset-x`), seen to fail with `RESET_X_FAULT=result_valid`;
 - own checks written and seen to fail on planted faults: scan shift simulation, target checks, flat
-  timing (`make own-check-faults`).
+  timing (`make own-check-faults`), ECO change count (`make check-eco-changes-fault`).
 
 Open (each check is listed in signoff/pending):
-- the top's timing: setup -40.6 ps at SS (a result queue's clock gate enable from `u_lane_4`) and
-  hold -0.2 ps at FF after the route ECO (run TR2); flat timing fails (setup -82.1 ps, hold
-  -10.3 ps);
-- slew: nets that cross the lane row between two lanes run 243 um with no place for a repeater
-  (87 pins over the limit at SS on TR2);
-- a whole top run that reads OPEN with the current open items (the TR2 run failed only on the
-  two rows that it showed to be stale);
-- the top's ECO revision at 1,100 MHz, on the ECO lane's views (the lane's ECO is signed off, run E1).
+- the top's setup on TR2b: -7.0 ps at SS in sign-off, from `res_ready[5]` to a copy of a port 5
+  queue clock gate that placement left over the lanes;
+- where the result queues stand: placement leaves parts of some queues over their lanes (TR3:
+  -308.3 ps after the tree), and moving them all into the east strip overflowed it (TR4);
+- slew on TR2b: the 100 ps limit of the lane's data pins, which TR2 was placed and routed without,
+  and 62 to 67 pins over 320 ps on nets routed between two lanes while M7 was closed; no routed top
+  yet has M7 open over the lanes;
+- flat timing of TR2b: setup -55.3 ps into `u_lane_7` (its registers 24 ps ahead of the top's),
+  hold -5.0 ps at FF;
+- the top's margin at 909 ps (5.0% of its instances on failing paths, against the ECO's 4%);
+- the top's ECO revision, `make signoff` of both revisions from a clean checkout, and release 1.0.
 
 ## Use
 
