@@ -103,3 +103,75 @@ signoff-lane-eco: $(LANE_ECO_FINAL) $(LANE_ECO_HANDOFF)
 	     build/signoff/sfb_lane_eco/report.json 2>/dev/null); \
 	 echo "sfb_lane_eco: signoff exit $$status, verdict $${verdict:-none}"; \
 	 test $$status -eq 0 -a "$$verdict" = PASS
+
+# ============================================================================
+# Top: timing ECO at 909 ps on the frozen top database
+# ============================================================================
+
+# The top's ECO reads the ECO lane's views and GDS, and runs in a build
+# folder of its own
+TOP_ECO        := build/sfb_eco
+TOP_ECO_COMMON := eco/sfb_eco_setup.tcl eco/sfb_lane_eco_setup.tcl eco/sfb_eco.sdc $(TOP_SDC) $(STAGE_COMMON)
+TOP_ECO_LAST   := $(TOP_ECO)/1_round1.odb
+
+# The frozen top is run TR2b, which was routed outside the checkout, so its
+# stamps don't match the base chain of flow/backend.mk. Its folder is named
+# by absolute path, which no rule builds: make takes the database and SPEF
+# as plain inputs and never starts that chain.
+TOP_FROZEN     ?= $(abspath $(TOP))
+
+# $(call top_eco_stage,SCRIPT,LOG)
+define top_eco_stage
+	$(ECO_RUN) $(1) > $(TOP_ECO)/logs/$(2).log 2>&1 \
+	    || { tail -40 $(TOP_ECO)/logs/$(2).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Copy of the frozen database
+# ----------------------------------------------------------------------------
+
+$(TOP_ECO)/base.stamp: $(TOP_FROZEN)/6_final.odb $(TOP_FROZEN)/6_final.spef FORCE
+	$(call stamp)
+
+$(TOP_ECO)/0_base.odb $(TOP_ECO)/0_base.spef &: $(TOP_ECO)/base.stamp
+	cp $(TOP_FROZEN)/6_final.odb  $(TOP_ECO)/0_base.odb
+	cp $(TOP_FROZEN)/6_final.spef $(TOP_ECO)/0_base.spef
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+
+$(TOP_ECO)/round1.stamp: $(TOP_ECO)/0_base.odb $(TOP_ECO)/0_base.spef $(LANE_ECO_HANDOFF) eco/sfb_round1.tcl \
+                         $(TOP_ECO_COMMON) FORCE
+	$(call stamp)
+
+$(TOP_ECO)/1_round1.odb $(TOP_ECO)/base_cells.txt &: $(TOP_ECO)/round1.stamp
+	$(call top_eco_stage,eco/sfb_round1.tcl,round1)
+
+# ----------------------------------------------------------------------------
+# Final files
+# ----------------------------------------------------------------------------
+
+TOP_ECO_FINAL := $(addprefix $(TOP_ECO)/6_final.,odb def v spef gds)
+
+$(TOP_ECO)/final.stamp: $(TOP_ECO_LAST) $(TOP_ECO)/base_cells.txt $(LANE_ECO)/6_final.gds $(LANE_ECO_HANDOFF) \
+                        eco/sfb_finish.tcl $(TOP_ECO_COMMON) FORCE
+	$(call stamp)
+
+$(TOP_ECO_FINAL) &: $(TOP_ECO)/final.stamp
+	ECO_INPUT=$(TOP_ECO_LAST) $(call top_eco_stage,eco/sfb_finish.tcl,finish)
+
+.PHONY: top-eco-round1 top-eco signoff-top-eco
+top-eco-round1: $(TOP_ECO_LAST)
+top-eco:        $(TOP_ECO_FINAL)
+
+# As signoff-lane-eco, on four cores
+signoff-top-eco: $(TOP_ECO_FINAL)
+	@mkdir -p build/logs
+	$(SIGNOFF) run signoff/sfb_eco.toml -j 4 --out build/signoff/sfb_eco \
+	    > build/logs/signoff_sfb_eco.log 2>&1; \
+	 status=$$?; tail -40 build/logs/signoff_sfb_eco.log; \
+	 verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	     build/signoff/sfb_eco/report.json 2>/dev/null); \
+	 echo "sfb_eco: signoff exit $$status, verdict $${verdict:-none}"; \
+	 test $$status -eq 0 -a "$$verdict" = PASS
