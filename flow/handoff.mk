@@ -22,12 +22,12 @@ HANDOFF_FLOW_base   := lane-final lane-views top-final
 HANDOFF_SDC_base    := $(HANDOFF_SDC_FILES)
 HANDOFF_PERIOD_base := 937
 
-# The ECO revision reads the same mode files at 909 ps, with the lane ECO's
+# The ECO revision reads the same mode files at 909 ps, with each level's
 # uncertainty floor after them
 HANDOFF_LANE_eco    := build/sfb_lane_eco
 HANDOFF_TOP_eco     := build/sfb_eco
 HANDOFF_FLOW_eco    := lane-eco top-eco
-HANDOFF_SDC_eco     := $(HANDOFF_SDC_FILES) eco/sfb_lane_eco.sdc
+HANDOFF_SDC_eco     := $(HANDOFF_SDC_FILES) eco/sfb_lane_eco.sdc eco/sfb_eco.sdc
 HANDOFF_PERIOD_eco  := 909
 
 HANDOFF_LANE   := $(HANDOFF_LANE_$(REVISION))
