@@ -42,6 +42,7 @@ TR2    sfb       8f203ee, C12 database, clock balance    routed     -40.6      -
 G1     sfb       TR2 tree database, M8 in the router     global     n/a        n/a         n/a        0         n/a  probe, not kept
 TR3    sfb       c4b121d, lane mean insertion, M7 open   tree       -308.3     -1,715.4    +11.7(FF)  n/a       n/a  152,809, 69%; stopped
 E1     sfb_lane  R4 database, ECO round 1 at 909 ps      routed     +3.1 (SS)  0           +9.5 (FF)  0         0    9,559, 53.4%
+TE1    sfb       TR2b database, ECO round 1 at 909 ps    routed     -31.4(SS)  -91.7       +9.2 (FF)  n/a       n/a  153,492, 69%
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records
@@ -58,7 +59,8 @@ The runs that decided something are recorded in their own files:
 * the wider east strip and the routed top (runs C11, TR1, T11, C12 and TR2): Yarrow-SFB Top Route;
 * M7 over the lanes, the lane's view against flat timing, the headroom at 909 ps and the closure
   runs (probe G1, runs TR3 and on): Yarrow-SFB Top Closure;
-* the lane's timing ECO at 909 ps (run E1): Yarrow-SFB Lane ECO.
+* the lane's timing ECO at 909 ps (run E1): Yarrow-SFB Lane ECO;
+* the top's timing ECO at 909 ps (run TE1): Yarrow-SFB Top ECO.
 
 A routed run that is recorded also gets a row in runs/handoff_runs.txt with the sha256 of its final
 netlist, by which ``make handoff`` names the run of each level in its manifest.

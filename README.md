@@ -62,7 +62,7 @@ with its 10% derate, so the placement figures are estimates.
 | Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `make scan-shift-top` on run TR2 |
 | Top target checks | SLVT, channels, keep-out, layers, pin edges | pass | `make check-targets-top` on run TR2 |
 | Lane ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed, SLVT at most 32% | SIGNOFF PASS: setup +3.1 ps (SS), hold +9.5 ps (FF), 89 of 27,302 instances (0.33%) swapped to SLVT, SLVT 2.1% | run E1, `signoff run signoff/sfb_lane_eco.toml --record` |
-| Top ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed | not started | |
+| Top ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed | not signed off: round 1 setup -31.4 ps (SS, 5 endpoints), hold +9.5 ps (FF), 285 of 32,884 instances (0.87%) swapped, SLVT 7.8% | run TE1, `signoff run signoff/sfb_eco.toml --only timing,frozen,equiv` |
 
 Each level's mutation run leaves one survivor, listed here as a weakness of the bench. In the
 lane, mutant 28 lets a closing shrink also apply the shrink-free update to the pointer table; the
@@ -104,7 +104,9 @@ Open (each check is listed in signoff/pending):
   (87 pins over the limit at SS on TR2);
 - a whole top run that reads OPEN with the current open items (the TR2 run failed only on the
   two rows that it showed to be stale);
-- the top's ECO revision at 1,100 MHz, on the ECO lane's views (the lane's ECO is signed off, run E1).
+- the top's ECO revision at 1,100 MHz: round 1 (run TE1, threshold swaps on TR2b) leaves setup
+  -31.4 ps at SS on two south-strip fill nets and one result queue gate enable, which need a round
+  with buffering and rerouting.
 
 ## Use
 
@@ -119,6 +121,7 @@ SIGNOFF PASS is signed off. `scripts/install_tools.sh` checks them.
 | `make lane-place`, `make top-place` | one level through global placement, in build/ |
 | `make lane-final lane-views`, `make top-final` | a level through scan stitching, clock tree, routing, route ECO and GDS, and the lane's hand-off views |
 | `make lane-eco`, `make signoff-lane-eco` | the lane's 1,100 MHz ECO on a copy of its routed database, with GDS and views in build/sfb_lane_eco, and its `signoff run` |
+| `make top-eco`, `make signoff-top-eco` | the top's 1,100 MHz ECO on a copy of the frozen routed top (TR2b, taken as it stands) with the ECO lane's views, final files and GDS in build/sfb_eco, and its `signoff run` |
 | `make check-eco-changes`, `make check-eco-changes-fault` | the ECO's changed instances against the 4% limit, and the planted fault that must fail it |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` on each, and the own checks below; fails unless every level gives SIGNOFF PASS and every check passes |
 | `make scan-shift-lane`, `make scan-shift-top` | scan shift simulation of the level's final netlist through every chain |
