@@ -45,6 +45,7 @@ TR4    sfb       63e9879, queue cells moved east         tree       -74.8      -
 G2     sfb       TR4 tree database, 5 GR iterations      global     n/a        n/a         n/a        1,247     n/a  probe, not kept
 TR2b   sfb       TR2 routed, route ECO of 648f547        routed     -8.1       -12.7       +10.2(FF)  0         0    153,492, 69%
 E1     sfb_lane  R4 database, ECO round 1 at 909 ps      routed     +3.1 (SS)  0           +9.5 (FF)  0         0    9,559, 53.4%
+TE1    sfb       TR2b database, ECO round 1 at 909 ps    routed     -31.4(SS)  -91.7       +9.2 (FF)  n/a       n/a  153,492, 69%
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records
@@ -61,7 +62,8 @@ The runs that decided something are recorded in their own files:
 * the wider east strip and the routed top (runs C11, TR1, T11, C12 and TR2): Yarrow-SFB Top Route;
 * M7 over the lanes, the lane's view against flat timing, the headroom at 909 ps and the closure
   runs (probe G1, runs TR3 and on): Yarrow-SFB Top Closure;
-* the lane's timing ECO at 909 ps (run E1): Yarrow-SFB Lane ECO.
+* the lane's timing ECO at 909 ps (run E1): Yarrow-SFB Lane ECO;
+* the top's timing ECO at 909 ps (run TE1): Yarrow-SFB Top ECO.
 
 A routed run that is recorded also gets a row in runs/handoff_runs.txt with the sha256 of its final
 netlist, by which ``make handoff`` names the run of each level in its manifest.
