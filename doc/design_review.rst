@@ -135,46 +135,47 @@ The first routed tops were reviewed against the same checklist, by reading their
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | No. | Failing case                             | Severity | Fix                                  | Covered by                     |
 +=====+==========================================+==========+======================================+================================+
-| C1  | Flat timing put the lanes' registers     | serious  | The view carries the registers' mean | flat timing of run TR3, with   |
-|     | 31 ps before the top's (run TR2, 537.3   |          | insertion as its clock tree path,    | each lane's mean and spread;   |
-|     | against 568.8 ps at SS). The tree and    |          | which the tree and the clock balance | Yarrow-SFB Top Closure,        |
-|     | the clock balance aligned the latest     |          | align with the top's registers. Its  | section 2                      |
-|     | lane register, the view's only clock     |          | SS checks are taken at 100 ps of     |                                |
-|     | figure. The view also read a fill path   |          | input slew, the limit of each data   |                                |
+| C1  | Flat timing put the lanes' registers 31  | serious  | The view carries the registers' mean | flat timing of run TR2b:       |
+|     | ps before the top's (run TR2, 537.3      |          | insertion as its clock tree path,    | register group means within    |
+|     | against 568.8 ps at SS). The tree and    |          | which the tree and the clock balance | 24.0 ps (TR2: 34.9 ps);        |
+|     | the clock balance aligned the latest     |          | align with the top's registers. Its  | Yarrow-SFB Top Closure,        |
+|     | lane register, the view's only clock     |          | SS checks are taken at 100 ps of     | sections 2 and 7. Lane 7 stays |
+|     | figure. The view also read a fill path   |          | input slew, the limit of each data   | 24 ps early, open.             |
 |     | 68 ps better than flat, because its      |          | pin.                                 |                                |
 |     | checks were taken at no input slew.      |          |                                      |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| C2  | No signal crossed a lane on M7. The      | serious  | M8 joins the global router's range   | probe G1 and run TR3, with the |
-|     | global router blocks its top layer over  |          | with no capacity, so M7 stays open   | crossing list of               |
-|     | a macro that obstructs the layer below,  |          | over the lanes. Detailed routing     | ``scripts/crossing_nets.py``;  |
-|     | so nets between the strips ran 243 um    |          | keeps to M7.                         | Yarrow-SFB Top Closure,        |
-|     | between two lanes with no repeater (run  |          |                                      | section 1                      |
+| C2  | No signal crossed a lane on M7. The      | serious  | M8 joins the global router's range   | probe G1 (M7 guides over the   |
+|     | global router blocks its top layer over  |          | with no capacity, so M7 stays open   | lanes, no overflow); Yarrow-   |
+|     | a macro that obstructs the layer below,  |          | over the lanes. Detailed routing     | SFB Top Closure, section 1. No |
+|     | so nets between the strips ran 243 um    |          | keeps to M7.                         | routed top carries it yet,     |
+|     | between two lanes with no repeater (run  |          |                                      | open.                          |
 |     | TR2: 87 pins over the slew limit).       |          |                                      |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| C3  | ``u_lane_4``'s ``res_valid`` missed a    | serious  | The setup pass finds cells by their  | run TR3                        |
-|     | result queue clock gate's enable by      |          | database names. The gate's clock pin |                                |
-|     | 40.6 ps (run TR2). Its five repeaters    |          | stays ahead of its registers, so the |                                |
-|     | and an ``AO21x1`` stayed RVT, because    |          | path is closed by threshold and is   |                                |
-|     | the route ECO's setup pass never found   |          | listed if it stays open.             |                                |
-|     | a cell with a bracketed name, and the    |          |                                      |                                |
-|     | gate's clock pin is reached 160 ps       |          |                                      |                                |
-|     | before the queue's registers.            |          |                                      |                                |
+| C3  | ``u_lane_4``'s ``res_valid`` missed a    | serious  | The setup pass finds cells through   | run TR2b: that path closes;    |
+|     | result queue clock gate's enable by 40.6 |          | the timer. Gate copies that          | -7.0 ps remain from            |
+|     | ps (run TR2). Its five repeaters and an  |          | placement leaves over the lanes      | ``res_ready[5]`` to a port 5   |
+|     | ``AO21x1`` stayed RVT, because the route |          | remain.                              | gate copy over the lanes,      |
+|     | ECO's setup pass never found a cell with |          |                                      | open.                          |
+|     | a bracketed name, and the gate's clock   |          |                                      |                                |
+|     | pin is reached 160 ps before the queue's |          |                                      |                                |
+|     | registers.                               |          |                                      |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| C4  | Hold at the top was repaired with a      | moderate | The margin is the measured shift     | run TR3                        |
-|     | 20 ps margin that stood in for the       |          | from the global-route estimate to    |                                |
-|     | misaligned lanes, and it laid 3,851      |          | extraction, 15 ps, with the lanes    |                                |
-|     | hold buffers (12% of the top's cells).   |          | aligned (finding C1).                |                                |
+| C4  | Hold at the top was repaired with a 20   | moderate | The margin is the measured shift     | no routed run yet (TR3 and TR4 |
+|     | ps margin that stood in for the          |          | from the global-route estimate to    | were stopped before it), open. |
+|     | misaligned lanes, and it laid 3,851 hold |          | extraction, 15 ps, with the lanes    |                                |
+|     | buffers (12% of the top's cells).        |          | aligned (finding C1).                |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| C5  | Neither level had been timed at the      | moderate | Both routed levels are timed at      | Yarrow-SFB Top Closure,        |
-|     | ECO revision's 909 ps.                   |          | 909 ps by                            | section 3                      |
-|     |                                          |          | ``scripts/eco_headroom.tcl``.        |                                |
+| C5  | Neither level had been timed at the ECO  | moderate | Both routed levels are timed at 909  | Yarrow-SFB Top Closure,        |
+|     | revision's 909 ps.                       |          | ps by ``scripts/eco_headroom.tcl``.  | section 3 (lane 2.1%, top 5.0% |
+|     |                                          |          |                                      | of instances on failing        |
+|     |                                          |          |                                      | paths).                        |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | C6  | CI did not hold the top's floorplan to   | minor    | ``make test`` builds the top's       | ``check-floorplan-top`` in     |
 |     | its keep-out, pin edges and lane places. |          | floorplan on the placed lane's       | ``make test``, with nine       |
-|     |                                          |          | abstract and checks keep-out, pins,  | planted faults                 |
+|     |                                          |          | abstract and checks keep-out, pins,  | planted faults.                |
 |     |                                          |          | the lane row and the routing layers. |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| C7  | The last whole run of the top ended on   | minor    | A whole run on the latest routed top | whole run on TR3,              |
-|     | stale pending rows, and no whole run     |          | with the current pending list.       | ``runs/signoff.csv``           |
+| C7  | The last whole run of the top ended on   | minor    | A whole run on the latest routed top | whole run on TR2b,             |
+|     | stale pending rows, and no whole run     |          | with the current pending list.       | ``runs/signoff.csv``.          |
 |     | read the current list.                   |          |                                      |                                |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
