@@ -186,3 +186,28 @@ timing, run session by session with ``scripts/flat_timing.tcl``:
 The worst flat setup path runs from ``u_fill_demux/lane_fill_data[130]`` into ``u_lane_7``'s fill
 input register (-82.1 ps, against -14.3 ps on the lane's timing view): the lanes' registers are
 clocked 31 ps earlier on average than the top's, which the view's one latency figure hides.
+
+5. Checks on the routed top (TR2b)
+==================================
+
+The top's whole ``signoff run signoff/sfb.toml -j 10 --record`` on run TR2b, at commit 29e5e30,
+ended SIGNOFF OPEN: 27 checks passed, and the two that failed are on signoff/pending. The run's
+figures are in runs/signoff.csv.
+
+===========  ======================================================================================
+Check        Result
+===========  ======================================================================================
+pass         lock, size, structure, equiv, design, rtl, coverage, bench, gatesim, mutants,
+             placement, crossings, power, parasitics, corners, grid, exceptions, clocks, constrained,
+             sdc, macros, lvs, ir, routing, drc (463 of 2,312 windows), levels, goals
+slack        open: setup -7.0 ps (func, SS, 3 of 11,149 endpoints), ``res_ready[5]`` to a copy of a
+             port 5 result queue clock gate over the lanes; hold passes at SS and FF in both modes
+electrical   open: 870 pins over at SS, 784 of them lane data pins over the 100 ps limit that the
+             lane's SS view now gives (worst 680 ps at ``u_lane_7/fill_data[226]``); 67 pins over
+             320 ps at TT and 62 at FF, the nets routed between two lanes (worst 697 ps)
+record       not compared: the run wrote the top's 17 figures to runs/signoff.csv
+===========  ======================================================================================
+
+The own checks on TR2b are given in Yarrow-SFB Top Closure, section 7: scan shift and target
+checks pass, and flat timing fails in functional mode (setup -55.3 ps at SS, hold -5.0 ps at FF)
+and passes in shift mode.

@@ -8,11 +8,11 @@ sfb,core_area_um2,222522
 sfb,die_area_um2,224689
 sfb,excepted_endpoints,162
 sfb,exceptions,7
-sfb,hold_slack_ns,-0.000202
+sfb,hold_slack_ns,0.006789
 sfb,max_delays_ns,12.9523
 sfb,period_ns,0.937
-sfb,power_mw,308.353
-sfb,setup_slack_ns,-0.040556
+sfb,power_mw,307.875
+sfb,setup_slack_ns,-0.006976
 sfb,synth_cells,17489
 sfb,timed_endpoints,24146
 sfb,wire_length_um,862227

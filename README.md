@@ -18,7 +18,7 @@ The design is **not signed off**. The lane is routed, rebuilt from this checkout
 PASS (run E1). The best routed top is run TR2b: the routed database of run TR2 (flow of commit
 8f203ee) taken through the route ECO and GDS stages of commit 648f547 in a folder of its own, so a
 rebuild from this checkout does not reproduce it. Its whole `signoff run` (commit 29e5e30, with the
-current signoff/pending) gave VERDICT_TR2B. Two top runs with this session's flow fixes were stopped
+current pending rows) gave SIGNOFF OPEN: 27 checks passed, and slack and electrical are open. Two top runs with this session's flow fixes were stopped
 before routing (TR3 after the tree at -308.3 ps, TR4 in a global route that did not converge), and
 no routed top yet carries them (Yarrow-SFB Top Closure, sections 4 and 6). The RTL is frozen
 (Yarrow-SFB Specification, section 16).
@@ -36,7 +36,7 @@ with its 10% derate, so the placement figures are estimates.
 | Fill rate in the same phase | at least 7.875 nonzeros a cycle | 8.0 | same |
 | Probe to result latency | at most 8 cycles | 7 | `signoff` bench, +test=latency, commit 96ab0eb |
 | Probe to credit latency | at most 5 cycles | 5 | same |
-| Bench runs on RTL | 12 runs pass | 12 of 12 pass | `make test` on a clean clone of commit 2a7f81d (about 5 minutes) |
+| Bench runs on RTL | 12 runs pass | 12 of 12 pass | `make test` on a clean clone of commit 3b16d4e with an empty HOME (about 7 minutes) |
 | Line and branch coverage, top | at least 90% | 100% of 571 lines and 210 branches | `make test` (coverage), commit b64e7e0 |
 | Mutants caught, top | 85%, and 70% in control logic | 29 of 30, 20 of 20 (one survivor, below) | `make test` (mutants), commit b64e7e0 |
 | Mutants caught, lane | 85%, and 70% in control logic | 29 of 30, 20 of 20 (one survivor, below) | `signoff run signoff/sfb_lane.toml --only mutants`, commit 55a25fe |
@@ -59,7 +59,7 @@ with its 10% derate, so the placement figures are estimates.
 | Keep-out 25 x 25 um | no cells, no M1 to M5 | 0 cells, 0 nets with M1 to M5 inside | `scripts/check_targets.tcl` on run TR2b |
 | SLVT share | at most 32% of cells | lane 1.7%, top 6.9%, block 2.4% | `scripts/check_targets.tcl` on run TR2b |
 | Static IR drop | 0.75% lane, 2.25% top | lane 0.43% (routed); top 1.51% (`signoff` ir on run TR1) | run R4; run TR1 |
-| Top `signoff run` | SIGNOFF PASS | VERDICT_ROW | `signoff run signoff/sfb.toml --record` on run TR2b, commit 29e5e30 |
+| Top `signoff run` | SIGNOFF PASS | SIGNOFF OPEN on TR2b: 27 passed (drc, lvs, ir, power, clocks, macros, routing and the rest); slack open (setup -7.0 ps at SS on 3 endpoints, hold passes) and electrical open (784 lane pins over the view's 100 ps limit at SS, 62 to 67 pins over 320 ps at TT and FF) | `signoff run signoff/sfb.toml --record` on run TR2b, commit 29e5e30 |
 | Flat timing | setup and hold 0 ps | fails: setup -55.3 ps (func, SS), hold -5.0 ps (func, FF); shift passes at SS and FF; register group means within 24.0 ps at SS (TR2: 34.9 ps) | `scripts/flat_timing.tcl` on run TR2b |
 | Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `scripts/scan_shift_sim.py` on run TR2b |
 | Top target checks | SLVT, channels, keep-out, layers, pin edges | pass | `scripts/check_targets.tcl` on run TR2b |
