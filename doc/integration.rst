@@ -201,17 +201,18 @@ Every timing, power and IR figure in these notes rests on the SRAM's typical-onl
 =========================  ====================================================================  =====================================
 Item                       Base revision                                                         ECO revision
 =========================  ====================================================================  =====================================
-Lane                       Signed off, SIGNOFF PASS with 28 checks (run R4), scan shift          ECO rounds in progress, not signed off
-                           simulation and target checks passing
-Top                        Routed to GDS (run TR2), not signed off. Setup misses by 40.6 ps at   Not started
-                           SS and hold by 0.2 ps at FF, and 87 pins exceed the slew limit at
-                           SS. Every other check of the whole sign-off run passed.
-Flat timing                Fails on TR2, with setup -82.1 ps (``func``, SS) and hold -10.3 ps    Not run
-                           (``func``, FF) and -5.2 ps (``shift``, FF)
-Hand-off                   ``make handoff`` assembled from runs R4 and TR2                       ``make handoff-eco`` fails until both
-                                                                                                 levels are built and recorded
+Lane                       Signed off, SIGNOFF PASS (run R4), scan shift simulation and target   Signed off, SIGNOFF PASS (run E1), 89
+                           checks passing                                                        cells swapped to SLVT
+Top                        Routed to GDS (run TR2b), not signed off. The whole sign-off run      First round (run TE1): setup -31.4 ps
+                           gives SIGNOFF OPEN with 27 checks passed. Setup misses by 7.0 ps at   at SS on 5 endpoints, hold +9.5 ps at
+                           SS on 3 endpoints and hold passes. 784 lane pins exceed the lane      FF, 285 instances changed, not signed
+                           view's 100 ps limit at SS and 62 to 67 pins exceed 320 ps             off
+Flat timing                Fails on TR2b, with setup -55.3 ps (``func``, SS) and hold -5.0 ps    Not run
+                           (``func``, FF). ``shift`` passes at SS and FF
+Hand-off                   ``make handoff`` assembles runs R4 and TR2b                           ``make handoff-eco`` needs the ECO
+                                                                                                 top's files in build/sfb_eco
 =========================  ====================================================================  =====================================
 
-A new routed top, run TR3, is being built, and its figures are not yet known. When it is recorded, it replaces TR2 in the base revision's hand-off and in the figures above. Until then the base hand-off holds run TR2's top, which was built on the lane's earlier timing models, before commit c4b121d.
+Run TR2b is run TR2's routed top taken through the route ECO and GDS stages of commit 648f547, on the lane's current timing models. It was made in a folder of its own, so a rebuild from the checkout gives a different top. The top's placement, clock tree and route have not been redone on the current flow, and the figures of these notes that rest on TR2's layout (pins, keep-out, scan chains, power and IR) hold for TR2b too.
 
-The following were not run. The top's LVS traces metal and vias to the pins of the cells and lanes and does not check inside the lanes, which are checked in the lane's own sign-off (run R4). The top's DRC deck ran on 463 of the die's 2,312 windows (run TR2). No timing, IR or DRC analysis of the block inside the chip was made, and the bump lattice of section 5 has not been confirmed.
+The following were not run. The top's LVS traces metal and vias to the pins of the cells and lanes and does not check inside the lanes, which are checked in the lane's own sign-off (run R4). The top's DRC deck ran on 463 of the die's 2,312 windows (run TR2b). No timing, IR or DRC analysis of the block inside the chip was made, and the bump lattice of section 5 has not been confirmed.
