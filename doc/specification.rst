@@ -687,6 +687,28 @@ Top    M1 to M7       M8 and M9 mesh, stepping down through M7 onto the lanes' M
                       and the strips' own grid
 =====  =============  ================================================================
 
+The lanes obstruct M1 to M6, so a net between the south and north strips crosses the lane row on M7 over a lane, or on M3 and M5 in the 3.9 um between two lanes' obstructions, or through the west and east strips. The global router blocks its top layer over a macro that obstructs the layer below, which closed M7 over every lane until the route stage took M8 into the router's range with no capacity (Yarrow-SFB Top Closure, section 1). Detailed routing keeps to M7. A net that crosses between two lanes runs about 243 um with no place for a repeater, so its driver in the strip must be sized for the whole wire, and such crossings are kept to the end strips or M7.
+
+Run TR2b, routed before M7 was opened, has 292 wires through the lane row: 106 in the west strip, 175 in the east strip and 11 between lanes, listed below from the list that ``scripts/crossing_nets.py`` writes.
+
+==================================  =====  ===========  =========================================
+Signal                              Layer  x (um)       Source
+==================================  =====  ===========  =========================================
+``clk`` feed of the north strip     M5     327.7        trunk delay line, ``clkfeed_clkroot_north``
+``scan_en``                         M3     325.5        port, through five repeaters
+``scan_in[34]``                     M3     483.4        port, through four repeaters
+``scan_in[35]``                     M3     326.6        port, through four repeaters
+``scan_in[36]``                     M3     325.9        port, through three repeaters
+``core_reset_n``                    M3     481.4        reset tree synchronizer
+``probe_stall``                     M3     246.5        probe broadcast
+AXI write data bit 29, scan path    M3     326.7        ``u_axi_slave`` register
+Port 0 queue entry bit, scan path   M3     483.4        ``g_port[0].u_result_queue`` register
+Counter 7 bit 8, scan path          M5     326.5        ``u_counters`` register
+``lane_balance[33]``                M3     14.3         credit manager
+==================================  =====  ===========  =========================================
+
+The two with the slowest edges, ``scan_in[35]`` and ``scan_in[34]`` (697 and 636 ps at TT), feed chains that the location stitching starts in the north strip from ports on the south edge.
+
 ==========================
 13. Power grid and IR drop
 ==========================
