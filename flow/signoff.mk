@@ -125,11 +125,15 @@ signoff-top: $(TOP_FINAL)
 own-checks: scan-shift-lane check-targets-lane scan-shift-top check-targets-top flat-timing
 
 # Every level from its sources to GDS, lane first, then both sign-off runs and
-# the own checks. A check runs even when an earlier one failed, and the
+# the own checks, then the ECO revision. A check runs even when an earlier one failed, and the
 # target fails if any did. Without a lane there is nothing to judge; without
 # a top, its checks are counted as failed.
 LANE_STEPS := signoff-lane scan-shift-lane check-targets-lane
 TOP_STEPS  := signoff-top scan-shift-top check-targets-top flat-timing
+
+# The ECO revision, on the base databases just built
+ECO_STEPS  := lane-eco signoff-lane-eco check-eco-changes scan-shift-lane-eco check-targets-lane-eco \
+              top-eco signoff-top-eco
 
 signoff:
 	@mkdir -p build/logs
@@ -145,5 +149,8 @@ signoff:
 	 else \
 	     failed="$$failed top-final $(TOP_STEPS)"; \
 	 fi; \
+	 for step in $(ECO_STEPS); do \
+	     $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	 done; \
 	 if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	 echo "make signoff: SIGNOFF PASS at both levels and every own check passed"
+	 echo "make signoff: SIGNOFF PASS at both levels of both revisions and every own check passed"

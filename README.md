@@ -146,7 +146,7 @@ SIGNOFF PASS is signed off. `scripts/install_tools.sh` checks them.
 | `make lane-eco`, `make signoff-lane-eco` | the lane's 1,100 MHz ECO on a copy of its routed database, with GDS and views in build/sfb_lane_eco, and its `signoff run` |
 | `make top-eco`, `make signoff-top-eco` | the top's 1,100 MHz ECO on a copy of the frozen routed top (TR2b, taken as it stands) with the ECO lane's views, final files and GDS in build/sfb_eco, and its `signoff run` |
 | `make check-eco-changes`, `make check-eco-changes-fault` | the ECO's changed instances against the 4% limit, and the planted fault that must fail it |
-| `make signoff` | both levels rebuilt to GDS, `signoff run` on each, and the own checks below; fails unless every level gives SIGNOFF PASS and every check passes |
+| `make signoff` | both levels rebuilt to GDS, `signoff run` on each, the own checks below, then the ECO revision of both levels with its sign-off runs and checks; fails unless every level of both revisions gives SIGNOFF PASS and every check passes |
 | `make scan-shift-lane`, `make scan-shift-top` | scan shift simulation of the level's final netlist through every chain |
 | `make check-targets-lane`, `make check-targets-top` | utilization, channels, SLVT share, keep-out, routing layers and pin edges on the routed database |
 | `make flat-timing` | the top with its eight lanes timed flat in both modes at SS and FF |
