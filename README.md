@@ -18,10 +18,11 @@ The design is **not signed off**. The lane is routed, rebuilt from this checkout
 PASS (run E1). The best routed top is run TR2b: the routed database of run TR2 (flow of commit
 8f203ee) taken through the route ECO and GDS stages of commit 648f547 in a folder of its own, so a
 rebuild from this checkout does not reproduce it. Its whole `signoff run` (commit 29e5e30, with the
-current pending rows) gave SIGNOFF OPEN: 27 checks passed, and slack and electrical are open. Two top runs with this session's flow fixes were stopped
-before routing (TR3 after the tree at -308.3 ps, TR4 in a global route that did not converge), and
-no routed top yet carries them (Yarrow-SFB Top Closure, sections 4 and 6). The RTL is frozen
-(Yarrow-SFB Specification, section 16).
+current pending rows) gave SIGNOFF OPEN: 27 checks passed, and slack and electrical are open.
+The two top runs on the later flow fixes were stopped before routing (TR3 after the tree at
+-308.3 ps, TR4 in a global route that did not converge), so no routed top carries them yet
+(Yarrow-SFB Top Closure, sections 4 and 6). The figures below come from commit 9bb0a96's records.
+The RTL is frozen (Yarrow-SFB Specification, section 16).
 
 ## Targets and results
 
