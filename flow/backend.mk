@@ -87,7 +87,7 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 	ROUTE_STEP=global $(call stage,sfb,flow/route.tcl,route)
 	ROUTE_STEP=detail $(call stage,sfb,flow/route.tcl,route_detail)
 
-$(TOP)/eco.stamp: $(TOP)/5_route.odb $(LANE_HANDOFF) flow/route_eco.tcl flow/sfb/clock_balance.tcl $(TOP_SDC) \
+$(TOP)/eco.stamp: $(TOP)/5_route.odb $(LANE_HANDOFF) $(LANE)/6_final.v flow/route_eco.tcl flow/sfb/clock_balance.tcl $(TOP_SDC) \
                   $(BACKEND_COMMON) FORCE
 	$(call stamp)
 

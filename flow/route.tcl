@@ -116,15 +116,39 @@ if {$route_step ne "detail"} {
     # the top takes the measured 15 ps.
     set hold_margin [dict get {sfb_lane 12 sfb 15} $design]
 
+    # At the top, setup repair keeps the buffers that repair_design laid. On
+    # run TR5 it removed 223 of them, and no later stage put them back: the
+    # global route's estimate then had 147 pins over their slew limits, and
+    # the routed top 199 lane pins over the lane view's 100 ps at SS. Kept
+    # (probe T1 on TR5's tree), 8 remained, and the second repair_design
+    # below left 5.
+    set setup_flags [expr {$design eq "sfb" ? {-skip_buffer_removal} : {}}]
+
     estimate_parasitics -global_routing
-    repair_timing -setup -verbose
+    repair_timing -setup {*}$setup_flags -verbose
     repair_timing -hold -hold_margin $hold_margin -verbose
 
     global_route {*}$route_flags -start_incremental
     detailed_placement
     global_route {*}$route_flags -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
+    # The top's slew and load limits again, after the timing repair, with 10%
+    # of each slew limit in hand for the shift from this estimate to the
+    # extracted wires
+    if {$design eq "sfb"} {
+        estimate_parasitics -global_routing
+        repair_design -slew_margin 10
+
+        global_route {*}$route_flags -start_incremental
+        detailed_placement
+        global_route {*}$route_flags -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+    }
+
     estimate_parasitics -global_routing
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_global.rpt
+    set file [open $reports/electrical_global.rpt]
+    utl::info FLW 130 "[llength [regexp -all -inline VIOLATED [read $file]]] pins over a slew, load or fanout limit at global route"
+    close $file
     puts "\n== Slack after repair at global route"
     report_corners repaired
 

@@ -82,6 +82,28 @@ proc balance_sink_arrival {pin} {
     return $arrival
 }
 
+# A lane's clock pin stands for all of its registers: the distance that
+# picks the best pass weighs it by their number, counted in the lane's
+# routed netlist.
+proc balance_count_registers {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set count [llength [regexp -all -inline -line {^\s*(?:SDF|DFF)\w*_ASAP7_75t_\w+\s} $text]]
+    if {$count == 0} {
+        utl::error FLW 117 "$path has no register"
+    }
+    return $count
+}
+
+proc balance_weight {pin} {
+    global balance_lane_registers
+    if {[[[$pin getInst] getMaster] getName] eq "sfb_lane"} {
+        return $balance_lane_registers
+    }
+    return 1
+}
+
 proc balance_mean {pins} {
     set total 0.0
     foreach pin $pins {
@@ -142,6 +164,7 @@ proc balance_tree_stages {first output} {
 # The view gives the lane registers' mean insertion at nominal delay, and
 # this session times the lane's own tree 5% late as flat timing does.
 set balance_lane_latency [expr {1.05 * [balance_view_latency $lane_build/views/sfb_lane_SS.lib]}]
+set balance_lane_registers [balance_count_registers $lane_build/6_final.v]
 
 # Chains by name: clkdelay_KEY_k and clkfeed_KEY_k, in stage order
 set balance_chains [dict create]
@@ -210,19 +233,59 @@ proc balance_report {label} {
 # with its registers 23 ps early. From the third pass the correction is
 # halved, up to eight passes run, and the levels of the pass whose registers
 # lay closest to the target, summed over every chain's registers, are kept.
-# The target is the registers' mean before balancing, held fixed: chasing
-# the moving mean would let the whole tree drift later.
+# The target is held fixed: chasing the moving mean would let the whole
+# tree drift later.
 set balance_step 3.5
 set balance_tolerance 4.0
 balance_report "before balancing"
-set target [balance_mean $balance_registers]
+set core_mean [balance_mean $balance_registers]
+
+# The lane feeds' reach. On run TR5 the feeds came out of routing 13 to 33
+# ps slower than the clock tree stage's estimate, and seven of the eight
+# stayed late with every buffer in SL (flat timing: group means 35.3 ps
+# apart). Each lane feed is measured at its fastest and its slowest level,
+# and the target is the core registers' mean, moved into the range that
+# every lane feed can reach: the top's strip chains, which run through
+# their whole trees, have the wider reach.
+set lane_keys {}
+foreach key $balance_order {
+    if {[string match clkfeed_u_lane_* $key]} {
+        lappend lane_keys $key
+    }
+}
+set reach [dict create]
+foreach end {fast slow} {
+    foreach key $lane_keys {
+        set chain [dict get $balance_chains $key]
+        balance_set_level $chain [expr {$end eq "fast" ? -[llength $chain] : [llength $chain]}]
+    }
+    foreach key $lane_keys {
+        dict set reach $key $end [balance_mean [dict get $balance_sinks $key]]
+    }
+}
+foreach key $lane_keys {
+    balance_set_level [dict get $balance_chains $key] 0
+}
+set target $core_mean
+if {[llength $lane_keys]} {
+    set earliest [tcl::mathfunc::max {*}[lmap key $lane_keys {dict get $reach $key fast}]]
+    set latest   [tcl::mathfunc::min {*}[lmap key $lane_keys {dict get $reach $key slow}]]
+    if {$earliest > $latest} {
+        set target [expr {($earliest + $latest) / 2.0}]
+    } else {
+        set target [expr {min(max($core_mean, $earliest), $latest)}]
+    }
+    utl::info FLW 118 [format "lane feeds reach %.1f to %.1f ps at SS; core register mean %.1f ps, target %.1f ps" \
+        $earliest $latest $core_mean $target]
+}
 
 proc balance_distance {target} {
     global balance_order balance_sinks
     set total 0.0
     foreach key $balance_order {
         set sinks [dict get $balance_sinks $key]
-        set total [expr {$total + [llength $sinks] * abs([balance_mean $sinks] - $target)}]
+        set weight [tcl::mathop::+ {*}[lmap pin $sinks {balance_weight $pin}]]
+        set total [expr {$total + $weight * abs([balance_mean $sinks] - $target)}]
     }
     return $total
 }
@@ -268,7 +331,7 @@ if {$best_levels ne $balance_level} {
     balance_report "best pass restored"
 }
 utl::info FLW 116 [format "registers %.1f ps from the target on average, summed over the chains" \
-    [expr {$best_distance / [tcl::mathop::+ {*}[lmap key $balance_order {llength [dict get $balance_sinks $key]}]]}]]
+    [expr {$best_distance / [tcl::mathop::+ {*}[lmap key $balance_order {tcl::mathop::+ {*}[lmap pin [dict get $balance_sinks $key] {balance_weight $pin}]}]]}]]
 
 set swapped 0
 dict for {key level} $balance_level {
