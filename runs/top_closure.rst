@@ -346,3 +346,57 @@ open with 201 lane pins over the SS view's 100 ps limit (worst 557 ps at
 ``u_lane_7/fill_data[16]``) and 7 and 6 pins over 320 ps at TT and FF; routing finds no wire above M7
 and two spacing faults, the M3 corner spacing that TR5 has too (655.911, 205.137 um) and the M6
 spacing at ``u_lane_7``'s edge that the router reported. Its drc check finds one fault, the M3 corner spacing (M3.S.6 at 655.91, 205.14 um); the M8 spacings of TR5 are gone. Sign-off setup +5.1 ps, hold +3.7 ps.
+
+Slew after timing repair, and a balance target within the lane feeds' reach (T1, TB1)
+--------------------------------------------------------------------------------------
+
+**Slew.** The global route stage repairs slew and load first, then setup and hold. On TR5 the setup
+repair removed 223 buffers, most of them laid by ``repair_design`` a moment before, and no later
+stage of the flow lays buffers: the route ECO swaps thresholds only. Probe T1 re-ran TR5's global
+route and reported every limit after the repair: 147 pins over a slew, load or fanout limit on the
+global route's estimate (the worst ``u_counters/_12264_/A`` at 893 ps, ``u_lane_7/fill_data[16]``
+at 345 ps against the view's 100 ps). With ``repair_timing -setup -skip_buffer_removal`` at the top,
+8 pins remained after timing repair; a second ``repair_design`` with 10% of each slew limit in hand
+buffered 84 nets more (90 buffers) and left 5: ``scan_en`` at ``u_lane_1`` to ``u_lane_3`` (282 ps
+at most) and two nets that cross the lane row over about 248 um, each driven by a ``BUFx16f`` with
+no repeater possible over the lanes (455 ps against 320). Setup at global route read -22.8 ps (TNS
+-232 ps) against -10.7 ps (TNS -16 ps) with the buffers removed; the route ECO's threshold swaps
+took TR5 from -84.5 ps routed to +5.1 ps, so the flow keeps the buffers (commit 9bff7f7).
+
+.. code-block:: text
+
+   probe T1, TR5's tree database, global route stage of commit 9bff7f7
+   [INFO RSZ-0032] Inserted 565 hold buffers.
+   PROBE violators after timing repair: 8
+   [INFO RSZ-0038] Inserted 90 buffers in 84 nets.
+   PROBE violators after second repair_design: 5
+   repaired   slow  setup WNS   -22.8 TNS     -232.3   hold WNS    29.2 TNS      0.0 (ps)
+   repaired   fast  setup WNS   288.4 TNS        0.0   hold WNS    14.6 TNS      0.0 (ps)
+
+**Clock balance.** The balance's target was the core registers' mean before balancing, 563.8 ps at
+SS on TR6, which seven of the eight lane feeds could not reach with every buffer in SL. From commit
+9bff7f7 the balance first sets every lane feed to its fastest and then its slowest level, measures
+the lanes' registers at each, and moves the target into the range that all lane feeds reach; the
+top's strip chains, which run through their whole trees, follow. A lane's clock pin now weighs as
+its 4,404 registers (counted in the lane's routed netlist) when the best pass is chosen. Probe TB1
+ran the route ECO and GDS of commit 9bff7f7 on TR6's routed database:
+
+.. code-block:: text
+
+   [INFO FLW-0118] lane feeds reach 596.4 to 632.9 ps at SS; core register mean 563.8 ps, target 596.4 ps
+   [INFO FLW-0116] registers 1.6 ps from the target on average, summed over the chains
+   swapped    slow  setup WNS     5.0 TNS        0.0   hold WNS    33.0 TNS      0.0 (ps)
+   swapped    fast  setup WNS   311.8 TNS        0.0   hold WNS     7.5 TNS      0.0 (ps)
+
+   flat timing TB1, func SS: setup -36.3 ps; group means: top 596.0, lanes 592.9 to 599.3 ps;
+                              skew between groups 6.4 ps (TR6: 35.3 ps)
+   flat timing TB1, func FF: hold +8.1 ps; group means: top 363.3, lanes 371.4 to 382.9 ps;
+                              skew between groups 19.6 ps
+
+Flat timing's group means at SS came within 6.4 ps; the worst setup paths are now only the fill
+nets into ``u_lane_7`` that the slew repair above addresses (-36.3 ps, ``lane_fill_data[16]`` and
+``[13]``, and ``lane_probe_key[47]``). At FF the top's registers sit 8 to 20 ps before the lanes',
+which the balance does not measure: the top's chains now carry R buffers, and a higher threshold's
+delay falls further from SS to FF (a cause read from the levels, not measured cell by cell); hold
+still passes (+8.1 ps). The top's registers arrive 32 ps later than before; the port budgets count
+from their mean arrival, so the constraints read after the balance follow them.
