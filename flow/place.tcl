@@ -248,6 +248,50 @@ proc connected_centroid {inst} {
     return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
 }
 
+# Buffers on a cell's nets that global placement laid for its place: the
+# single-load buffers that drive its inputs, back to the first cell that is
+# not such a buffer, and the buffers among its loads, forward through nets of
+# at most 16 pins. A net with a port ends the walk, so the port buffers stay.
+proc is_plain_buffer {inst} {
+    return [expr {[regexp {^BUFx} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}]
+}
+proc net_pins {net} {
+    return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
+proc placement_buffers {inst} {
+    set found [dict create]
+    set todo [list [list $inst both]]
+    while {[llength $todo]} {
+        set todo [lassign $todo entry]
+        lassign $entry cell side
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+            if {[$iterm isInputSignal] && $side in {both back}} {
+                if {[net_pins $net] != 2} continue
+                foreach other [$net getITerms] {
+                    set driver [$other getInst]
+                    if {[$other isOutputSignal] && [is_plain_buffer $driver] && ![dict exists $found $driver]} {
+                        dict set found $driver 1
+                        lappend todo [list $driver back]
+                    }
+                }
+            } elseif {[$iterm isOutputSignal] && $side in {both forward}} {
+                if {[net_pins $net] > 16} continue
+                foreach other [$net getITerms] {
+                    set load [$other getInst]
+                    if {$load ne $cell && [$other isInputSignal] && [is_plain_buffer $load]
+                        && ![dict exists $found $load]} {
+                        dict set found $load 1
+                        lappend todo [list $load forward]
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
 if {$design eq "sfb"} {
     set block [ord::get_db_block]
     set core  [$block getCoreArea]
@@ -263,14 +307,40 @@ if {$design eq "sfb"} {
             set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
         }
     }
-    set moved 0
-    set moved_cells [dict create]
+    set to_move {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![string match u_fill_demux/* $name] && ![string match u_probe_broadcast/* $name]} continue
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         lassign [$inst getLocation] x y
         if {$y <= $band_top} continue
+        lappend to_move $inst
+    }
+
+    # Timing-driven global placement lays buffers for a cell's place. On
+    # the first placement of run TR7a, probe_stall moved from y 292.5 to
+    # 35.6 um, and the three buffers on its D input stayed on the way to
+    # its old place: its input from the west pins went 275 um north and
+    # back (setup -234.9 ps after placement). The buffers on a moved cell's
+    # nets go before the move, and repair_design below buffers those nets
+    # for the new place.
+    set buffers [dict create]
+    foreach inst $to_move {
+        foreach buffer [placement_buffers $inst] {
+            if {$buffer ni $to_move} {
+                dict set buffers [$buffer getName] 1
+            }
+        }
+    }
+    if {[dict size $buffers]} {
+        remove_buffers {*}[dict keys $buffers]
+    }
+    utl::info FLW 45 "[dict size $buffers] buffers on the nets of [llength $to_move] fill and probe cells to move removed"
+
+    set moved 0
+    set moved_cells [dict create]
+    foreach inst $to_move {
+        set name [$inst getName]
         set centroid [connected_centroid $inst]
         if {$centroid eq ""} continue
         lassign $centroid x y

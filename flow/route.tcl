@@ -120,7 +120,7 @@ if {$route_step ne "detail"} {
     # run TR5 it removed 223 of them, and no later stage put them back: the
     # global route's estimate then had 147 pins over their slew limits, and
     # the routed top 199 lane pins over the lane view's 100 ps at SS. Kept
-    # (probe T1 on TR5's tree), 8 remained, and the second repair_design
+    # (probe G4 on TR5's tree), 8 remained, and the second repair_design
     # below left 5.
     set setup_flags [expr {$design eq "sfb" ? {-skip_buffer_removal} : {}}]
 

@@ -57,8 +57,9 @@ TR2e   sfb       TR2 routed, route ECO of 4e04a54        routed     -7.5       -
 R5     sfb_lane  R4 tree database, route stage 4e04a54   routed     = R4       = R4        = R4       0         0    5_route.odb sha256 = R4's
 TR5    sfb       same run, route 4e04a54, GDS            routed     +5.1       0           +10.2(FF)  0         1    153,534, 69%; M8 wire
 TR6    sfb       TR5 global route, detail step c1e1f60   routed     +5.1       0           +10.1(FF)  0         1    153,534, 69%; no M8
-T1     sfb       TR5 tree, GR with buffers kept, 2nd RD  global     -22.8      -232.3      +14.6(FF)  0         n/a  probe: 5 slew pins left (147)
+G4     sfb       TR5 tree, GR with buffers kept, 2nd RD  global     -22.8      -232.3      +14.6(FF)  0         n/a  probe: 5 slew pins left (147)
 TB1    sfb       TR6 routed, balance of 9bff7f7          routed     +5.0       0           +7.5 (FF)  0         1    flat SS -36.3, groups 6.4 ps
+TR7a   sfb       9bff7f7 rebuilt, new machine            placement  -234.9     -264.0      +13.0      n/a       n/a  probe_stall detour; stopped
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records

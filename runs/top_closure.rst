@@ -347,12 +347,12 @@ open with 201 lane pins over the SS view's 100 ps limit (worst 557 ps at
 and two spacing faults, the M3 corner spacing that TR5 has too (655.911, 205.137 um) and the M6
 spacing at ``u_lane_7``'s edge that the router reported. Its drc check finds one fault, the M3 corner spacing (M3.S.6 at 655.91, 205.14 um); the M8 spacings of TR5 are gone. Sign-off setup +5.1 ps, hold +3.7 ps.
 
-Slew after timing repair, and a balance target within the lane feeds' reach (T1, TB1)
+Slew after timing repair, and a balance target within the lane feeds' reach (G4, TB1)
 --------------------------------------------------------------------------------------
 
 **Slew.** The global route stage repairs slew and load first, then setup and hold. On TR5 the setup
 repair removed 223 buffers, most of them laid by ``repair_design`` a moment before, and no later
-stage of the flow lays buffers: the route ECO swaps thresholds only. Probe T1 re-ran TR5's global
+stage of the flow lays buffers: the route ECO swaps thresholds only. Probe G4 re-ran TR5's global
 route and reported every limit after the repair: 147 pins over a slew, load or fanout limit on the
 global route's estimate (the worst ``u_counters/_12264_/A`` at 893 ps, ``u_lane_7/fill_data[16]``
 at 345 ps against the view's 100 ps). With ``repair_timing -setup -skip_buffer_removal`` at the top,
@@ -365,7 +365,7 @@ took TR5 from -84.5 ps routed to +5.1 ps, so the flow keeps the buffers (commit 
 
 .. code-block:: text
 
-   probe T1, TR5's tree database, global route stage of commit 9bff7f7
+   probe G4, TR5's tree database, global route stage of commit 9bff7f7
    [INFO RSZ-0032] Inserted 565 hold buffers.
    PROBE violators after timing repair: 8
    [INFO RSZ-0038] Inserted 90 buffers in 84 nets.
