@@ -290,7 +290,25 @@ Power                          36.55 mW    36.55 mW
 The mutation figures of that run (26 of 30, 18 of 20 in control logic) predate the bench cases of
 commit 0d9afb7, which catch 29 of 30 and 20 of 20 in a run of the mutation check alone.
 
-6. Not done
+6. Rebuilt on a new machine (R6, E1 again)
+==========================================
+
+Run R6 rebuilt the lane from this checkout (commit e9e456a's flow, whose lane stages are those of
+R4) in an empty build folder on a replaced machine, with ``make lane-views``, about 95 minutes on 8
+threads. Its final netlist has R4's sha256 (``d8013659...``), and ``make lane-eco`` on it gave the
+ECO netlist of run E1 (``8283fc1d...``).
+
+.. code-block:: text
+
+   make signoff-lane (R6):              SIGNOFF PASS sfb_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run --record (R6):           SIGNOFF PASS sfb_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: setup_slack_ns=0.006186 hold_slack_ns=0.009465 power_mw=36.548 wire_length_um=2.1621e+05
+   make signoff-lane-eco (E1 rebuilt):  SIGNOFF PASS sfb_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   make scan-shift-lane, check-targets-lane, scan-shift-lane-eco, check-targets-lane-eco: pass
+
+The recorded figures equal R4's, so ``runs/signoff.csv`` is unchanged.
+
+7. Not done
 ===========
 
 No flat timing was run, so the lane's 9.5 ps at FF has not been compared with the lane's hold

@@ -59,6 +59,7 @@ TR5    sfb       same run, route 4e04a54, GDS            routed     +5.1       0
 TR6    sfb       TR5 global route, detail step c1e1f60   routed     +5.1       0           +10.1(FF)  0         1    153,534, 69%; no M8
 G4     sfb       TR5 tree, GR with buffers kept, 2nd RD  global     -22.8      -232.3      +14.6(FF)  0         n/a  probe: 5 slew pins left (147)
 TB1    sfb       TR6 routed, balance of 9bff7f7          routed     +5.0       0           +7.5 (FF)  0         1    flat SS -36.3, groups 6.4 ps
+R6     sfb_lane  e9e456a, rebuilt on a new machine       routed     +6.2 (SS)  0           +9.5 (FF)  0         0    6_final.v sha256 = R4's
 TR7a   sfb       9bff7f7 rebuilt, new machine            placement  -234.9     -264.0      +13.0      n/a       n/a  probe_stall detour; stopped
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
@@ -70,7 +71,7 @@ The runs that decided something are recorded in their own files:
 * lane placement and the oldest-fiber path (runs L1 to L5): Yarrow-SFB Lane Placement;
 * top placement, the port registers, the lane model and the pin order (runs T1 to T6): Yarrow-SFB
   Top Placement;
-* the routed lanes (runs R1 to R4): Yarrow-SFB Lane Route;
+* the routed lanes (runs R1 to R6): Yarrow-SFB Lane Route;
 * the first IR analysis of both grids: Yarrow-SFB First IR Analysis;
 * the top's clock tree (run C10): Yarrow-SFB Top Clock Tree;
 * the wider east strip and the routed top (runs C11, TR1, T11, C12 and TR2): Yarrow-SFB Top Route;
