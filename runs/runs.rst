@@ -61,6 +61,9 @@ G4     sfb       TR5 tree, GR with buffers kept, 2nd RD  global     -22.8      -
 TB1    sfb       TR6 routed, balance of 9bff7f7          routed     +5.0       0           +7.5 (FF)  0         1    flat SS -36.3, groups 6.4 ps
 R6     sfb_lane  e9e456a, rebuilt on a new machine       routed     +6.2 (SS)  0           +9.5 (FF)  0         0    6_final.v sha256 = R4's
 TR7a   sfb       9bff7f7 rebuilt, new machine            placement  -234.9     -264.0      +13.0      n/a       n/a  probe_stall detour; stopped
+TR7    sfb       4e2b332, moved cells' buffers removed   placement  -18.3      -29.0       +13.0      n/a       n/a  152,771, 69%
+TR7    sfb       same run, tree stage                    tree       -15.9      -42.3       +11.8(FF)  n/a       n/a  3,308 hold buffers
+TR7    sfb       same run, global route                  global     -18.1      -248.8      +14.4(FF)  0         n/a  3 pins over a limit
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records

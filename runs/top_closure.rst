@@ -400,3 +400,65 @@ which the balance does not measure: the top's chains now carry R buffers, and a 
 delay falls further from SS to FF (a cause read from the levels, not measured cell by cell); hold
 still passes (+8.1 ps). The top's registers arrive 32 ps later than before; the port budgets count
 from their mean arrival, so the constraints read after the balance follow them.
+
+11. The top rebuilt on a new machine (TR7a, TR7)
+================================================
+
+The machine was replaced, and its build folder with every database was lost. The lane came back
+identical (run R6, Yarrow-SFB Lane Route, section 6). The top was rebuilt from its sources by
+``make top-final`` with the flow of commit 9bff7f7 (run TR7a).
+
+**A moved cell's buffers.** TR7a's placement read setup -234.9 ps at SS, where TR5's, from the same
+placement inputs, read -0.1 ps; TR5's database is gone, so the difference between the two global
+placements was not traced. The path ran from ``probe_valid`` to ``u_probe_broadcast/probe_stall``:
+global placement had put that register at (159.4, 292.5) um, above the west pins' band, and the
+placement stage moved it into the south strip, at (146.3, 35.6) um. The three buffers that
+timing-driven global placement had laid on its D input stayed on the way to its old place, at
+(3.1, 35.1), (5.2, 220.9) and (60.0, 310.5) um, so the input went 275 um north and back. The tree
+stage's repair brought it only to -126.3 ps, and the run was stopped there.
+
+From commit 4e2b332 the placement stage removes the buffers on a moved cell's nets before the move
+(the single-load buffers that drive its inputs and the buffers among its loads, up to a port or a
+net of more than 16 pins), and ``repair_design`` then buffers those nets for the new place. Run TR7
+is the rebuild with that change; as far as the two logs show, its global placement matched TR7a's
+(the same buffer counts in both timing-driven iterations, the same three cells moved from the same
+places), so the two runs differ from the move on.
+
+.. code-block:: text
+
+   [INFO FLW-0045] 4 buffers on the nets of 3 fill and probe cells to move removed
+   [INFO FLW-0044] u_probe_broadcast/probe_stall$_SDFF_PN0_ moved from 159.4 292.5 to 114.1 34.8
+
+=============================================  ===========  ===========  ===========
+Figure                                         TR5          TR7a         TR7
+=============================================  ===========  ===========  ===========
+Setup WNS after placement, SS                  -0.1         -234.9       -18.3
+Setup WNS after the tree stage, SS             -1.7         stopped      -15.9
+Hold WNS after the tree stage, FF              +11.1        stopped      +11.8
+Pins over a limit at global route (G4, TR7)    147          n/a          3
+Setup WNS at global route after repair, SS     -10.7        n/a          -18.1 (TNS -248.8)
+Hold WNS at global route after repair, FF      +14.6        n/a          +14.4 (710 buffers)
+=============================================  ===========  ===========  ===========
+
+TR7's worst path after placement is ``lane_probe_key[58]`` into ``u_lane_7`` (-18.3 ps), the probe
+broadcast along the south strip, where two wire segments took 259.6 and 213.5 ps on the placement
+estimate. After the tree the worst is ``u_lane_7``'s ``credit_count[11]`` output into the credit
+manager in the west strip (-15.9 ps), whose last repeater drives 36.3 fF of wire and reaches the
+register with 290.9 ps of slew, inside the top's 320 ps limit.
+
+At global route, timing repair met setup (+0.003 ps, 511 cells resized, 8 buffers), the hold repair
+laid 710 buffers at 15 ps, and the second ``repair_design`` buffered 88 nets (90 buffers); setup then
+read -18.1 ps, as on probe G4 (-22.8 ps). The three pins left over a limit are all on scan nets:
+
+.. code-block:: text
+
+   wire38743/A                           320.00  454.01 -134.01 (VIOLATED)
+   u_lane_0/scan_en                      100.00  196.98  -96.98 (VIOLATED)
+   u_lane_1/scan_en                      100.00  108.03   -8.03 (VIOLATED)
+
+``wire38743`` is the last repeater of ``scan_in[34]``, whose chain enters at the south edge
+(x 319.5 um) and starts at a result queue register of port 0 in the north-east corner. Its
+repeaters run along the south strip to x 483.1 um, and one net then crosses the lane row in the
+1.7 um channel between ``u_lane_5`` and ``u_lane_6``, 247.6 um with no place for a repeater, which
+is the crossing that the Yarrow-SFB Specification keeps to the end strips or M7. The cause lies in
+scan stitching, which gave that chain a south scan-in pin and a first flop in the north-east.
