@@ -181,3 +181,8 @@ TR2b's own.
 * Shift mode was not timed in the round. The sign-off run above timed it (hold +9.5 ps at FF).
 * The other sign-off checks (layout, decks, function, power and IR, goals and record) were not
   run, so the change limit's goal and runs/signoff.csv have no figure of this configuration yet.
+* Round 2 (``eco/sfb_round2.tcl``: sizing and threshold swaps at SS with a 10 ps margin, hold
+  buffers within what is left of the 4% limit, legalization of the changed cells, an ECO route of
+  their nets and a fresh extraction) is written but has not been run on a routed top, so it is not
+  in ``flow/eco.mk``'s chain yet. TE1's misses need buffering on the fill nets into ``u_lane_7``
+  and ``u_lane_6``, which this round does not do: it sizes and swaps only, and lays hold buffers.

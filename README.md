@@ -15,7 +15,14 @@ port and register behaviour is [doc/interface.rst](doc/interface.rst), the revie
 
 The design is **not signed off**. The lane is routed, rebuilt from this checkout, and its whole
 `signoff run` gives SIGNOFF PASS (run R4, commit 41a0979; its route stage rebuilt at commit 4e04a54
-gives the same database, run R5); its 1,100 MHz ECO also gives SIGNOFF PASS (run E1). The best
+gives the same database, run R5); its 1,100 MHz ECO also gives SIGNOFF PASS (run E1). On a
+replaced machine with an empty build folder, commit e9e456a rebuilt the lane and its ECO with the
+same final netlists as R4 and E1, and both gave SIGNOFF PASS again (run R6, `signoff run --record`
+with figures equal to R4's). The top's rebuild (run TR7, commit 4e2b332) reached global route with
+setup -18.1 ps at SS, hold +14.4 ps at FF, no overflow and 3 pins over a limit, all on scan nets;
+its detailed route had 11,602 violations after its first iteration and was still running when
+these figures were committed, so the routed top figures below are still those of TR5 and TR6,
+whose databases were lost with the machine. The best
 routed top is run TR5, built by `make top-final` from this checkout's flow (placement and tree at
 commit 7f88daa, route, route ECO and GDS at commit 4e04a54). Its whole `signoff run --record`
 (commit c1e1f60's pending rows) gave SIGNOFF FAIL: 25 checks passed, setup and hold pass at every
@@ -54,6 +61,8 @@ with its 10% derate, so the placement figures are estimates.
 | Lane setup at placement, SS | WNS no worse than -47 ps | +0.4 ps | run L5 |
 | Top setup at placement, SS | WNS no worse than -47 ps | +1.7 ps | run T10 |
 | Top setup at placement, SS, result queues held as bit slices | WNS no worse than -47 ps | -0.1 ps | run TR5 (commit 7f88daa) |
+| Top setup at placement, SS, rebuilt | WNS no worse than -47 ps | -18.3 ps (TR7a, before the fix of commit 4e2b332: -234.9 ps) | run TR7 (commit 4e2b332) |
+| Top global route, rebuilt | no overflow | 0 overflow; setup -18.1 ps (SS), hold +14.4 ps (FF), 710 hold buffers, 3 pins over a limit (scan nets) | run TR7 |
 | Top after the clock tree, estimated | setup and hold 0 ps | setup -1.7 ps (SS), hold +11.1 ps (FF), 1 clock gate copy | run TR5 |
 | Top global route | no overflow | 0 overflow; setup -10.7 ps (SS), hold +14.6 ps (FF) after its repair, 562 hold buffers | run TR5 (resistance-aware layers, commit 3db7385) |
 | Top setup and hold, routed (flow extraction) | 0 ps | setup +5.1 ps (SS), hold +10.1 ps (FF) | run TR6 (TR5: +5.1, +10.2) |
@@ -106,7 +115,12 @@ Closed:
 - full RTL of both levels; self-checking testbench with reference model, 12 runs passing;
 - constraints by mode and level; flow through global placement at both levels, both within target;
 - the lane through scan stitching, clock tree, routing, route ECO, GDS and views, signed off
-  (run R4), with its scan shift simulation and target checks passing;
+  (run R4), with its scan shift simulation and target checks passing; rebuilt in an empty build
+  folder on a replaced machine with the same final netlist and signed off again, as is its ECO
+  (run R6);
+- a fill or probe cell that placement moves into the south strip loses the buffers that global
+  placement laid for its old place, and `repair_design` buffers its nets anew (run TR7a: -234.9
+  ps after placement without this, TR7: -18.3 ps);
 - the top's scan stitching, clock tree, routing, route ECO with its clock balance, and GDS with the
   lanes merged, built by `make top-final` from this checkout (run TR5), with its scan shift
   simulation passing;
@@ -137,6 +151,12 @@ Closed:
   timing (`make own-check-faults`), ECO change count (`make check-eco-changes-fault`).
 
 Open (each check is listed in signoff/pending):
+- the top's rebuild TR7 (commit 4e2b332): global route saved (`5_1_global.odb`), detailed route,
+  route ECO, GDS, sign-off and flat timing not yet run to the end; at global route three pins are
+  over a limit, all on scan nets: `scan_in[34]`, whose chain enters at the south edge and starts in
+  the north-east, so one of its nets crosses the lane row in the 1.7 um channel between `u_lane_5`
+  and `u_lane_6` (454 ps against 320 ps), and `scan_en` at `u_lane_0` and `u_lane_1` (197 and 108 ps
+  against the lane view's 100 ps), each on a repeater shared with 39 scan enables in the strip;
 - electrical on TR5: 199 lane data pins over the SS view's 100 ps limit (fill broadcast nets that
   one repeater drives to several lanes, worst 567 ps) and 7 and 6 pins over 320 ps at TT and FF;
   the route ECO swaps thresholds only, and a buffering stage on the routed database is not yet in
