@@ -462,3 +462,15 @@ repeaters run along the south strip to x 483.1 um, and one net then crosses the 
 1.7 um channel between ``u_lane_5`` and ``u_lane_6``, 247.6 um with no place for a repeater, which
 is the crossing that the Yarrow-SFB Specification keeps to the end strips or M7. The cause lies in
 scan stitching, which gave that chain a south scan-in pin and a first flop in the north-east.
+
+The ``scan_en`` pins of ``u_lane_0`` and ``u_lane_1`` each share a repeater with the scan enables of
+the fill registers beside them: ``load_slew38740`` (``BUFx16f``) drives 39 ``SE`` pins (34.0 to 43.7
+fF) and ``u_lane_0/scan_en`` (0.86 fF, 100 ps limit in the lane's SS view). On the placement
+estimate, read on the global route database, that pin's slew is 79.3 ps; global route's estimate
+gives 197 ps. A repeater of its own for each lane's ``scan_en`` pin would take the strip's scan
+enables off that net; this is not yet in the flow.
+
+TR7's detailed route ran in a session of its own from the saved global route; after its first
+iteration it had 11,602 violations and 812 mm of wire, and its second iteration was still running
+when this record was committed, so the route ECO, GDS, flat timing and sign-off of TR7 have not
+been run.
