@@ -470,7 +470,7 @@ estimate, read on the global route database, that pin's slew is 79.3 ps; global 
 gives 197 ps. A repeater of its own for each lane's ``scan_en`` pin would take the strip's scan
 enables off that net; this is not yet in the flow.
 
-TR7's detailed route ran in a session of its own from the saved global route; after its first
-iteration it had 11,602 violations and 812 mm of wire, and its second iteration was still running
-when this record was committed, so the route ECO, GDS, flat timing and sign-off of TR7 have not
+TR7's detailed route ran in a session of its own from the saved global route; it had 11,602
+violations and 812 mm of wire after its first iteration and 1,317 after its second, and its third
+was still running when this record was committed, so the route ECO, GDS, flat timing and sign-off of TR7 have not
 been run.

@@ -20,8 +20,8 @@ replaced machine with an empty build folder, commit e9e456a rebuilt the lane and
 same final netlists as R4 and E1, and both gave SIGNOFF PASS again (run R6, `signoff run --record`
 with figures equal to R4's). The top's rebuild (run TR7, commit 4e2b332) reached global route with
 setup -18.1 ps at SS, hold +14.4 ps at FF, no overflow and 3 pins over a limit, all on scan nets;
-its detailed route had 11,602 violations after its first iteration and was still running when
-these figures were committed, so the routed top figures below are still those of TR5 and TR6,
+its detailed route had 11,602 violations after its first iteration and 1,317 after its second, and
+was still running when these figures were committed, so the routed top figures below are still those of TR5 and TR6,
 whose databases were lost with the machine. The best
 routed top is run TR5, built by `make top-final` from this checkout's flow (placement and tree at
 commit 7f88daa, route, route ECO and GDS at commit 4e04a54). Its whole `signoff run --record`
