@@ -190,6 +190,105 @@ if {$design eq "sfb"} {
         }
     }
     utl::info FLW 42 "$gates clock gates held beside the input ports that enable them"
+
+    # Fill repeater registers between their lanes
+    # The lane's budget gives the top's side of a fill input 35% of the
+    # period, for a repeated route of about 350 um from the fill repeater
+    # register (Yarrow-SFB Specification, port budgets). Left to timing-driven
+    # placement, the 256 lane_fill_data registers of run TR8 stood beside the
+    # west register, between x 3.5 and 150.5 um, so the route to u_lane_7
+    # (x 561 to 638 um) ran about 550 um along the south strip, and flat
+    # timing missed setup by 13.1 ps on those paths alone. Each repeater
+    # register is held at the middle of the span of lane pins that it drives
+    # through buffers and inverters, so that its farthest lanes lie equally
+    # far (about 275 um); the west register's path to it takes the rest of
+    # the distance in a cycle of its own, with no lane on it. A register that
+    # drives a single lane (a lane's fill valid) is held at that lane's pin.
+    # Held below the lane row by the rows that its pins need, each register
+    # takes the first free row going south.
+    proc lane_pin_span {inst} {
+        set xs {}
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        for {set level 0} {$level < 8 && [llength $nets]} {incr level} {
+            set next {}
+            foreach net $nets {
+                foreach pin [$net getITerms] {
+                    if {![$pin isInputSignal]} continue
+                    set load [$pin getInst]
+                    if {[[$load getMaster] isBlock]} {
+                        set box [$pin getBBox]
+                        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                        continue
+                    }
+                    if {![regexp {^(BUF|INV)x} [[$load getMaster] getName]]} continue
+                    foreach output [$load getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+            set nets [lsort -unique $next]
+        }
+        if {![llength $xs]} {
+            return ""
+        }
+        return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+    }
+
+    proc hold_south_of {inst x y} {
+        global held_rows
+        set core   [[ord::get_db_block] getCoreArea]
+        set master [$inst getMaster]
+        set width  [$master getWidth]
+        set height [$master getHeight]
+        set x [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+        set row [expr {int(floor(double($y - [$core yMin]) / $height))}]
+        for {} {$row >= 0} {incr row -1} {
+            if {[hold_free $row $x [expr {$x + $width}]]} break
+        }
+        if {$row < 0} {
+            utl::error FLW 47 "no free row for [$inst getName] at x [expr {$x / 1000.0}] um"
+        }
+        dict lappend held_rows $row [list $x [expr {$x + $width}]]
+        $inst setLocation $x [expr {[$core yMin] + $row * $height}]
+        $inst setPlacementStatus FIRM
+    }
+
+    set lane_bottom [$core yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set lane_bottom [expr {min($lane_bottom, [[$inst getBBox] yMin])}]
+        }
+    }
+    set repeater_y [expr {$lane_bottom - 4000}]
+    set repeaters 0
+    set spans {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match u_fill_demux/lane_fill_* $name]} continue
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        if {[$inst getPlacementStatus] eq "FIRM"} continue
+        set span [lane_pin_span $inst]
+        if {$span eq ""} {
+            utl::error FLW 48 "fill repeater register $name drives no lane pin"
+        }
+        lassign $span x0 x1
+        hold_south_of $inst [expr {($x0 + $x1) / 2}] $repeater_y
+        lappend held $inst
+        lappend spans [expr {($x1 - $x0) / 2000.0}]
+        incr repeaters
+    }
+    if {$repeaters < 256} {
+        utl::error FLW 49 "$repeaters fill repeater registers found, at least 256 expected"
+    }
+    utl::info FLW 39 [format "%d fill repeater registers held between their lanes, at most %.1f um from their farthest lane pin" \
+        $repeaters [tcl::mathfunc::max {*}$spans]]
     utl::info FLW 40 "[llength $held] port registers, result queue registers and clock gates held at their pins"
 }
 

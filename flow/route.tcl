@@ -196,12 +196,16 @@ if {$route_step ne "detail"} {
     detailed_placement
     global_route {*}$route_flags -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
-    # The top's slew and load limits again, after the timing repair, with 10%
-    # of each slew limit in hand for the shift from this estimate to the
-    # extracted wires
+    # The top's slew and load limits again, after the timing repair, with a
+    # share of each slew limit in hand for the shift from this estimate to
+    # the extracted wires. Run TR8 kept 10%, and its routed top had 16 pins
+    # over a limit at SS, extracted up to 29% over their limits, with 37 to
+    # 47% more wire capacitance than the estimate on the crowded strip nets;
+    # the fitted M6 and M7 values (set_flow_parasitics) take up about half of
+    # that, and 25% of each limit is kept for the rest.
     if {$design eq "sfb"} {
         estimate_parasitics -global_routing
-        repair_design -slew_margin 10
+        repair_design -slew_margin 25
 
         global_route {*}$route_flags -start_incremental
         detailed_placement
