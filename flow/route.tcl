@@ -200,9 +200,11 @@ if {$route_step ne "detail"} {
     # share of each slew limit in hand for the shift from this estimate to
     # the extracted wires. Run TR8 kept 10%, and its routed top had 16 pins
     # over a limit at SS, extracted up to 29% over their limits, with 37 to
-    # 47% more wire capacitance than the estimate on the crowded strip nets;
-    # the fitted M6 and M7 values (set_flow_parasitics) take up about half of
-    # that, and 25% of each limit is kept for the rest.
+    # 47% more wire capacitance than the estimate on the crowded strip nets,
+    # so 25% of each limit is kept. (The fitted M6 and M7 values of that run
+    # in the estimate, run TR9b, stopped the first repair_design below with
+    # GRT-0183, heap underflow in the 3D maze routing of its incremental
+    # global route, a fault of this build of the router.)
     if {$design eq "sfb"} {
         estimate_parasitics -global_routing
         repair_design -slew_margin 25
@@ -241,8 +243,11 @@ if {$route_step ne "detail"} {
 # Detailed routing keeps to the design's layers: at the top, M8 served the
 # global router only as a layer without capacity. This build of the router
 # takes its layers from set_routing_layers (its -bottom_routing_layer and
-# -top_routing_layer options stop it with DRT-0509).
-set_thread_count 8
+# -top_routing_layer options stop it with DRT-0509). The router's result
+# depends on its thread count, so the count is fixed for each level: 8 for
+# the lane (runs R4 to R6), 12 for the top from run TR9c (8 before; TR8 took
+# 2 h 15 min at 8).
+set_thread_count [dict get {sfb_lane 8 sfb 12} $design]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 

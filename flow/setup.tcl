@@ -70,21 +70,8 @@ proc set_flow_dont_use {} {
 
 # The platform estimates clock wires at 51 ohm/um; the tree is routed on M5
 proc set_flow_parasitics {} {
-    global design platform min_routing_layer max_routing_layer
+    global platform min_routing_layer max_routing_layer
     source $platform/setRC.tcl
-    # At the top, M6 and M7 carry the long strip routes. Fitted to every
-    # signal net of 20 um or more of run TR8 (scripts/rc_calibration.py),
-    # extraction gives M6 1.18 times the platform's capacitance and 1.20 times
-    # its resistance, and M7 1.21 times its resistance (1.01 times its
-    # capacitance); the other layers lie within 10% in capacitance. On the
-    # nets that ended over a slew limit the extracted capacitance stood 37 to
-    # 47% above the estimate. The top's global route estimate takes the
-    # fitted values (placement estimates use the platform's set_wire_rc); the
-    # lane keeps the platform's.
-    if {$design eq "sfb"} {
-        set_layer_rc -layer M6 -resistance 1.425E-02 -capacitance 2.081E-01
-        set_layer_rc -layer M7 -resistance 1.521E-02 -capacitance 1.487E-01
-    }
     set_wire_rc -clock -layer M5
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 }
