@@ -142,10 +142,16 @@ The first routed tops were reviewed against the same checklist, by reading their
 |     | lane register, the view's only clock     |          | SS checks are taken at 100 ps of     | TR5 35.1 ps, lane feeds late   |
 |     | figure. The view also read a fill path   |          | input slew, the limit of each data   | after routing; TR7 6.1 ps,     |
 |     | 68 ps better than flat, because its      |          | pin. The balance keeps its best of   | flat setup -11.0 ps on fill    |
-|     | checks were taken at no input slew.      |          | eight passes.                        | paths into u_lane_7, which the |
-|     |                                          |          |                                      | view reads at least 16 ps      |
-|     |                                          |          |                                      | better. Top Closure sections   |
-|     |                                          |          |                                      | 2, 8, 10, 11. Open.            |
+|     | checks were taken at no input slew, and  |          | eight passes. Since commit 0f8e246   | paths into u_lane_7, which the |
+|     | (TR8) 18 ps or more better, as checks    |          | each input check is the lane's own   | view read at least 16 ps       |
+|     | were taken at nominal delay on both      |          | timing of the input with its         | better; probe V1: the new      |
+|     | sides.                                   |          | derates.                             | views read TR8's path at -18.5 |
+|     |                                          |          |                                      | ps against -13.1 ps flat; run  |
+|     |                                          |          |                                      | TR9c: flat timing passes (+3.1 |
+|     |                                          |          |                                      | ps at SS, view +5.0 ps, groups |
+|     |                                          |          |                                      | 6.7 ps apart). Top Closure     |
+|     |                                          |          |                                      | sections 2, 8, 10, 11, 13.     |
+|     |                                          |          |                                      | Closed.                        |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | C2  | No signal crossed a lane on M7. The      | serious  | M8 joins the global router's range   | probe G1 (M7 guides over the   |
 |     | global router blocks its top layer over  |          | with no capacity, so M7 stays open   | lanes, no overflow); Top       |
@@ -155,7 +161,10 @@ The first routed tops were reviewed against the same checklist, by reading their
 |     | TR2: 87 pins over the slew limit).       |          | Since run TR8 the route stage        | a slew limit (TR7: 30), their  |
 |     |                                          |          | obstructs M2 to M6 in the channels   | wire capacitance extracted 37  |
 |     |                                          |          | between lanes, so no net crosses     | to 47% above the flow's        |
-|     |                                          |          | there below M7.                      | estimate. Open.                |
+|     |                                          |          | there below M7.                      | estimate; TR9c (25% of each    |
+|     |                                          |          |                                      | limit in hand): 2, 1 and 1     |
+|     |                                          |          |                                      | pins at SS, TT and FF. Top     |
+|     |                                          |          |                                      | Closure section 13. Open.      |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | C3  | ``u_lane_4``'s ``res_valid`` missed a    | serious  | The setup pass finds cells through   | run TR5: sign-off setup        |
 |     | result queue clock gate's enable by 40.6 |          | the timer. Each queue is held as a   | passes at SS; 1 gate copy      |

@@ -557,7 +557,7 @@ Lane ports                             Top end                                  
 
 ``res_credit`` first shared the probe budget of 52% (487 ps). In an early top placement, with the port of ``u_lane_0`` still at the south end of the east edge, the route from the east queue of ``u_lane_0`` to its ``res_credit`` pin missed by 91 ps, so the top's part took 578 ps (Yarrow-SFB Top Placement, section 2). The share was raised to 62% (581 ps), which leaves the lane 356 ps from the pin to its result credit counter. The routed lane meets that budget (Yarrow-SFB Lane Route, section 2), and the later pin order (section 12.4) shortened the route.
 
-Every share scales with the period. At 909 ps the probe share leaves the top 473 ps against the estimate of 478 ps, and the ``res_credit`` share 564 ps against the 578 ps measured on the old pin order. Both must therefore be closed in the flat timing of the top in the ECO revision. The minimum delays are 0 because the top's registers hold their outputs for a whole cycle. The lane's inputs are driven and its outputs loaded as the block's ports are (section 11.3), except in its timing views. The views are written without a driver, because the model would count its delay into every arc that starts at a lane pin. Their checks are single values, so the SS view takes every data input at 100 ps of slew and gives each data pin a ``max_transition`` of 100 ps, which the top must meet. The TT and FF views take the inputs at no slew, which is the safe side for hold.
+Every share scales with the period. At 909 ps the probe share leaves the top 473 ps against the estimate of 478 ps, and the ``res_credit`` share 564 ps against the 578 ps measured on the old pin order. Both must therefore be closed in the flat timing of the top in the ECO revision. The minimum delays are 0 because the top's registers hold their outputs for a whole cycle. The lane's inputs are driven and its outputs loaded as the block's ports are (section 11.3), except in its timing views. The views are written without a driver, because the model would count its delay into every arc that starts at a lane pin. Their checks are single values, so the SS view takes every data input at 100 ps of slew and gives each data pin a ``max_transition`` of 100 ps, which the top must meet. The TT and FF views take the inputs at no slew, which is the safe side for hold. Each data input's setup and hold check is the lane's own timing of that input with its derates (the late derate on the data and the early one on the capturing clock for setup, the other way round for hold), since both run about 240 ps inside the lane and a check at nominal delay on both sides read about 24 ps looser at SS (Yarrow-SFB Top Closure, section 13).
 
 11.5 Crossing between the clocks
 --------------------------------

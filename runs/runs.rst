@@ -70,6 +70,13 @@ TS1    sfb       TR7 routed, route ECO, slew swaps       routed     +5.0       0
 TR8a   sfb       TR7 tree, channels by region adjust.    global     -75.9      -5,915.2    -5.6 (FF)  0         n/a  GRT-0183 in repair; stopped
 TR8    sfb       TR7 tree, channels obstructed           global     -25.0      -132.3      +13.3(FF)  0         n/a  0 pins over a limit at GR
 TR8    sfb       same run, detailed route, route ECO     routed     +5.0       0           +5.1 (FF)  0         0    153,648, 69%; 16 slew pins
+V1     sfb       TR8 final, views of 0f8e246 (slack)     routed     -18.5      -3,474      -2.8 (FF)  n/a       n/a  probe: flat reads -13.1 ps
+TR9    sfb       0f8e246, fill repeaters held mid-row    placement  -38.3      -89.2       +13.0      n/a       n/a  152,870, 69%
+TR9    sfb       same run, tree stage                    tree       -69.3      -341.9      +11.9(FF)  n/a       n/a  153,312, 69%
+TR9    sfb       same run, global route                  global     n/a        n/a         n/a        2,112     n/a  GRT-0116; south strip x 150-250
+TR9b   sfb       TR7 tree, route stage of 0f8e246        global     -79.0      -21,360.6   -6.0 (FF)  0         n/a  GRT-0183 in first repair
+TR9c   sfb       TR7 tree, route stage of b80bf68        global     -36.9      -781.2      +13.9(FF)  0         n/a  726 hold buffers; 5 pins
+TR9c   sfb       same run, detailed route, route ECO     routed     +5.0       0           -4.4 (FF)  0         1    153,681, 69%; 2 slew pins
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records

@@ -11,7 +11,7 @@ port and register behaviour is [doc/interface.rst](doc/interface.rst), the revie
 [doc/design_review.rst](doc/design_review.rst), and what chip integration needs is
 [doc/integration.rst](doc/integration.rst).
 
-![Routed top, 670.0 x 335.3 um, with its eight lanes; the dark lines between the lanes are the channels' M2-M6 obstructions, the pink verticals M7 over the lanes (run TR8)](runs/sfb_routed.png)
+![Routed top, 670.0 x 335.3 um, with its eight lanes; the dark lines between the lanes are the channels' M2-M6 obstructions, the pink verticals M7 over the lanes (run TR9c)](runs/sfb_routed.png)
 
 The design is **not signed off**. The lane is routed, rebuilt from this checkout, and its whole
 `signoff run` gives SIGNOFF PASS (run R4, commit 41a0979; its route stage rebuilt at commit 4e04a54
@@ -20,22 +20,31 @@ replaced machine with an empty build folder, commit e9e456a rebuilt the lane and
 same final netlists as R4 and E1, and both gave SIGNOFF PASS again (run R6, `signoff run --record`
 with figures equal to R4's).
 
-The top was rebuilt on that machine. Run TR7 (flow of commit 4e2b332) and run TR8 (flow of commit
-87cc13b, from TR7's tree database: M2 to M6 obstructed in the channels between the lanes, a buffer
-of its own at each lane's `scan_en` pin, and slew swaps in the route ECO) are both routed with no
-router violation and meet the flow's own timing (TR8: setup +5.0 ps at SS, hold +5.1 ps at FF).
-TR7's `signoff run --only slack,electrical` passes slack at every corner and mode (setup +5.0 ps,
-hold +8.2 ps) and leaves electrical open with 30, 4 and 2 pins over a slew limit at SS, TT and FF.
-TR8's whole `signoff run --record` gave SIGNOFF FAIL with 25 checks passed: slack passes at
-every corner and mode (setup +5.0 ps, hold +5.1 ps), and drc (463 windows) and routing now pass,
-but both failed on their pending rows, which had gone stale and are removed by this commit;
-electrical is open (16, 2 and 2 pins over a slew limit at SS, TT and FF); and levels failed because
-that build folder held no sign-off run of the lane's GDS (the lane's run R6 was made in another).
-Flat timing of TR8 misses setup at SS by 13.1 ps, on fill paths into `u_lane_7`, with
-the register groups' means within 6.2 ps, and passes at FF (hold +5.1 ps) and in shift mode. The
-pins over a slew limit are nets whose extracted wire capacitance lies about 40% above the flow's
-estimate, so the route stage's repair does not see them (Yarrow-SFB Top Closure, sections 11 and
-12). The figures below come from the records of commit 87cc13b and later, each with its run.
+The top was rebuilt on that machine. Runs TR7 (flow of commit 4e2b332) and TR8 (commit 87cc13b,
+from TR7's tree database: M2 to M6 obstructed in the channels between the lanes, a buffer of its own
+at each lane's `scan_en` pin, slew swaps in the route ECO) are routed with no router violation and
+meet the flow's own timing; TR8's whole `signoff run --record` gave SIGNOFF FAIL with 25 checks
+passed (slack, drc and routing pass; electrical open with 16, 2 and 2 pins over a slew limit at SS,
+TT and FF; levels failed, as that build folder held no sign-off run of the lane's GDS), and its
+flat timing missed setup by 13.1 ps on fill paths into `u_lane_7`, which the flow's view-based
+timing read at least 18 ps better. The cause: the lane's timing views held each input check at
+nominal delay on both sides, about 24 ps looser than the lane's own timing with its derates. From
+commit 0f8e246 each view takes its input checks from the lane's own timing (probe V1: TR8's
+database now reads -18.5 ps on that path in sign-off, flat -13.1 ps). Run TR9c (route stage of
+commit b80bf68 with these views and 25% of each slew limit in hand at the global route's last
+repair) starts from TR7's tree database, which was placed and built with the earlier views; a
+rebuild from this checkout places the top and builds its tree with the new views, and has not been
+run. TR9c is routed with one router violation (a short on M6 in the 1.08 um margin west of
+`u_lane_0`'s obstruction); the flow's final stage meets setup (+5.0 ps at SS) and misses hold at FF
+by 4.4 ps on one scan input port path, with 2 pins over a slew limit at SS (TR8: 16). Flat timing
+of TR9c passes in both modes at both corners for the first time (setup +3.1 ps at SS, hold +8.3 ps
+at FF, register group means 6.7 ps apart). Its `signoff run --only slack,electrical,routing,drc`,
+stopped before routing and drc reported, passes slack at every corner and mode (hold +14.1 ps at
+FF) and leaves electrical open with 2, 1 and 1 pins over a slew limit at SS, TT and FF. Two runs
+before it did not route: TR9 (fill repeater registers held between the lanes) overflowed the south strip at global
+route, and TR9b (fitted M6 and M7 values in the estimate) stopped with the router fault GRT-0183
+(Yarrow-SFB Top Closure, section 13). The figures below come from the records of commit 87cc13b
+and later, each with its run.
 The RTL is frozen (Yarrow-SFB Specification, section 16).
 
 ## Targets and results
@@ -62,11 +71,11 @@ with its 10% derate, so the placement figures are estimates.
 | Top setup at placement, SS | WNS no worse than -47 ps | +1.7 ps | run T10 |
 | Top setup at placement, SS, result queues held as bit slices | WNS no worse than -47 ps | -0.1 ps | run TR5 (commit 7f88daa) |
 | Top setup at placement, SS, rebuilt | WNS no worse than -47 ps | -18.3 ps (TR7a, before the fix of commit 4e2b332: -234.9 ps) | run TR7 (commit 4e2b332) |
-| Top global route, rebuilt | no overflow | TR8: 0 overflow; setup -25.0 ps (SS), hold +13.3 ps (FF), 707 hold buffers, 0 pins over a limit on its estimate (TR7: -18.1 ps, +14.4 ps, 710 buffers, 3 pins, all on scan nets) | runs TR8 (commit 87cc13b), TR7 (commit 4e2b332) |
+| Top global route, rebuilt | no overflow | TR9c: 0 overflow; setup -36.9 ps (SS), hold +13.9 ps (FF), 726 hold buffers, 5 pins over a limit on its estimate (4 scan enable nets). TR8: 0 overflow; setup -25.0 ps (SS), hold +13.3 ps (FF), 707 hold buffers, 0 pins over a limit on its estimate (TR7: -18.1 ps, +14.4 ps, 710 buffers, 3 pins, all on scan nets) | runs TR9c (commit b80bf68), TR8 (commit 87cc13b), TR7 (commit 4e2b332); TR9 (commit 0f8e246, fill repeaters held mid-row): 2,112 overflow |
 | Top after the clock tree, estimated | setup and hold 0 ps | setup -1.7 ps (SS), hold +11.1 ps (FF), 1 clock gate copy | run TR5 |
 | Top global route | no overflow | 0 overflow; setup -10.7 ps (SS), hold +14.6 ps (FF) after its repair, 562 hold buffers | run TR5 (resistance-aware layers, commit 3db7385) |
-| Top setup and hold, routed (flow extraction) | 0 ps | TR8: setup +5.0 ps (SS), hold +5.1 ps (FF); TR7: +5.0 ps, +5.0 ps | runs TR8, TR7 (TR5, TR6: +5.1 ps, +10.2 and +10.1 ps) |
-| Top DRC, antenna | no class beyond a stock block's | TR8: `signoff` drc passes on 463 windows, routing passes (the M3 corner spacing of TR5 and TR6 is gone); TR5: `signoff` drc fails on 4 M8 spacings (signal wire on M8) and 1 M3 corner spacing; 0 antenna | run TR5 |
+| Top setup and hold, routed (flow extraction) | 0 ps | TR9c: setup +5.0 ps (SS), hold -4.4 ps (FF, `scan_in[32]` into the reset tree); TR8: +5.0 ps, +5.1 ps; TR7: +5.0 ps, +5.0 ps | runs TR9c, TR8, TR7 (TR5, TR6: +5.1 ps, +10.2 and +10.1 ps) |
+| Top DRC, antenna | no class beyond a stock block's | TR9c: the detailed route ends with 1 violation, a short on M6 between `u_counters/net31281` and `u_lane_0`'s obstruction in the lane's 1.08 um west margin; the sign-off routing check's report on TR9c (a run stopped before it gave its verdict) also lists M2 spacing and end-of-line keep-out at `u_credit_manager/_1132_` and M5 end-of-line and minimum width at `u_fill_demux/net27152`; sign-off drc did not finish on TR9c (101 of 463 windows when stopped). TR8: `signoff` drc passes on 463 windows, routing passes (the M3 corner spacing of TR5 and TR6 is gone); TR5: `signoff` drc fails on 4 M8 spacings (signal wire on M8) and 1 M3 corner spacing; 0 antenna | run TR5 |
 | Lane setup, routed, SS (both modes) | 0 ps | +6.2 ps | run R4 |
 | Lane hold, routed, FF (both modes) | 0 ps | +9.5 ps | run R4 |
 | Lane DRC, antenna | no class beyond a stock block's | 0 violations, 0 antenna | run R4 |
@@ -75,14 +84,14 @@ with its 10% derate, so the placement figures are estimates.
 | Lane target checks | utilization, SLVT, layers, pin edges | pass (53.4%, 1.7% SLVT, nothing above M6) | `make check-targets-lane` on run R4 |
 | Channels between lanes | at most 12 um | 1.728 um (gaps of 1.73 um); from TR8 obstructed on M2 to M6, so no net runs in them below M7 | `scripts/check_targets.tcl` on runs TR8, TR5; `scripts/crossing_nets.py` on TR8 |
 | Keep-out 25 x 25 um | no cells, no M1 to M5 | 0 cells, 0 nets with M1 to M5 inside | `scripts/check_targets.tcl` on runs TR8, TR5 |
-| SLVT share | at most 32% of cells | lane 1.7%, top 6.4%, block 2.3% | `scripts/check_targets.tcl` on run TR8 (TR5: top 6.3%) |
+| SLVT share | at most 32% of cells | lane 1.7%, top 7.7%, block 2.5% | `scripts/check_targets.tcl` on run TR9c (TR8: top 6.4%, block 2.3%) |
 | Static IR drop | 0.75% lane, 2.25% top | lane 0.43% (routed); top 1.51% (`signoff` ir on run TR1; passes on TR5) | run R4; runs TR1, TR5 |
-| Top `signoff run` | SIGNOFF PASS | SIGNOFF FAIL on TR8: 25 passed; slack passes at every corner and mode (setup +5.0 ps, hold +5.1 ps); drc and routing pass but failed on their stale pending rows (removed since); electrical open (16, 2 and 2 pins over a slew limit at SS, TT and FF); levels failed, as no sign-off run of the lane's GDS stood in that build folder. TR7 (`--only slack,electrical`): slack passes (+5.0, +8.2 ps), electrical 30, 4 and 2 pins | `signoff run signoff/sfb.toml --record` on run TR8 (flow 87cc13b, pending rows of d6ebccb); runs/signoff.csv |
-| Flat timing | setup and hold 0 ps | fails: TR8 setup -13.1 ps (func, SS, fill paths into `u_lane_7` from the fill repeater registers in the west); func FF hold +5.1 ps, shift passes at SS and FF; register group means 6.2 ps apart at SS (TR7: -11.0 ps, 6.1 ps; TR6: -54.8 ps, 35.3 ps) | `scripts/flat_timing.tcl` on runs TR8, TR7, TR6 |
-| Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `scripts/scan_shift_sim.py` on run TR8 (and TR5, TR6) |
-| Top target checks | SLVT, channels, keep-out, layers, pin edges | pass on TR8 (SLVT 6.4% of the top, 2.3% of the block; nothing above M7) | `scripts/check_targets.tcl` on runs TR8, TR6 |
+| Top `signoff run` | SIGNOFF PASS | TR9c (`--only slack,electrical,routing,drc`, stopped before routing and drc reported): slack passes at every corner and mode (hold +14.1 ps at FF), electrical open (2, 1 and 1 pins at SS, TT and FF). SIGNOFF FAIL on TR8: 25 passed; slack passes at every corner and mode (setup +5.0 ps, hold +5.1 ps); drc and routing pass but failed on their stale pending rows (removed since); electrical open (16, 2 and 2 pins over a slew limit at SS, TT and FF); levels failed, as no sign-off run of the lane's GDS stood in that build folder. TR7 (`--only slack,electrical`): slack passes (+5.0, +8.2 ps), electrical 30, 4 and 2 pins | `signoff run signoff/sfb.toml --record` on run TR8 (flow 87cc13b, pending rows of d6ebccb); runs/signoff.csv; TR9c: commit b80bf68 |
+| Flat timing | setup and hold 0 ps | passes on TR9c: setup +3.1 ps (func, SS), hold +8.3 ps (FF), shift passes at SS and FF, register group means 6.7 ps apart at SS. Before: TR8 setup -13.1 ps (func, SS, fill paths into `u_lane_7` from the fill repeater registers in the west); func FF hold +5.1 ps, shift passes at SS and FF; register group means 6.2 ps apart at SS (TR7: -11.0 ps, 6.1 ps; TR6: -54.8 ps, 35.3 ps) | `scripts/flat_timing.tcl` on runs TR9c, TR8, TR7, TR6 |
+| Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `scripts/scan_shift_sim.py` on run TR9c (and TR8, TR5, TR6) |
+| Top target checks | SLVT, channels, keep-out, layers, pin edges | pass on TR9c (SLVT 7.7% of the top, 2.5% of the block; nothing above M7) and TR8 | `scripts/check_targets.tcl` on runs TR9c, TR8, TR6 |
 | Lane ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed, SLVT at most 32% | SIGNOFF PASS: setup +3.1 ps (SS), hold +9.5 ps (FF), 89 of 27,302 instances (0.33%) swapped to SLVT, SLVT 2.1% | run E1, `signoff run signoff/sfb_lane_eco.toml --record` |
-| Top at 909 ps before any ECO | within reach of 4% of instances | TR8: setup -22.1 ps, 454 endpoints, TNS -6,617 ps, 5,477 cells on their paths (16.7%, an upper estimate); TR5: -22.0 ps, 423 endpoints, 15.3% | `scripts/eco_headroom.tcl` on runs TR8, TR5 |
+| Top at 909 ps before any ECO | within reach of 4% of instances | TR9c: setup -22.2 ps, 466 endpoints, TNS -6,981 ps, 5,647 of 33,090 instances on their paths (17.1%, an upper estimate); TR8: setup -22.1 ps, 454 endpoints, TNS -6,617 ps, 5,477 cells on their paths (16.7%, an upper estimate); TR5: -22.0 ps, 423 endpoints, 15.3% | `scripts/eco_headroom.tcl` on runs TR9c, TR8, TR5 |
 | Top ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed | not signed off: round 1 setup -31.4 ps (SS, 5 endpoints), hold +9.5 ps (FF), 285 of 32,884 instances (0.87%) swapped, SLVT 7.8% | run TE1, `signoff run signoff/sfb_eco.toml --only timing,frozen,equiv` |
 
 Each level's mutation run leaves one survivor, listed here as a weakness of the bench. In the
@@ -155,6 +164,12 @@ Closed:
 - slew swaps at the end of the route ECO: the driver of a pin over a slew limit takes a faster
   flavor unless a hold path through it falls further under its target (TR7's database: 30 pins to
   20, probe TS1; TR8: 36 to 16);
+- the lane's timing views take each data input's setup and hold check from the lane's own timing
+  with its derates, instead of the nominal checks of `write_timing_model`, which read about 24 ps
+  loose (probe V1 on TR8; run TR9c: view-based setup +5.0 ps against flat +3.1 ps);
+- flat timing of the top passes in both modes at both corners (run TR9c, commit b80bf68);
+- the top's detailed route runs at a fixed 12 threads (TR9c: 1 h 31 min, against 2 h 15 min for
+  TR8 at 8); the lane keeps 8;
 - the top's floorplan checked in CI with nine planted faults; the hand-off target (`make handoff`)
   and the integration notes;
 - four-state reset simulation (`make reset-x`), seen to fail with `RESET_X_FAULT=result_valid`;
@@ -162,26 +177,30 @@ Closed:
   timing (`make own-check-faults`), ECO change count (`make check-eco-changes-fault`).
 
 Open (each check is listed in signoff/pending):
-- electrical at the top: TR8 has 16 pins over a slew limit in the flow's final stage (TR7: 30),
-  8 lane inputs over the SS view's 100 ps (worst 117.7 ps) and 8 top pins over 320 ps (worst 411.3
-  ps, a result queue net of 239 um on M6 from one `BUFx6f`); sign-off counts 16, 2 and 2 pins at SS, TT and FF. On the worst nets the
-  extracted wire capacitance lies 37 to 47% above the flow's estimate from the platform's layer
-  values, and over all signal nets M6 reads 1.18 times the platform's capacitance and 1.20 times
-  its resistance (`scripts/rc_calibration.py`, runs/rc_calibration_tr8.txt), so the route stage's
-  repair, with 10% of each limit in hand, does not see them. The next change, not yet run, is the
-  fitted M6 and M7 values in the top's estimate and more of each limit in hand. Buffering on
-  the routed database (`flow/route_repair.tcl`, kept out of the make chain) costs a second detailed
-  route of the whole top (probe G5);
-- flat timing of TR8: setup -13.1 ps at SS on fill paths into `u_lane_7` (TR7: -11.0 ps); the 256
-  fill repeater registers stand in the west (x 3.5 to 150.5 um), so their paths to `u_lane_7` span
-  most of the south strip, and the flow's view-based timing reads these paths at least 16 ps better
-  than flat timing;
-- the top's margin at 909 ps: TR8 misses by 22.1 ps on 454 endpoints, whose worst paths hold 16.7%
+- electrical at the top: TR9c has 2 pins over a slew limit in the flow's final stage at SS (TR8:
+  16): `u_counters/place27596/A` at 335.8 ps against 320 ps and `u_lane_7/fill_data[235]` at 111.9
+  ps against the SS view's 100 ps; sign-off counts 2, 1 and 1 pins at SS, TT and FF (`u_counters/place27596/A` at every corner). The global route's last repair now keeps 25% of
+  each limit in hand. The fitted M6 and M7 values in the estimate (run TR9b) stopped the global
+  route's first repair with the router fault GRT-0183, so the estimate keeps the platform's values;
+- hold at FF on TR9c: the flow's final stage misses by 4.4 ps (TNS -7.9 ps) on `scan_in[32]` into the
+  reset tree's `lane_reset_n[4]` scan input, a port path with five hold buffers; sign-off slack on the same database passes at every corner and mode (hold +14.1 ps at FF) and flat
+  timing reads +8.3 ps; why the flow's final stage reads this port path 18 ps worse was not analysed;
+- TR9c's detailed route ends with one short on M6 between `u_counters/net31281` and the obstruction
+  of `u_lane_0`, in the lane's 1.08 um west margin, which the channel obstructions do not cover;
+  the sign-off routing check's report, from a run stopped before its verdict, also lists an M2
+  spacing and end-of-line keep-out at `u_credit_manager/_1132_` (5.5, 98.0 um) and an M5 end-of-line
+  and minimum width at `u_fill_demux/net27152` (62.2, 30.0 um); sign-off drc of TR9c did not finish;
+- the fill repeater registers still stand in the west: held at the middle of their lanes' span
+  (run TR9), the fill bus ran twice along the south strip's western half and the global route
+  overflowed there (2,112, x 150 to 250 um). TR9c meets the fill paths into `u_lane_7` without the
+  move (flat setup +3.1 ps);
+- the top's margin at 909 ps: TR9c misses by 22.2 ps on 466 endpoints, whose worst paths hold 17.1%
   of its instances (an upper estimate), against the ECO's 4%;
 - the top's ECO revision at 1,100 MHz: round 1 ran on TR2b (run TE1, setup -31.4 ps at SS); round 2
   (`eco/sfb_round2.tcl`) is not in the make chain and has not been run, and no round has run on
-  TR7 or TR8;
-- `make signoff` of both revisions from a clean checkout, and release 1.0.
+  TR7, TR8 or TR9c;
+- a whole `signoff run` of TR9c, and `make signoff` of both revisions from a clean checkout, and
+  release 1.0.
 
 ## Use
 
