@@ -75,7 +75,7 @@ with its 10% derate, so the placement figures are estimates.
 | Top after the clock tree, estimated | setup and hold 0 ps | setup -1.7 ps (SS), hold +11.1 ps (FF), 1 clock gate copy | run TR5 |
 | Top global route | no overflow | 0 overflow; setup -10.7 ps (SS), hold +14.6 ps (FF) after its repair, 562 hold buffers | run TR5 (resistance-aware layers, commit 3db7385) |
 | Top setup and hold, routed (flow extraction) | 0 ps | TR9c: setup +5.0 ps (SS), hold -4.4 ps (FF, `scan_in[32]` into the reset tree); TR8: +5.0 ps, +5.1 ps; TR7: +5.0 ps, +5.0 ps | runs TR9c, TR8, TR7 (TR5, TR6: +5.1 ps, +10.2 and +10.1 ps) |
-| Top DRC, antenna | no class beyond a stock block's | TR9c: the detailed route ends with 1 violation, a short on M6 between `u_counters/net31281` and `u_lane_0`'s obstruction in the lane's 1.08 um west margin; the sign-off routing check's report on TR9c (a run stopped before it gave its verdict) also lists M2 spacing and end-of-line keep-out at `u_credit_manager/_1132_` and M5 end-of-line and minimum width at `u_fill_demux/net27152`; sign-off drc did not finish on TR9c (101 of 463 windows when stopped). TR8: `signoff` drc passes on 463 windows, routing passes (the M3 corner spacing of TR5 and TR6 is gone); TR5: `signoff` drc fails on 4 M8 spacings (signal wire on M8) and 1 M3 corner spacing; 0 antenna | run TR5 |
+| Top DRC, antenna | no class beyond a stock block's | TR9c: the detailed route ends with 1 violation, a short on M6 between `u_counters/net31281` and `u_lane_0`'s obstruction in the lane's 1.08 um west margin; the sign-off routing check's report on TR9c (a run stopped before it gave its verdict) also lists M2 spacing and end-of-line keep-out at `u_credit_manager/_1132_` and M5 end-of-line and minimum width at `u_fill_demux/net27152`; sign-off drc did not finish on TR9c (about 160 of 463 windows when stopped). TR8: `signoff` drc passes on 463 windows, routing passes (the M3 corner spacing of TR5 and TR6 is gone); TR5: `signoff` drc fails on 4 M8 spacings (signal wire on M8) and 1 M3 corner spacing; 0 antenna | run TR5 |
 | Lane setup, routed, SS (both modes) | 0 ps | +6.2 ps | run R4 |
 | Lane hold, routed, FF (both modes) | 0 ps | +9.5 ps | run R4 |
 | Lane DRC, antenna | no class beyond a stock block's | 0 violations, 0 antenna | run R4 |
