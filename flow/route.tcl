@@ -129,6 +129,24 @@ if {$route_step ne "detail"} {
         }
         utl::info FLW 132 "$channels channels between lanes obstructed on M2-M6"
 
+        # The outer margins of the end lanes
+        # u_lane_0's west margin and u_lane_7's east margin, 1.08 um wide
+        # inside each lane's outline, lie outside every channel. Run TR9c's
+        # detailed route ended with one short there: an M6 wire of
+        # u_counters/net31281 in u_lane_0's west margin, 0.067 um into the
+        # lane's obstruction at (15.34, 229.12) um, which the router did not
+        # clear. Those margins get the channels' obstruction, so the strip
+        # nets keep west of u_lane_0 and east of u_lane_7.
+        lassign [lindex $lanes 0] west_x1 - y1 y2
+        lassign [lindex $lanes 7] - east_x2
+        foreach name {M2 M3 M4 M5 M6} {
+            odb::dbObstruction_create $block [$tech findLayer $name] \
+                $west_x1 $y1 [expr {$west_x1 + $edge}] $y2
+            odb::dbObstruction_create $block [$tech findLayer $name] \
+                [expr {$east_x2 - $edge}] $y1 $east_x2 $y2
+        }
+        utl::info FLW 135 "outer margins of the end lanes obstructed on M2-M6"
+
         # A repeater of its own at each lane's scan_en pin
         # In run TR7 the scan enable tree gave u_lane_0's scan_en pin a share
         # of a BUFx16f repeater with 39 SE pins of the fill registers beside
