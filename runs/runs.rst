@@ -77,6 +77,11 @@ TR9    sfb       same run, global route                  global     n/a        n
 TR9b   sfb       TR7 tree, route stage of 0f8e246        global     -79.0      -21,360.6   -6.0 (FF)  0         n/a  GRT-0183 in first repair
 TR9c   sfb       TR7 tree, route stage of b80bf68        global     -36.9      -781.2      +13.9(FF)  0         n/a  726 hold buffers; 5 pins
 TR9c   sfb       same run, detailed route, route ECO     routed     +5.0       0           -4.4 (FF)  0         1    153,681, 69%; 2 slew pins
+TR10a  sfb       TR7 tree, route stage of d832f99        global     -82.3      -10,724.4   -16.8(FF)  0         n/a  GRT-0183 in first repair
+B1     sfb       TR9c routed, repair_design on SPEF      routed     n/a        n/a         n/a        n/a       n/a  probe: 31 nets found, none changed
+B2     sfb       TR9c routed, 2 slew buffers, ECO route  routed     n/a        n/a         n/a        n/a       342  probe: whole-top DR pass; stopped
+B3     sfb       as B2, other nets' guides removed       routed     n/a        n/a         n/a        n/a       n/a  probe: same pace as B2; stopped
+G6     sfb       TR7 tree, last repair_design at 40%     global     -74.4      -4,309.9    -4.0 (FF)  0         n/a  probe: 923 buffers, 2 pins left
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records
