@@ -240,41 +240,6 @@ if {$route_step ne "detail"} {
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# The outer margins of the end lanes
-# u_lane_0's west margin and u_lane_7's east margin, 1.08 um wide inside each
-# lane's outline, lie outside every channel. Run TR9c's detailed route ended
-# with one short there: an M6 wire of u_counters/net31281 in u_lane_0's west
-# margin, 0.067 um into the lane's obstruction at (15.34, 229.12) um, which
-# the router did not clear. Those margins get the channels' obstruction on M2
-# to M6 for the detailed route only. In the global route (run TR10) they
-# changed its course enough for the first repair_design to stop with
-# GRT-0183, heap underflow in 3D maze routing, the router fault of runs TR8a
-# and TR9b; so the global route stays as it was, and the detailed router
-# takes a wire that its guide led into a margin out of it.
-if {$design eq "sfb"} {
-    set block  [ord::get_db_block]
-    set tech   [[ord::get_db] getTech]
-    set micron [$block getDbUnitsPerMicron]
-    set edge   [expr {round(1.08 * $micron)}]
-    set lanes [lsort -integer -index 0 [lmap inst [$block getInsts] {
-        expr {[[$inst getMaster] getName] eq "sfb_lane"
-              ? [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
-              : [continue]}
-    }]]
-    if {[llength $lanes] != 8} {
-        utl::error FLW 131 "[llength $lanes] lanes found, 8 expected"
-    }
-    lassign [lindex $lanes 0] west_x1 - y1 y2
-    lassign [lindex $lanes 7] - east_x2
-    foreach name {M2 M3 M4 M5 M6} {
-        odb::dbObstruction_create $block [$tech findLayer $name] \
-            $west_x1 $y1 [expr {$west_x1 + $edge}] $y2
-        odb::dbObstruction_create $block [$tech findLayer $name] \
-            [expr {$east_x2 - $edge}] $y1 $east_x2 $y2
-    }
-    utl::info FLW 135 "outer margins of the end lanes obstructed on M2-M6 for the detailed route"
-}
-
 # Detailed routing keeps to the design's layers: at the top, M8 served the
 # global router only as a layer without capacity. This build of the router
 # takes its layers from set_routing_layers (its -bottom_routing_layer and
