@@ -163,8 +163,13 @@ The first routed tops were reviewed against the same checklist, by reading their
 |     |                                          |          | between lanes, so no net crosses     | to 47% above the flow's        |
 |     |                                          |          | there below M7.                      | estimate; TR9c (25% of each    |
 |     |                                          |          |                                      | limit in hand): 2, 1 and 1     |
-|     |                                          |          |                                      | pins at SS, TT and FF. Top     |
-|     |                                          |          |                                      | Closure section 13. Open.      |
+|     |                                          |          |                                      | pins at SS, TT and FF; a       |
+|     |                                          |          |                                      | buffer on the routed top costs |
+|     |                                          |          |                                      | a whole detailed route (probes |
+|     |                                          |          |                                      | G5, B2, B3), a 40% margin at   |
+|     |                                          |          |                                      | the last repair lost timing    |
+|     |                                          |          |                                      | (G6). Top Closure sections 13, |
+|     |                                          |          |                                      | 14. Open.                      |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | C3  | ``u_lane_4``'s ``res_valid`` missed a    | serious  | The setup pass finds cells through   | run TR5: sign-off setup        |
 |     | result queue clock gate's enable by 40.6 |          | the timer. Each queue is held as a   | passes at SS; 1 gate copy      |

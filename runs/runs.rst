@@ -82,6 +82,8 @@ B1     sfb       TR9c routed, repair_design on SPEF      routed     n/a        n
 B2     sfb       TR9c routed, 2 slew buffers, ECO route  routed     n/a        n/a         n/a        n/a       342  probe: whole-top DR pass; stopped
 B3     sfb       as B2, other nets' guides removed       routed     n/a        n/a         n/a        n/a       n/a  probe: same pace as B2; stopped
 G6     sfb       TR7 tree, last repair_design at 40%     global     -74.4      -4,309.9    -4.0 (FF)  0         n/a  probe: 923 buffers, 2 pins left
+TR10   sfb       TR9c global route, margins in DR only   routed     n/a        n/a         n/a        0         530  DR not converging; stopped
+G7     sfb       TR7 tree, first repair_design at 40%    global     -73.2      -10,159.5   -16.8(FF)  0         n/a  probe: GRT-0183 in first repair
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records

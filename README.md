@@ -20,31 +20,28 @@ replaced machine with an empty build folder, commit e9e456a rebuilt the lane and
 same final netlists as R4 and E1, and both gave SIGNOFF PASS again (run R6, `signoff run --record`
 with figures equal to R4's).
 
-The top was rebuilt on that machine. Runs TR7 (flow of commit 4e2b332) and TR8 (commit 87cc13b,
-from TR7's tree database: M2 to M6 obstructed in the channels between the lanes, a buffer of its own
-at each lane's `scan_en` pin, slew swaps in the route ECO) are routed with no router violation and
-meet the flow's own timing; TR8's whole `signoff run --record` gave SIGNOFF FAIL with 25 checks
-passed (slack, drc and routing pass; electrical open with 16, 2 and 2 pins over a slew limit at SS,
-TT and FF; levels failed, as that build folder held no sign-off run of the lane's GDS), and its
-flat timing missed setup by 13.1 ps on fill paths into `u_lane_7`, which the flow's view-based
-timing read at least 18 ps better. The cause: the lane's timing views held each input check at
-nominal delay on both sides, about 24 ps looser than the lane's own timing with its derates. From
-commit 0f8e246 each view takes its input checks from the lane's own timing (probe V1: TR8's
-database now reads -18.5 ps on that path in sign-off, flat -13.1 ps). Run TR9c (route stage of
-commit b80bf68 with these views and 25% of each slew limit in hand at the global route's last
-repair) starts from TR7's tree database, which was placed and built with the earlier views; a
-rebuild from this checkout places the top and builds its tree with the new views, and has not been
-run. TR9c is routed with one router violation (a short on M6 in the 1.08 um margin west of
-`u_lane_0`'s obstruction); the flow's final stage meets setup (+5.0 ps at SS) and misses hold at FF
-by 4.4 ps on one scan input port path, with 2 pins over a slew limit at SS (TR8: 16). Flat timing
-of TR9c passes in both modes at both corners for the first time (setup +3.1 ps at SS, hold +8.3 ps
-at FF, register group means 6.7 ps apart). Its `signoff run --only slack,electrical,routing,drc`,
-stopped before routing and drc reported, passes slack at every corner and mode (hold +14.1 ps at
-FF) and leaves electrical open with 2, 1 and 1 pins over a slew limit at SS, TT and FF. Two runs
-before it did not route: TR9 (fill repeater registers held between the lanes) overflowed the south strip at global
-route, and TR9b (fitted M6 and M7 values in the estimate) stopped with the router fault GRT-0183
-(Yarrow-SFB Top Closure, section 13). The figures below come from the records of commit 87cc13b
-and later, each with its run.
+The top was rebuilt on that machine. Its best routed database is run TR9c: the route stage of
+commit b80bf68, which this checkout's flow reproduces, on TR7's tree database (placed and built with
+the lane views from before commit 0f8e246; a rebuild from this checkout places the top and builds
+its tree with the current views, and has not been run). The flow's final stage meets setup (+5.0 ps
+at SS) and misses hold at FF by 4.4 ps on one scan input port path; flat timing passes in both modes
+at both corners for the first time (setup +3.1 ps at SS, hold +8.3 ps at FF, register group means
+6.7 ps apart at SS), and scan shift simulation and the target checks pass. Its whole `signoff run --record` at commit
+6a48f52 gave SIGNOFF OPEN: 27 checks passed, among them slack at every corner and mode (setup +5.0
+ps at SS, hold +4.5 ps at FF), drc on all 463 windows, lvs, ir, power and levels, and routing and
+electrical are open on their rows in signoff/pending. Two items
+keep the top from SIGNOFF PASS. (1) One short on M6 in the 1.08 um margin between the west strip
+and `u_lane_0`'s obstruction: closing the end lanes' margins in the global route stopped its first
+repair with the router fault GRT-0183 (run TR10a), and closing them for the detailed route alone
+left about 500 violations (run TR10). (2) Slew: 2, 1 and 1 pins over a limit at SS, TT and FF;
+swaps cannot shorten their wires, a buffer on the routed top costs a detailed route of the whole
+top (probes B1 to B3), and a wider margin at the global route's last repair lost its timing
+(probe G6). Earlier: TR8 (channels obstructed) had 16 pins over a slew limit and its flat timing
+missed setup by 13.1 ps, which the lane views with the lane's own derated input checks (commit
+0f8e246) fixed; TR9 (fill repeater registers held between the lanes) overflowed the south strip,
+and TR9b (fitted M6 and M7 values in the estimate) stopped with GRT-0183 (Yarrow-SFB Top Closure,
+sections 12 to 14). The figures below come from the records of commit 87cc13b and later, each
+with its run.
 The RTL is frozen (Yarrow-SFB Specification, section 16).
 
 ## Targets and results
@@ -75,7 +72,7 @@ with its 10% derate, so the placement figures are estimates.
 | Top after the clock tree, estimated | setup and hold 0 ps | setup -1.7 ps (SS), hold +11.1 ps (FF), 1 clock gate copy | run TR5 |
 | Top global route | no overflow | 0 overflow; setup -10.7 ps (SS), hold +14.6 ps (FF) after its repair, 562 hold buffers | run TR5 (resistance-aware layers, commit 3db7385) |
 | Top setup and hold, routed (flow extraction) | 0 ps | TR9c: setup +5.0 ps (SS), hold -4.4 ps (FF, `scan_in[32]` into the reset tree); TR8: +5.0 ps, +5.1 ps; TR7: +5.0 ps, +5.0 ps | runs TR9c, TR8, TR7 (TR5, TR6: +5.1 ps, +10.2 and +10.1 ps) |
-| Top DRC, antenna | no class beyond a stock block's | TR9c: the detailed route ends with 1 violation, a short on M6 between `u_counters/net31281` and `u_lane_0`'s obstruction in the lane's 1.08 um west margin; the sign-off routing check's report on TR9c (a run stopped before it gave its verdict) also lists M2 spacing and end-of-line keep-out at `u_credit_manager/_1132_` and M5 end-of-line and minimum width at `u_fill_demux/net27152`; sign-off drc did not finish on TR9c (about 160 of 463 windows when stopped). TR8: `signoff` drc passes on 463 windows, routing passes (the M3 corner spacing of TR5 and TR6 is gone); TR5: `signoff` drc fails on 4 M8 spacings (signal wire on M8) and 1 M3 corner spacing; 0 antenna | run TR5 |
+| Top DRC, antenna | no class beyond a stock block's | TR9c: `signoff` drc passes on all 463 windows; routing open with one item, a short on M6 between `u_counters/net31281` and `u_lane_0`'s obstruction at (15.37, 229.14) um, in the lane's 1.08 um west margin (the detailed route's only violation); TR10 (that margin and `u_lane_7`'s east one obstructed for the detailed route only) left about 500 router violations. TR8: drc and routing pass; TR5: drc fails on 4 M8 spacings (signal wire on M8) and 1 M3 corner spacing; 0 antenna | whole `signoff run` on TR9c at commit 6a48f52; runs TR10, TR8, TR5 |
 | Lane setup, routed, SS (both modes) | 0 ps | +6.2 ps | run R4 |
 | Lane hold, routed, FF (both modes) | 0 ps | +9.5 ps | run R4 |
 | Lane DRC, antenna | no class beyond a stock block's | 0 violations, 0 antenna | run R4 |
@@ -86,7 +83,7 @@ with its 10% derate, so the placement figures are estimates.
 | Keep-out 25 x 25 um | no cells, no M1 to M5 | 0 cells, 0 nets with M1 to M5 inside | `scripts/check_targets.tcl` on runs TR8, TR5 |
 | SLVT share | at most 32% of cells | lane 1.7%, top 7.7%, block 2.5% | `scripts/check_targets.tcl` on run TR9c (TR8: top 6.4%, block 2.3%) |
 | Static IR drop | 0.75% lane, 2.25% top | lane 0.43% (routed); top 1.51% (`signoff` ir on run TR1; passes on TR5) | run R4; runs TR1, TR5 |
-| Top `signoff run` | SIGNOFF PASS | TR9c (`--only slack,electrical,routing,drc`, stopped before routing and drc reported): slack passes at every corner and mode (hold +14.1 ps at FF), electrical open (2, 1 and 1 pins at SS, TT and FF). SIGNOFF FAIL on TR8: 25 passed; slack passes at every corner and mode (setup +5.0 ps, hold +5.1 ps); drc and routing pass but failed on their stale pending rows (removed since); electrical open (16, 2 and 2 pins over a slew limit at SS, TT and FF); levels failed, as no sign-off run of the lane's GDS stood in that build folder. TR7 (`--only slack,electrical`): slack passes (+5.0, +8.2 ps), electrical 30, 4 and 2 pins | `signoff run signoff/sfb.toml --record` on run TR8 (flow 87cc13b, pending rows of d6ebccb); runs/signoff.csv; TR9c: commit b80bf68 |
+| Top `signoff run` | SIGNOFF PASS | SIGNOFF OPEN on TR9c: 27 passed; slack passes at every corner and mode (setup +5.0 ps at SS, hold +4.5 ps at FF on `scan_in[32]`), drc, lvs, ir, power (308.9 mW), levels and crossings pass; open: electrical (2, 1 and 1 pins over a slew limit at SS, TT and FF, `u_counters/place27596/A` at every corner, 335.8 ps at SS) and routing (one short). TR8: SIGNOFF FAIL, 25 passed (electrical 16, 2 and 2 pins; levels failed with no lane sign-off run in its build folder) | `signoff run signoff/sfb.toml -j 12 --record` on TR9c (flow b80bf68, reproduced at commit 6a48f52, 1 h 49 min); runs/signoff.csv |
 | Flat timing | setup and hold 0 ps | passes on TR9c: setup +3.1 ps (func, SS), hold +8.3 ps (FF), shift passes at SS and FF, register group means 6.7 ps apart at SS. Before: TR8 setup -13.1 ps (func, SS, fill paths into `u_lane_7` from the fill repeater registers in the west); func FF hold +5.1 ps, shift passes at SS and FF; register group means 6.2 ps apart at SS (TR7: -11.0 ps, 6.1 ps; TR6: -54.8 ps, 35.3 ps) | `scripts/flat_timing.tcl` on runs TR9c, TR8, TR7, TR6 |
 | Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `scripts/scan_shift_sim.py` on run TR9c (and TR8, TR5, TR6) |
 | Top target checks | SLVT, channels, keep-out, layers, pin edges | pass on TR9c (SLVT 7.7% of the top, 2.5% of the block; nothing above M7) and TR8 | `scripts/check_targets.tcl` on runs TR9c, TR8, TR6 |
@@ -133,8 +130,9 @@ Closed:
 - the top's scan stitching, clock tree, routing, route ECO with its clock balance, and GDS with the
   lanes merged, built by `make top-final` from this checkout (run TR5), with its scan shift
   simulation passing;
-- whole top runs with every miss on a row of signoff/pending (TR1, TR2b) and on TR5 and TR8, whose
-  setup and hold pass in sign-off at every corner and mode; TR8's drc and routing pass;
+- whole top runs with every miss on a row of signoff/pending (TR1, TR2b, and TR9c at commit 6a48f52:
+  SIGNOFF OPEN, 27 passed, open only on its routing and electrical rows) and on TR5 and TR8; setup
+  and hold pass in sign-off at every corner and mode on TR5, TR8 and TR9c, and drc on TR8 and TR9c;
 - the cause of the closed M7 over the lanes (the global router blocks its top layer over a macro
   that obstructs the layer below) and its fix in the route stage (probe G1); TR5 routes 42 mm over
   and beside the lanes on M7, and has 7 and 6 pins over 320 ps at TT and FF (TR2b: 67 and 62);
@@ -178,18 +176,24 @@ Closed:
 
 Open (each check is listed in signoff/pending):
 - electrical at the top: TR9c has 2 pins over a slew limit in the flow's final stage at SS (TR8:
-  16): `u_counters/place27596/A` at 335.8 ps against 320 ps and `u_lane_7/fill_data[235]` at 111.9
-  ps against the SS view's 100 ps; sign-off counts 2, 1 and 1 pins at SS, TT and FF (`u_counters/place27596/A` at every corner). The global route's last repair now keeps 25% of
-  each limit in hand. The fitted M6 and M7 values in the estimate (run TR9b) stopped the global
-  route's first repair with the router fault GRT-0183, so the estimate keeps the platform's values;
-- hold at FF on TR9c: the flow's final stage misses by 4.4 ps (TNS -7.9 ps) on `scan_in[32]` into the
-  reset tree's `lane_reset_n[4]` scan input, a port path with five hold buffers; sign-off slack on the same database passes at every corner and mode (hold +14.1 ps at FF) and flat
-  timing reads +8.3 ps; why the flow's final stage reads this port path 18 ps worse was not analysed;
+  16): `u_counters/place27596/A` at 335.8 ps against 320 ps, behind 248 um of wire from a BUFx16f
+  in the west strip, and `u_lane_7/fill_data[235]` at 111.9 ps against the SS view's 100 ps,
+  behind 107 um; sign-off counts 2, 1 and 1 pins at SS, TT and FF. Extraction reads such strip
+  nets 20 to 33% slower than the global route's estimate, which the last repair's 25% margin just
+  misses (355 lane data pins between 90 and 100 ps at SS). A buffer on the routed top costs a
+  detailed route of the whole top (probes G5, B2, B3); 40% at the last repair laid 923 buffers
+  after the timing repair and lost setup and hold (probe G6), and at the first repair it stopped
+  the global route with the router fault GRT-0183 (probe G7), as the fitted M6 and M7 values in
+  the estimate did (run TR9b);
+- hold at FF on TR9c: the flow's final stage misses by 4.4 ps (TNS -7.9 ps) on `scan_in[32]` into
+  the reset tree's `lane_reset_n[4]` scan input, a port path with five hold buffers; the whole
+  sign-off run on the same database passes it with 4.5 ps (its worst hold), the `--only` run before
+  it read 14.1 ps, and flat timing +8.3 ps; why the three differ was not analysed;
 - TR9c's detailed route ends with one short on M6 between `u_counters/net31281` and the obstruction
-  of `u_lane_0`, in the lane's 1.08 um west margin, which the channel obstructions do not cover;
-  the sign-off routing check's report, from a run stopped before its verdict, also lists an M2
-  spacing and end-of-line keep-out at `u_credit_manager/_1132_` (5.5, 98.0 um) and an M5 end-of-line
-  and minimum width at `u_fill_demux/net27152` (62.2, 30.0 um); sign-off drc of TR9c did not finish;
+  of `u_lane_0`, in the lane's 1.08 um west margin, which the channel obstructions do not cover.
+  The same obstruction over both end lanes' outer margins stopped the global route's first repair
+  with GRT-0183 (run TR10a), and over the detailed route alone left about 500 violations (run
+  TR10, stopped); the route stage stays as at commit b80bf68;
 - the fill repeater registers still stand in the west: held at the middle of their lanes' span
   (run TR9), the fill bus ran twice along the south strip's western half and the global route
   overflowed there (2,112, x 150 to 250 um). TR9c meets the fill paths into `u_lane_7` without the
@@ -199,8 +203,7 @@ Open (each check is listed in signoff/pending):
 - the top's ECO revision at 1,100 MHz: round 1 ran on TR2b (run TE1, setup -31.4 ps at SS); round 2
   (`eco/sfb_round2.tcl`) is not in the make chain and has not been run, and no round has run on
   TR7, TR8 or TR9c;
-- a whole `signoff run` of TR9c, and `make signoff` of both revisions from a clean checkout, and
-  release 1.0.
+- `make signoff` of both revisions from a clean checkout, and release 1.0.
 
 ## Use
 
