@@ -84,6 +84,9 @@ B3     sfb       as B2, other nets' guides removed       routed     n/a        n
 G6     sfb       TR7 tree, last repair_design at 40%     global     -74.4      -4,309.9    -4.0 (FF)  0         n/a  probe: 923 buffers, 2 pins left
 TR10   sfb       TR9c global route, margins in DR only   routed     n/a        n/a         n/a        0         530  DR not converging; stopped
 G7     sfb       TR7 tree, first repair_design at 40%    global     -73.2      -10,159.5   -16.8(FF)  0         n/a  probe: GRT-0183 in first repair
+TR11   sfb       6a48f52, rebuilt from synthesis         placement  -8.3       -14.0       +13.0      n/a       n/a  lane R6 reused
+TR11   sfb       same run, tree stage                    tree       -1.7       -5.2        +11.7(FF)  n/a       n/a  2,960 hold buffers
+TR11   sfb       same run, global route                  global     -62.5      -5,459.6    -4.3 (FF)  0         n/a  GRT-0183 in last repair
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records

@@ -21,9 +21,11 @@ same final netlists as R4 and E1, and both gave SIGNOFF PASS again (run R6, `sig
 with figures equal to R4's).
 
 The top was rebuilt on that machine. Its best routed database is run TR9c: the route stage of
-commit b80bf68, which this checkout's flow reproduces, on TR7's tree database (placed and built with
+commit b80bf68, which this checkout's route stage repeats, on TR7's tree database (placed and built with
 the lane views from before commit 0f8e246; a rebuild from this checkout places the top and builds
-its tree with the current views, and has not been run). The flow's final stage meets setup (+5.0 ps
+its tree with the current views: run TR11 did so, with placement at -8.3 ps and the tree at -1.7
+ps, and its global route's last repair stopped with the router fault GRT-0183, so `make signoff`
+from a clean checkout stops in the top's route stage). The flow's final stage meets setup (+5.0 ps
 at SS) and misses hold at FF by 4.4 ps on one scan input port path; flat timing passes in both modes
 at both corners for the first time (setup +3.1 ps at SS, hold +8.3 ps at FF, register group means
 6.7 ps apart at SS), and scan shift simulation and the target checks pass. Its whole `signoff run --record` at commit
@@ -203,6 +205,10 @@ Open (each check is listed in signoff/pending):
 - the top's ECO revision at 1,100 MHz: round 1 ran on TR2b (run TE1, setup -31.4 ps at SS); round 2
   (`eco/sfb_round2.tcl`) is not in the make chain and has not been run, and no round has run on
   TR7, TR8 or TR9c;
+- the top's route stage does not rebuild the top from this checkout: run TR11 (from synthesis,
+  commit 6a48f52) stopped in the global route's last `repair_design` with GRT-0183, heap underflow
+  in the router's 3D maze routing, a fault of the installed OpenROAD build that four earlier global
+  routes met too (TR8a, TR9b, TR10a, G7); TR9c's database stands, built from TR7's tree;
 - `make signoff` of both revisions from a clean checkout, and release 1.0.
 
 ## Use
