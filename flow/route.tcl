@@ -16,6 +16,26 @@ if {$route_step eq "detail"} {
     read_db $build/4_cts.odb
 }
 
+# The clock tree's non-default rules come off at the top before the global
+# route. With them on its 144 tree nets, the incremental global route that
+# follows each repair stopped the stage with GRT-0183 (heap underflow in the
+# router's 3D maze routing) in five runs: TR8a, TR9b, TR10a, probe G7, and
+# run TR11, the top rebuilt from synthesis with this stage. Without them the
+# same stage on TR11's tree ran its three repairs and their incremental
+# routes to the end (probe N1), with the end lanes' margins obstructed as
+# well (probe N2). The tree's nets then route at the default width and
+# spacing, which sign-off's clock slew and skew checks judge as before.
+if {$design eq "sfb" && $route_step ne "detail"} {
+    set ndr_nets 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr ndr_nets
+        }
+    }
+    utl::info FLW 136 "non-default rules taken off $ndr_nets nets"
+}
+
 # ----------------------------------------------------------------------------
 # Slow and fast corners
 # ----------------------------------------------------------------------------
@@ -128,6 +148,28 @@ if {$route_step ne "detail"} {
             incr channels
         }
         utl::info FLW 132 "$channels channels between lanes obstructed on M2-M6"
+
+        # The outer margins of the end lanes
+        # u_lane_0's west margin and u_lane_7's east margin, 1.08 um wide
+        # inside each lane's outline, lie outside every channel. Run TR9c's
+        # detailed route ended with one short there: an M6 wire of
+        # u_counters/net31281 in u_lane_0's west margin, 0.067 um into the
+        # lane's obstruction at (15.34, 229.12) um, which the router did not
+        # clear. Those margins get the channels' obstruction, so that strip
+        # nets keep west of u_lane_0 and east of u_lane_7. Set for the global
+        # route, it first stopped the route with GRT-0183 (run TR10a, with the
+        # tree's non-default rules on); set for the detailed route alone, the
+        # global route's guides ran through the margins and the detailed
+        # router did not converge (run TR10).
+        lassign [lindex $lanes 0] west_x1 - y1 y2
+        lassign [lindex $lanes 7] - east_x2
+        foreach name {M2 M3 M4 M5 M6} {
+            odb::dbObstruction_create $block [$tech findLayer $name] \
+                $west_x1 $y1 [expr {$west_x1 + $edge}] $y2
+            odb::dbObstruction_create $block [$tech findLayer $name] \
+                [expr {$east_x2 - $edge}] $y1 $east_x2 $y2
+        }
+        utl::info FLW 135 "outer margins of the end lanes obstructed on M2-M6"
 
         # A repeater of its own at each lane's scan_en pin
         # In run TR7 the scan enable tree gave u_lane_0's scan_en pin a share
