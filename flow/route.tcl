@@ -208,7 +208,17 @@ if {$route_step ne "detail"} {
     # Repair on global-route parasitics
     # ----------------------------------------------------------------------------
 
-    repair_design
+    # At the top the first repair keeps 40% of each slew limit in
+    # hand, ahead of the timing repair, which then times the buffered nets.
+    # Extraction reads the top's strip nets 20 to 33% slower than this
+    # estimate (run TR9c). With 40% there, on TR11's tree, the first repair
+    # laid 1,700 buffers in 1,339 nets (368 at the default), the last one 9,
+    # and the stage ended at setup -35.2 ps, TNS -109.6 ps, hold +14.8 ps at
+    # FF and no pin over a limit, against -43.7 ps, -1,017.9 ps, +9.2 ps and
+    # 3 pins (probes N3 and N2). The same 40% at the last repair instead,
+    # after the timing repair, lost setup and hold (probe G6).
+    set design_flags [expr {$design eq "sfb" ? {-slew_margin 40} : {}}]
+    repair_design {*}$design_flags
 
     global_route {*}$route_flags -start_incremental
     detailed_placement
