@@ -87,6 +87,10 @@ G7     sfb       TR7 tree, first repair_design at 40%    global     -73.2      -
 TR11   sfb       6a48f52, rebuilt from synthesis         placement  -8.3       -14.0       +13.0      n/a       n/a  lane R6 reused
 TR11   sfb       same run, tree stage                    tree       -1.7       -5.2        +11.7(FF)  n/a       n/a  2,960 hold buffers
 TR11   sfb       same run, global route                  global     -62.5      -5,459.6    -4.3 (FF)  0         n/a  GRT-0183 in last repair
+G8     sfb       TR11 tree, whole GR after each repair   global     -69.9      -6,842.1    +7.7 (FF)  0         n/a  probe: no GRT-0183; 12 pins
+N1     sfb       TR11 tree, tree's NDRs off              global     -55.9      -1,067.5    +11.3(FF)  0         n/a  probe: no GRT-0183; 1 pin
+N2     sfb       N1 and end lanes' margins obstructed    global     -43.7      -1,017.9    +9.2 (FF)  0         n/a  probe: 61f7619's stage; 3 pins
+N3     sfb       N2, first repair_design at 40%          global     -35.2      -109.6      +14.8(FF)  0         n/a  13e36fe's stage; 0 pins
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records
