@@ -91,6 +91,7 @@ G8     sfb       TR11 tree, whole GR after each repair   global     -69.9      -
 N1     sfb       TR11 tree, tree's NDRs off              global     -55.9      -1,067.5    +11.3(FF)  0         n/a  probe: no GRT-0183; 1 pin
 N2     sfb       N1 and end lanes' margins obstructed    global     -43.7      -1,017.9    +9.2 (FF)  0         n/a  probe: 61f7619's stage; 3 pins
 N3     sfb       N2, first repair_design at 40%          global     -35.2      -109.6      +14.8(FF)  0         n/a  13e36fe's stage; 0 pins
+N4     sfb       N3, setup repair may remove buffers     global     -41.3      -791.9      +14.7(FF)  0         n/a  probe: 556 removed; 0 pins
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records
