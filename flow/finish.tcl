@@ -66,6 +66,13 @@ write_spef $build/6_final.spef
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
 
+# The constraints set each port's budget from the clock arrivals that they
+# read, so they are read again once the wires are loaded. Read before the
+# SPEF only, run TR12's final report gave hold -6.7 ps at FF (TNS -235.5 ps)
+# on the probe key input ports, where a session that read them after the
+# SPEF gave -0.05 ps, and sign-off -0.055 ps.
+read_sdc constraints/$design.func.sdc
+
 # ----------------------------------------------------------------------------
 # Timing, functional mode
 # ----------------------------------------------------------------------------
