@@ -434,6 +434,123 @@ for {set pass 0} {$pass < 3 && [llength $slew_pins]} {incr pass} {
         $pass [llength $moves] $undone [llength $slew_pins]]
 }
 
+# Last endpoints by their clocks
+# A setup path whose every cell is already SLVT, or a hold path from an input
+# port whose every cell is already RVT, cannot be helped on its data path.
+# Run TR12 ended so with one endpoint each, by under a picosecond in
+# sign-off: u_probe_broadcast/lane_probe_tag[13] to u_lane_7/probe_tag[13]
+# (setup -0.9 ps at SS; its 20 repeaters all SLVT), and probe_key[40] to
+# u_probe_broadcast/lane_probe_key[40] (hold -0.05 ps at FF; six BUFx2 RVT).
+# For each endpoint below its target, the buffers on its capture clock's
+# chain (from its clock pin upwards, up to ten buffers) and on its launch
+# clock's chain are tried one flavor at a time: the capture clock later for
+# setup and earlier for hold, the launch clock the other way. A swap stays
+# only if the worse of (setup WNS at SS - setup target) and (hold WNS at FF -
+# hold target) rises; every path that the buffer clocks is in those WNS, so
+# no other path may fall below its target, or below where the worst one was.
+# In run TR12 u_lane_7's clock stood 2.7 ps before the top's register mean
+# at SS after the clock balance (its flat timing: lane 7's registers at
+# 559.2 ps, the top's at 561.9 ps), so a later lane 7 also aligns it better.
+set clock_setup_target 1.0
+set clock_hold_target  1.0
+
+proc clock_score {} {
+    global clock_setup_target clock_hold_target
+    return [expr {min(0.0, [worst_slack -max -scene slow] - $clock_setup_target,
+                      [worst_slack -min -scene fast] - $clock_hold_target)}]
+}
+
+proc clock_pin_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getMTerm] getName] in {CLK clk}} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Buffers that drive a clock pin's net, nearest first: the buffer that
+# drives the pin, then upwards only while a buffer drives nothing but the
+# next one (a feed chain), up to ten. A buffer that drives a branch of the
+# tree is left out, since it moves every register below it.
+proc clock_chain {iterm} {
+    set chain {}
+    set net [$iterm getNet]
+    while {[llength $chain] < 10} {
+        set source ""
+        set loads 0
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set source [$pin getInst]
+            } elseif {[$pin isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$source eq "" || ![string match BUF* [[$source getMaster] getName]]} break
+        if {[llength $chain] && $loads != 1} break
+        lappend chain $source
+        set net [[$source findITerm A] getNet]
+    }
+    return $chain
+}
+
+proc pin_inst {pin} {
+    if {[$pin is_top_level_port]} {
+        return ""
+    }
+    return [sta::sta_to_db_inst [$pin instance]]
+}
+
+set clock_moves 0
+set clock_tried {}
+for {set pass 0} {$pass < 4 && [clock_score] < 0.0} {incr pass} {
+    # Endpoints and their chains are read before any swap: a swap updates
+    # the timing, which the path objects do not outlive.
+    set todo {}
+    foreach {setup delay scene target} [list 1 max slow $clock_setup_target 0 min fast $clock_hold_target] {
+        foreach end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 20 \
+                         -endpoint_path_count 1 -slack_max $target] {
+            set capture [pin_inst [get_property $end endpoint]]
+            set launch  [pin_inst [get_property $end startpoint]]
+            # The capture clock later for setup and earlier for hold, the
+            # launch clock the other way
+            if {$capture ne "" && [clock_pin_of $capture] ne ""} {
+                lappend todo [list [clock_chain [clock_pin_of $capture]] [expr {$setup ? "slower" : "faster"}]]
+            }
+            if {$launch ne "" && [clock_pin_of $launch] ne ""} {
+                lappend todo [list [clock_chain [clock_pin_of $launch]] [expr {$setup ? "faster" : "slower"}]]
+            }
+        }
+    }
+    set improved 0
+    foreach side $todo {
+        lassign $side chain direction
+        foreach buffer $chain {
+            set key "[$buffer getName] $direction"
+            if {$key in $clock_tried} continue
+            lappend clock_tried $key
+            set other [${direction}_master [$buffer getMaster]]
+            if {$other eq ""} continue
+            set before [clock_score]
+            set master [$buffer getMaster]
+            $buffer swapMaster $other
+            set after [clock_score]
+            if {$after > $before + 0.01} {
+                incr clock_moves
+                set improved 1
+                utl::info FLW 108 [format "clock buffer %s to %s: score %.2f to %.2f ps" \
+                    [$buffer getName] [$other getName] $before $after]
+            } else {
+                $buffer swapMaster $master
+            }
+        }
+    }
+    if {!$improved} break
+}
+utl::info FLW 109 [format "%d clock buffers swapped for the last endpoints; setup WNS %.2f ps at SS, hold WNS %.2f ps at FF" \
+    $clock_moves [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
+
 set changes [open $reports/route_eco_swaps.rpt w]
 set swapped 0
 foreach inst [$block getInsts] {
