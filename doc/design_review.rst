@@ -161,15 +161,18 @@ The first routed tops were reviewed against the same checklist, by reading their
 |     | TR2: 87 pins over the slew limit).       |          | Since run TR8 the route stage        | a slew limit (TR7: 30), their  |
 |     |                                          |          | obstructs M2 to M6 in the channels   | wire capacitance extracted 37  |
 |     |                                          |          | between lanes, so no net crosses     | to 47% above the flow's        |
-|     |                                          |          | there below M7.                      | estimate; TR9c (25% of each    |
-|     |                                          |          |                                      | limit in hand): 2, 1 and 1     |
-|     |                                          |          |                                      | pins at SS, TT and FF; a       |
-|     |                                          |          |                                      | buffer on the routed top costs |
-|     |                                          |          |                                      | a whole detailed route (probes |
-|     |                                          |          |                                      | G5, B2, B3), a 40% margin at   |
-|     |                                          |          |                                      | the last repair lost timing    |
-|     |                                          |          |                                      | (G6). Top Closure sections 13, |
-|     |                                          |          |                                      | 14. Open.                      |
+|     |                                          |          | there below M7. Since run TR12 the   | estimate; TR9c (25% of each    |
+|     |                                          |          | route stage takes the tree's         | limit in hand): 2, 1 and 1     |
+|     |                                          |          | non-default rules off before the     | pins at SS, TT and FF; a       |
+|     |                                          |          | global route, which kept the router  | buffer on the routed top costs |
+|     |                                          |          | fault away, and its first repair     | a whole detailed route (probes |
+|     |                                          |          | keeps 40% of each slew limit in      | G5, B2, B3), a 40% margin at   |
+|     |                                          |          | hand.                                | the last repair lost timing    |
+|     |                                          |          |                                      | (G6). Run TR12: no pin over a  |
+|     |                                          |          |                                      | slew, load or fanout limit at  |
+|     |                                          |          |                                      | any corner in sign-off. Top    |
+|     |                                          |          |                                      | Closure sections 13 to 15.     |
+|     |                                          |          |                                      | Closed.                        |
 +-----+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | C3  | ``u_lane_4``'s ``res_valid`` missed a    | serious  | The setup pass finds cells through   | run TR5: sign-off setup        |
 |     | result queue clock gate's enable by 40.6 |          | the timer. Each queue is held as a   | passes at SS; 1 gate copy      |

@@ -92,6 +92,8 @@ N1     sfb       TR11 tree, tree's NDRs off              global     -55.9      -
 N2     sfb       N1 and end lanes' margins obstructed    global     -43.7      -1,017.9    +9.2 (FF)  0         n/a  probe: 61f7619's stage; 3 pins
 N3     sfb       N2, first repair_design at 40%          global     -35.2      -109.6      +14.8(FF)  0         n/a  13e36fe's stage; 0 pins
 N4     sfb       N3, setup repair may remove buffers     global     -41.3      -791.9      +14.7(FF)  0         n/a  probe: 556 removed; 0 pins
+TR12   sfb       13e36fe on TR11's tree (N3's GR)        global     -35.2      -109.6      +14.8(FF)  0         n/a  0 pins over a limit
+TR12   sfb       same run, detailed route, route ECO     routed     -0.9       -0.9        -6.7 (FF)  0         4    153,734, 69%; 4 guard shorts; 0 slew pins
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records
