@@ -94,7 +94,7 @@ N3     sfb       N2, first repair_design at 40%          global     -35.2      -
 N4     sfb       N3, setup repair may remove buffers     global     -41.3      -791.9      +14.7(FF)  0         n/a  probe: 556 removed; 0 pins
 TR12   sfb       13e36fe on TR11's tree (N3's GR)        global     -35.2      -109.6      +14.8(FF)  0         n/a  0 pins over a limit
 TR12   sfb       same run, detailed route, route ECO     routed     -0.9       -0.9        -6.7 (FF)  0         4    153,734, 69%; 4 guard shorts; 0 slew pins
-TR12c  sfb       TR12 routed, route ECO of 252e505       routed     +1.1       0           +1.6 (FF)  0         n/a  153,734, 69%; 7 clock buffers swapped
+TR12c  sfb       TR12 routed, route ECO of 252e505       routed     +1.1       0           +1.6 (FF)  0         0    153,734, 69%; 7 clock buffers swapped
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records

@@ -3,19 +3,19 @@ sfb,bench_credit_latency,5
 sfb,bench_fill_rate,8
 sfb,bench_result_latency,7
 sfb,bench_search_rate,32
-sfb,cell_area_um2,4770.09
+sfb,cell_area_um2,4823.71
 sfb,core_area_um2,222522
 sfb,die_area_um2,224689
 sfb,excepted_endpoints,162
 sfb,exceptions,7
-sfb,hold_slack_ns,0.00447
+sfb,hold_slack_ns,0.00258
 sfb,max_delays_ns,12.9523
 sfb,period_ns,0.937
-sfb,power_mw,308.911
-sfb,setup_slack_ns,0.005008
+sfb,power_mw,307.077
+sfb,setup_slack_ns,0.00106
 sfb,synth_cells,17489
 sfb,timed_endpoints,24074
-sfb,wire_length_um,814770
+sfb,wire_length_um,807586
 sfb_lane,bench_credit_latency,5
 sfb_lane,bench_fill_rate,8
 sfb_lane,bench_result_latency,7

@@ -11,38 +11,29 @@ port and register behaviour is [doc/interface.rst](doc/interface.rst), the revie
 [doc/design_review.rst](doc/design_review.rst), and what chip integration needs is
 [doc/integration.rst](doc/integration.rst).
 
-![Routed top, 670.0 x 335.3 um, with its eight lanes; the dark lines between the lanes are the channels' M2-M6 obstructions, the pink verticals M7 over the lanes (run TR9c)](runs/sfb_routed.png)
+![Routed top, 670.0 x 335.3 um, with its eight lanes; the dark lines between the lanes are the channels' M2-M6 obstructions, the pink verticals M7 over the lanes (run TR12c, drawn by the finish stage)](runs/sfb_routed.png)
 
-The design is **not signed off**. The lane is routed, rebuilt from this checkout, and its whole
+The design is **not signed off** as a whole (the top's ECO revision and `make signoff` from a clean checkout are open, below). The lane is routed, rebuilt from this checkout, and its whole
 `signoff run` gives SIGNOFF PASS (run R4, commit 41a0979; its route stage rebuilt at commit 4e04a54
 gives the same database, run R5); its 1,100 MHz ECO also gives SIGNOFF PASS (run E1). On a
 replaced machine with an empty build folder, commit e9e456a rebuilt the lane and its ECO with the
 same final netlists as R4 and E1, and both gave SIGNOFF PASS again (run R6, `signoff run --record`
 with figures equal to R4's).
 
-The top was rebuilt on that machine. Its best routed database is run TR9c: the route stage of
-commit b80bf68, which this checkout's route stage repeats, on TR7's tree database (placed and built with
-the lane views from before commit 0f8e246; a rebuild from this checkout places the top and builds
-its tree with the current views: run TR11 did so, with placement at -8.3 ps and the tree at -1.7
-ps, and its global route's last repair stopped with the router fault GRT-0183, so `make signoff`
-from a clean checkout stops in the top's route stage). The flow's final stage meets setup (+5.0 ps
-at SS) and misses hold at FF by 4.4 ps on one scan input port path; flat timing passes in both modes
-at both corners for the first time (setup +3.1 ps at SS, hold +8.3 ps at FF, register group means
-6.7 ps apart at SS), and scan shift simulation and the target checks pass. Its whole `signoff run --record` at commit
-6a48f52 gave SIGNOFF OPEN: 27 checks passed, among them slack at every corner and mode (setup +5.0
-ps at SS, hold +4.5 ps at FF), drc on all 463 windows, lvs, ir, power and levels, and routing and
-electrical are open on their rows in signoff/pending. Two items
-keep the top from SIGNOFF PASS. (1) One short on M6 in the 1.08 um margin between the west strip
-and `u_lane_0`'s obstruction: closing the end lanes' margins in the global route stopped its first
-repair with the router fault GRT-0183 (run TR10a), and closing them for the detailed route alone
-left about 500 violations (run TR10). (2) Slew: 2, 1 and 1 pins over a limit at SS, TT and FF;
-swaps cannot shorten their wires, a buffer on the routed top costs a detailed route of the whole
-top (probes B1 to B3), and a wider margin at the global route's last repair lost its timing
-(probe G6). Earlier: TR8 (channels obstructed) had 16 pins over a slew limit and its flat timing
-missed setup by 13.1 ps, which the lane views with the lane's own derated input checks (commit
-0f8e246) fixed; TR9 (fill repeater registers held between the lanes) overflowed the south strip,
-and TR9b (fitted M6 and M7 values in the estimate) stopped with GRT-0183 (Yarrow-SFB Top Closure,
-sections 12 to 14). The figures below come from the records of commit 87cc13b and later, each
+The top was rebuilt from this checkout's flow: run TR12c takes TR11's synthesis, placement and
+tree (commit 6a48f52; those stages are unchanged since, and placement reads -8.3 ps) through the
+route stage of commit 13e36fe, whose global route no longer meets the router fault GRT-0183 (the
+tree's non-default rules come off before it; probes N1 to N3), and the route ECO and finish of
+commit 8a16dcd. No pin is over a slew, load or fanout limit (sign-off electrical passes on the
+same routing, run TR12), the M6 short of TR9c is gone (the end lanes' margins are obstructed in
+the global route, and the route ECO takes that guard off again), and a last route ECO pass swaps
+the thresholds of seven clock buffers for the one setup and the one hold endpoint whose data
+paths had nothing left to swap. The flow's final stage meets setup (+1.1 ps at SS) and hold
+(+1.6 ps at FF); flat timing passes in both modes at both corners, and scan shift simulation and
+the target checks pass. Its whole `signoff run --record` at commit 8a16dcd gives SIGNOFF PASS: all 29 checks pass, among them slack at every corner and mode (setup +1.06 ps at SS, hold +2.58 ps at FF), electrical, routing (no violation), drc on its 463 windows, lvs, ir (1.50%), power (307.1 mW) and levels. So the top's base revision is signed off on TR12c; `make signoff` from a clean checkout has not been run with this flow, and the top's ECO revision is not signed off. Earlier: TR9c (TR7's tree, route stage of commit b80bf68)
+was SIGNOFF OPEN on its routing short and 2/1/1 slew pins; TR8 had 16 slew pins; TR9 (fill
+repeater registers held between the lanes) overflowed the south strip (Yarrow-SFB Top Closure,
+sections 12 to 15). The figures below come from the records of commit 87cc13b and later, each
 with its run.
 The RTL is frozen (Yarrow-SFB Specification, section 16).
 
@@ -69,12 +60,12 @@ with its 10% derate, so the placement figures are estimates.
 | Lane setup at placement, SS | WNS no worse than -47 ps | +0.4 ps | run L5 |
 | Top setup at placement, SS | WNS no worse than -47 ps | +1.7 ps | run T10 |
 | Top setup at placement, SS, result queues held as bit slices | WNS no worse than -47 ps | -0.1 ps | run TR5 (commit 7f88daa) |
-| Top setup at placement, SS, rebuilt | WNS no worse than -47 ps | -18.3 ps (TR7a, before the fix of commit 4e2b332: -234.9 ps) | run TR7 (commit 4e2b332) |
-| Top global route, rebuilt | no overflow | TR9c: 0 overflow; setup -36.9 ps (SS), hold +13.9 ps (FF), 726 hold buffers, 5 pins over a limit on its estimate (4 scan enable nets). TR8: 0 overflow; setup -25.0 ps (SS), hold +13.3 ps (FF), 707 hold buffers, 0 pins over a limit on its estimate (TR7: -18.1 ps, +14.4 ps, 710 buffers, 3 pins, all on scan nets) | runs TR9c (commit b80bf68), TR8 (commit 87cc13b), TR7 (commit 4e2b332); TR9 (commit 0f8e246, fill repeaters held mid-row): 2,112 overflow |
-| Top after the clock tree, estimated | setup and hold 0 ps | setup -1.7 ps (SS), hold +11.1 ps (FF), 1 clock gate copy | run TR5 |
+| Top setup at placement, SS, rebuilt | WNS no worse than -47 ps | -8.3 ps (TR11, whose placement TR12 uses); TR7 -18.3 ps (TR7a, before the fix of commit 4e2b332: -234.9 ps) | runs TR11 (commit 6a48f52), TR7 (commit 4e2b332) |
+| Top global route, rebuilt | no overflow | TR12: 0 overflow; setup -35.2 ps (SS), hold +14.8 ps (FF), 685 hold buffers, 0 pins over a limit on its estimate, no router fault (the tree's non-default rules taken off, 40% of each slew limit in hand at the first repair). TR9c: 0 overflow; setup -36.9 ps (SS), hold +13.9 ps (FF), 726 hold buffers, 5 pins over a limit on its estimate (4 scan enable nets). TR8: 0 overflow; setup -25.0 ps (SS), hold +13.3 ps (FF), 707 hold buffers, 0 pins over a limit on its estimate (TR7: -18.1 ps, +14.4 ps, 710 buffers, 3 pins, all on scan nets) | runs TR12 (commit 13e36fe; probe N3's session), TR9c (commit b80bf68), TR8 (commit 87cc13b), TR7 (commit 4e2b332); TR9 (commit 0f8e246, fill repeaters held mid-row): 2,112 overflow; TR11 (commit 6a48f52): stopped by GRT-0183 |
+| Top after the clock tree, estimated | setup and hold 0 ps | TR11 (TR12's tree): setup -1.7 ps (SS), hold +11.7 ps (FF), 2,960 hold buffers; TR5: -1.7 ps, +11.1 ps, 1 clock gate copy | runs TR11, TR5 |
 | Top global route | no overflow | 0 overflow; setup -10.7 ps (SS), hold +14.6 ps (FF) after its repair, 562 hold buffers | run TR5 (resistance-aware layers, commit 3db7385) |
-| Top setup and hold, routed (flow extraction) | 0 ps | TR9c: setup +5.0 ps (SS), hold -4.4 ps (FF, `scan_in[32]` into the reset tree); TR8: +5.0 ps, +5.1 ps; TR7: +5.0 ps, +5.0 ps | runs TR9c, TR8, TR7 (TR5, TR6: +5.1 ps, +10.2 and +10.1 ps) |
-| Top DRC, antenna | no class beyond a stock block's | TR9c: `signoff` drc passes on all 463 windows; routing open with one item, a short on M6 between `u_counters/net31281` and `u_lane_0`'s obstruction at (15.37, 229.14) um, in the lane's 1.08 um west margin (the detailed route's only violation); TR10 (that margin and `u_lane_7`'s east one obstructed for the detailed route only) left about 500 router violations. TR8: drc and routing pass; TR5: drc fails on 4 M8 spacings (signal wire on M8) and 1 M3 corner spacing; 0 antenna | whole `signoff run` on TR9c at commit 6a48f52; runs TR10, TR8, TR5 |
+| Top setup and hold, routed (flow extraction) | 0 ps | TR12c: setup +1.1 ps (SS), hold +1.6 ps (FF), after the route ECO's clock pass (7 clock buffers swapped); TR12: setup -0.9 ps (SS, one endpoint), hold -6.7 ps (FF, TNS -235.5 ps, read with the port budgets taken before the SPEF; -0.05 ps once read after it); TR9c: setup +5.0 ps (SS), hold -4.4 ps (FF, `scan_in[32]` into the reset tree); TR8: +5.0 ps, +5.1 ps; TR7: +5.0 ps, +5.0 ps | runs TR12c, TR12, TR9c, TR8, TR7 (TR5, TR6: +5.1 ps, +10.2 and +10.1 ps) |
+| Top DRC, antenna | no class beyond a stock block's | TR12c: `signoff` drc passes on all 463 windows and routing passes with no violation; the detailed route's last 4 violations were shorts with the route stage's own guard in `u_lane_0`'s west margin, which the route ECO takes off (commit 2f17434). TR9c: one M6 short into `u_lane_0`'s obstruction; TR10 (margins obstructed for the detailed route only) left about 500 router violations. TR8: drc and routing pass; TR5: drc fails on 4 M8 spacings and 1 M3 corner spacing; 0 antenna | whole `signoff run` on TR12c at commit 8a16dcd; TR9c at 6a48f52; runs TR10, TR8, TR5 |
 | Lane setup, routed, SS (both modes) | 0 ps | +6.2 ps | run R4 |
 | Lane hold, routed, FF (both modes) | 0 ps | +9.5 ps | run R4 |
 | Lane DRC, antenna | no class beyond a stock block's | 0 violations, 0 antenna | run R4 |
@@ -83,14 +74,14 @@ with its 10% derate, so the placement figures are estimates.
 | Lane target checks | utilization, SLVT, layers, pin edges | pass (53.4%, 1.7% SLVT, nothing above M6) | `make check-targets-lane` on run R4 |
 | Channels between lanes | at most 12 um | 1.728 um (gaps of 1.73 um); from TR8 obstructed on M2 to M6, so no net runs in them below M7 | `scripts/check_targets.tcl` on runs TR8, TR5; `scripts/crossing_nets.py` on TR8 |
 | Keep-out 25 x 25 um | no cells, no M1 to M5 | 0 cells, 0 nets with M1 to M5 inside | `scripts/check_targets.tcl` on runs TR8, TR5 |
-| SLVT share | at most 32% of cells | lane 1.7%, top 7.7%, block 2.5% | `scripts/check_targets.tcl` on run TR9c (TR8: top 6.4%, block 2.3%) |
-| Static IR drop | 0.75% lane, 2.25% top | lane 0.43% (routed); top 1.51% (`signoff` ir on run TR1; passes on TR5) | run R4; runs TR1, TR5 |
-| Top `signoff run` | SIGNOFF PASS | SIGNOFF OPEN on TR9c: 27 passed; slack passes at every corner and mode (setup +5.0 ps at SS, hold +4.5 ps at FF on `scan_in[32]`), drc, lvs, ir, power (308.9 mW), levels and crossings pass; open: electrical (2, 1 and 1 pins over a slew limit at SS, TT and FF, `u_counters/place27596/A` at every corner, 335.8 ps at SS) and routing (one short). TR8: SIGNOFF FAIL, 25 passed (electrical 16, 2 and 2 pins; levels failed with no lane sign-off run in its build folder) | `signoff run signoff/sfb.toml -j 12 --record` on TR9c (flow b80bf68, reproduced at commit 6a48f52, 1 h 49 min); runs/signoff.csv |
-| Flat timing | setup and hold 0 ps | passes on TR9c: setup +3.1 ps (func, SS), hold +8.3 ps (FF), shift passes at SS and FF, register group means 6.7 ps apart at SS. Before: TR8 setup -13.1 ps (func, SS, fill paths into `u_lane_7` from the fill repeater registers in the west); func FF hold +5.1 ps, shift passes at SS and FF; register group means 6.2 ps apart at SS (TR7: -11.0 ps, 6.1 ps; TR6: -54.8 ps, 35.3 ps) | `scripts/flat_timing.tcl` on runs TR9c, TR8, TR7, TR6 |
-| Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `scripts/scan_shift_sim.py` on run TR9c (and TR8, TR5, TR6) |
-| Top target checks | SLVT, channels, keep-out, layers, pin edges | pass on TR9c (SLVT 7.7% of the top, 2.5% of the block; nothing above M7) and TR8 | `scripts/check_targets.tcl` on runs TR9c, TR8, TR6 |
+| SLVT share | at most 32% of cells | lane 1.7%, top 9.0%, block 2.7% | `scripts/check_targets.tcl` on runs TR12c and TR12 (TR9c: top 7.7%, block 2.5%; TR8: 6.4%, 2.3%) |
+| Static IR drop | 0.75% lane, 2.25% top | lane 0.43% (routed); top 1.50% (`signoff` ir on run TR12c; TR1: 1.51%) | run R4; runs TR12c, TR1 |
+| Top `signoff run` | SIGNOFF PASS | SIGNOFF PASS on TR12c: 29 passed; setup +1.06 ps (func, SS), hold +2.58 ps (FF, `probe_shrink` into the probe broadcast), electrical, routing (0 violations), drc (463 windows), lvs, ir 1.50%, power 307.1 mW, levels, crossings, clocks. TR12 (`--only slack,electrical,routing`): electrical passes, setup -0.879 ps and hold -0.055 ps at one endpoint each, and four shorts with the route stage's own margin guard. TR9c: SIGNOFF OPEN, 27 passed, open on electrical (2, 1 and 1 slew pins) and routing (one M6 short) | `signoff run signoff/sfb.toml -j 14 --record` on TR12c at commit 8a16dcd (1 h 43 min); runs/signoff.csv |
+| Flat timing | setup and hold 0 ps | passes on TR12c: setup +1.1 ps (func, SS), hold +10.7 ps (func, FF), shift passes at SS and FF (hold +30.3 and +10.7 ps), register group means 6.2 ps apart at SS, `u_lane_7`'s 0.1 ps from the top's; on TR12: setup +4.0 ps, hold +8.1 ps; on TR9c: setup +3.1 ps, hold +8.3 ps, 6.7 ps. Before: TR8 setup -13.1 ps (func, SS, fill paths into `u_lane_7` from the fill repeater registers in the west); func FF hold +5.1 ps, shift passes at SS and FF; register group means 6.2 ps apart at SS (TR7: -11.0 ps, 6.1 ps; TR6: -54.8 ps, 35.3 ps) | `scripts/flat_timing.tcl` on runs TR12c, TR12, TR9c, TR8, TR7, TR6 |
+| Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `scripts/scan_shift_sim.py` on runs TR12c and TR12 (and TR9c, TR8, TR5, TR6) |
+| Top target checks | SLVT, channels, keep-out, layers, pin edges | pass on TR12c and TR12 (SLVT 9.0% of the top, 2.7% of the block; nothing above M7), TR9c and TR8 | `scripts/check_targets.tcl` on runs TR12c, TR12, TR9c, TR8, TR6 |
 | Lane ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed, SLVT at most 32% | SIGNOFF PASS: setup +3.1 ps (SS), hold +9.5 ps (FF), 89 of 27,302 instances (0.33%) swapped to SLVT, SLVT 2.1% | run E1, `signoff run signoff/sfb_lane_eco.toml --record` |
-| Top at 909 ps before any ECO | within reach of 4% of instances | TR9c: setup -22.2 ps, 466 endpoints, TNS -6,981 ps, 5,647 of 33,090 instances on their paths (17.1%, an upper estimate); TR8: setup -22.1 ps, 454 endpoints, TNS -6,617 ps, 5,477 cells on their paths (16.7%, an upper estimate); TR5: -22.0 ps, 423 endpoints, 15.3% | `scripts/eco_headroom.tcl` on runs TR9c, TR8, TR5 |
+| Top at 909 ps before any ECO | within reach of 4% of instances | TR12c: setup -26.1 ps, 545 endpoints, TNS -6,639 ps, 6,142 of 33,348 instances on their paths (18.4%, an upper estimate); TR12: -28.0 ps, 553 endpoints, 18.5%; TR9c: setup -22.2 ps, 466 endpoints, TNS -6,981 ps, 5,647 of 33,090 instances on their paths (17.1%, an upper estimate); TR8: setup -22.1 ps, 454 endpoints, TNS -6,617 ps, 5,477 cells on their paths (16.7%, an upper estimate); TR5: -22.0 ps, 423 endpoints, 15.3% | `scripts/eco_headroom.tcl` on runs TR12c, TR12, TR9c, TR8, TR5 |
 | Top ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed | not signed off: round 1 setup -31.4 ps (SS, 5 endpoints), hold +9.5 ps (FF), 285 of 32,884 instances (0.87%) swapped, SLVT 7.8% | run TE1, `signoff run signoff/sfb_eco.toml --only timing,frozen,equiv` |
 
 Each level's mutation run leaves one survivor, listed here as a weakness of the bench. In the
@@ -170,45 +161,50 @@ Closed:
 - flat timing of the top passes in both modes at both corners (run TR9c, commit b80bf68);
 - the top's detailed route runs at a fixed 12 threads (TR9c: 1 h 31 min, against 2 h 15 min for
   TR8 at 8); the lane keeps 8;
+- the top's base revision at 1,067 MHz signed off on run TR12c: its whole `signoff run --record`
+  at commit 8a16dcd gives SIGNOFF PASS (29 checks), with flat timing, scan shift simulation and
+  the target checks passing on the same database (Yarrow-SFB Top Closure, section 15);
+- the router fault GRT-0183 kept out of the top's global route: the clock tree's non-default
+  rules come off before it (probes N1, N2; commit 61f7619), and with them off the first repair
+  keeps 40% of each slew limit in hand (probe N3, commit 13e36fe: setup -35.2 ps at global route
+  against -43.7 ps, no pin over a limit on the estimate);
+- slew at the top (class 3, finding C2): run TR12's sign-off electrical check passes at every
+  corner and mode, with no pin over a slew, load or fanout limit (TR9c: 2, 1 and 1 pins);
+- the M6 short in `u_lane_0`'s west margin (class 6): the end lanes' outer margins are obstructed
+  in the global route (commit 61f7619) and the guard comes off in the route ECO (commit 2f17434);
+  TR12's detailed route left no wire within 0.7 um of the lane's obstruction;
+- the finish stage's hold reading: it read the constraints before the SPEF, so the port budgets
+  came from unloaded clock arrivals (TR12: -6.7 ps against -0.05 ps; commit d50d45b);
 - the top's floorplan checked in CI with nine planted faults; the hand-off target (`make handoff`)
   and the integration notes;
 - four-state reset simulation (`make reset-x`), seen to fail with `RESET_X_FAULT=result_valid`;
 - own checks written and seen to fail on planted faults: scan shift simulation, target checks, flat
   timing (`make own-check-faults`), ECO change count (`make check-eco-changes-fault`).
 
-Open (each check is listed in signoff/pending):
-- electrical at the top: TR9c has 2 pins over a slew limit in the flow's final stage at SS (TR8:
-  16): `u_counters/place27596/A` at 335.8 ps against 320 ps, behind 248 um of wire from a BUFx16f
-  in the west strip, and `u_lane_7/fill_data[235]` at 111.9 ps against the SS view's 100 ps,
-  behind 107 um; sign-off counts 2, 1 and 1 pins at SS, TT and FF. Extraction reads such strip
-  nets 20 to 33% slower than the global route's estimate, which the last repair's 25% margin just
-  misses (355 lane data pins between 90 and 100 ps at SS). A buffer on the routed top costs a
-  detailed route of the whole top (probes G5, B2, B3); 40% at the last repair laid 923 buffers
-  after the timing repair and lost setup and hold (probe G6), and at the first repair it stopped
-  the global route with the router fault GRT-0183 (probe G7), as the fitted M6 and M7 values in
-  the estimate did (run TR9b);
-- hold at FF on TR9c: the flow's final stage misses by 4.4 ps (TNS -7.9 ps) on `scan_in[32]` into
-  the reset tree's `lane_reset_n[4]` scan input, a port path with five hold buffers; the whole
-  sign-off run on the same database passes it with 4.5 ps (its worst hold), the `--only` run before
-  it read 14.1 ps, and flat timing +8.3 ps; why the three differ was not analysed;
-- TR9c's detailed route ends with one short on M6 between `u_counters/net31281` and the obstruction
-  of `u_lane_0`, in the lane's 1.08 um west margin, which the channel obstructions do not cover.
-  The same obstruction over both end lanes' outer margins stopped the global route's first repair
-  with GRT-0183 (run TR10a), and over the detailed route alone left about 500 violations (run
-  TR10, stopped); the route stage stays as at commit b80bf68;
-- the fill repeater registers still stand in the west: held at the middle of their lanes' span
-  (run TR9), the fill bus ran twice along the south strip's western half and the global route
-  overflowed there (2,112, x 150 to 250 um). TR9c meets the fill paths into `u_lane_7` without the
-  move (flat setup +3.1 ps);
-- the top's margin at 909 ps: TR9c misses by 22.2 ps on 466 endpoints, whose worst paths hold 17.1%
-  of its instances (an upper estimate), against the ECO's 4%;
+Open (the failing checks among them are listed in signoff/pending):
+- the top's base revision passes sign-off by thin margins: setup +1.06 ps at SS on one fill and
+  probe path into `u_lane_7`, hold +2.58 ps at FF on the probe input ports. The margins come from
+  the route ECO's swaps with 1 ps in hand, not from the placement or the route;
+- `make signoff` from a clean checkout has not been run with this flow: TR12c reuses TR11's build
+  of synthesis, placement and tree (their stages unchanged since commit 6a48f52) and takes its
+  global route from probe N3's session, which ran the same commands as commit 13e36fe. The router
+  fault GRT-0183 stayed away in four global routes with the tree's non-default rules off (N1 to
+  N4); its cause in the router was not traced, so a later change may meet it again;
+- the last route ECO pass (commit 252e505) judges its clock swaps by the flow's own timing with
+  1 ps in hand; sign-off read TR12 within 0.06 ps of it. It moved `u_lane_7`'s clock about 2.5 ps
+  later at SS (flat timing on TR12c: its registers' mean 0.1 ps from the top's, against 2.7 ps
+  before on TR12);
+- the fill repeater registers still stand in the west (class 5): held at the middle of their
+  lanes' span (run TR9), the fill bus ran twice along the south strip's western half and the
+  global route overflowed there. TR12c meets the fill and probe paths into `u_lane_7`, but they
+  are still its worst paths (20 repeaters from the west, six pairs of them back to back as
+  placement laid them);
+- the top's margin at 909 ps: TR12c misses by 26.1 ps on 545 endpoints, whose worst paths hold
+  18.4% of its instances (an upper estimate), against the ECO's 4% (TR9c: 22.2 ps, 17.1%);
 - the top's ECO revision at 1,100 MHz: round 1 ran on TR2b (run TE1, setup -31.4 ps at SS); round 2
   (`eco/sfb_round2.tcl`) is not in the make chain and has not been run, and no round has run on
-  TR7, TR8 or TR9c;
-- the top's route stage does not rebuild the top from this checkout: run TR11 (from synthesis,
-  commit 6a48f52) stopped in the global route's last `repair_design` with GRT-0183, heap underflow
-  in the router's 3D maze routing, a fault of the installed OpenROAD build that four earlier global
-  routes met too (TR8a, TR9b, TR10a, G7); TR9c's database stands, built from TR7's tree;
+  TR7 to TR12c; a buffer on the routed top costs a detailed route of the whole top (probes G5, B2,
+  B3);
 - `make signoff` of both revisions from a clean checkout, and release 1.0.
 
 ## Use
