@@ -187,10 +187,10 @@ top-eco-round1: $(TOP_ECO)/1_round1.odb
 top-eco-round2-edit: $(TOP_ECO)/2_edit.odb
 top-eco:        $(TOP_ECO_FINAL)
 
-# As signoff-lane-eco, on four cores
+# As signoff-lane-eco, on seven cores, as the base top's sign-off beside it
 signoff-top-eco: $(TOP_ECO_FINAL)
 	@mkdir -p build/logs
-	$(SIGNOFF) run signoff/sfb_eco.toml -j 4 --out build/signoff/sfb_eco \
+	$(SIGNOFF) run signoff/sfb_eco.toml -j 7 --out build/signoff/sfb_eco \
 	    > build/logs/signoff_sfb_eco.log 2>&1; \
 	 status=$$?; tail -40 build/logs/signoff_sfb_eco.log; \
 	 verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \

@@ -26,11 +26,12 @@ STAGE_COMMON    = flow/setup.tcl
 
 # A stamp holds the hash of its stage's inputs and settings. It is rewritten
 # only when that hash changes, so a stage reruns on new content and never on
-# a new date alone.
+# a new date alone. The new hash goes to a file of the shell's own, since the
+# branches of make signoff check the same stamps side by side.
 define stamp
 	@mkdir -p $(@D)/logs
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new.$$$$; \
+	 if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # $(call stage,DESIGN,SCRIPT,LOG)

@@ -104,10 +104,11 @@ own-check-faults: $(LANE_FINAL) $(TOP_FINAL)
 
 # Only SIGNOFF PASS is signed off: an open item exits 0 but fails here. The
 # verdict is read from the run's own report.
-# $(call signoff_run,NAME)
+# $(call signoff_run,NAME,CORES): the cores are pinned, since the lane's and the
+# top's branches of make signoff run side by side
 define signoff_run
 	@mkdir -p build/logs
-	$(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) > build/logs/signoff_$(1).log 2>&1; \
+	$(SIGNOFF) run signoff/$(1).toml -j $(2) --out build/signoff/$(1) > build/logs/signoff_$(1).log 2>&1; \
 	 status=$$?; tail -40 build/logs/signoff_$(1).log; \
 	 verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 	     build/signoff/$(1)/report.json 2>/dev/null); \
@@ -117,40 +118,59 @@ endef
 
 # The lane is run whole before the top, whose levels check reads its report
 signoff-lane: $(LANE_FINAL) $(LANE_HANDOFF)
-	$(call signoff_run,sfb_lane)
+	$(call signoff_run,sfb_lane,4)
 
 signoff-top: $(TOP_FINAL)
-	$(call signoff_run,sfb)
+	$(call signoff_run,sfb,7)
 
 own-checks: scan-shift-lane check-targets-lane scan-shift-top check-targets-top flat-timing
 
 # Every level from its sources to GDS, lane first, then both sign-off runs and
-# the own checks, then the ECO revision. A check runs even when an earlier one failed, and the
-# target fails if any did. Without a lane there is nothing to judge; without
-# a top, its checks are counted as failed.
-LANE_STEPS := signoff-lane scan-shift-lane check-targets-lane
-TOP_STEPS  := signoff-top scan-shift-top check-targets-top flat-timing
+# the own checks, then the ECO revision. A check runs even when an earlier one
+# failed, and the target fails if any did. Without a lane there is nothing to
+# judge; without a top, its checks and the top's ECO steps are counted as
+# failed.
+#
+# The steps run in branches side by side, each a sequence with its own log in
+# build/logs, and the branches' thread counts add up to the machine's 15 cores
+# or fewer: while the top is built (8 threads, 12 in its detailed route), the
+# lane's sign-off, own checks and ECO run on 3 or 4; once the top is built,
+# its sign-off (7 cores) runs beside the top's ECO (3 threads, 8 in its
+# detailed route), whose own sign-off and checks follow it. The lane's branch
+# ends before the top's ECO starts, which reads the ECO lane's views.
+LANE_STEPS    := signoff-lane scan-shift-lane check-targets-lane
+TOP_STEPS     := signoff-top scan-shift-top check-targets-top flat-timing
+LANE_ECO_STEPS := lane-eco signoff-lane-eco check-eco-changes scan-shift-lane-eco check-targets-lane-eco
+TOP_ECO_STEPS := top-eco signoff-top-eco scan-shift-top-eco check-targets-top-eco flat-timing-eco
+ECO_STEPS     := $(LANE_ECO_STEPS) $(TOP_ECO_STEPS)
 
-# The ECO revision, on the base databases just built
-ECO_STEPS  := lane-eco signoff-lane-eco check-eco-changes scan-shift-lane-eco check-targets-lane-eco \
-              top-eco signoff-top-eco scan-shift-top-eco check-targets-top-eco flat-timing-eco
+# $(call branch,NAME,STEPS): run the steps in order, log to build/logs/branch_NAME.log
+# and list the failed ones in build/logs/branch_NAME.failed
+define branch
+	{ : > build/logs/branch_$(1).failed; \
+	  for step in $(2); do \
+	      echo "== $$step: $$(date -u +%H:%M:%S)"; \
+	      $(MAKE) --no-print-directory $$step || echo $$step >> build/logs/branch_$(1).failed; \
+	  done; echo "== end: $$(date -u +%H:%M:%S)"; } > build/logs/branch_$(1).log 2>&1
+endef
 
 signoff:
 	@mkdir -p build/logs
 	@$(MAKE) --no-print-directory lane-final lane-views || { echo "make signoff: the lane did not build"; exit 1; }; \
-	 failed=""; \
-	 for step in $(LANE_STEPS); do \
-	     $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	 done; \
-	 if $(MAKE) --no-print-directory top-final; then \
-	     for step in $(TOP_STEPS); do \
-	         $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	     done; \
+	 rm -f build/logs/branch_*.failed build/logs/branch_*.log; \
+	 ( $(call branch,lane,$(LANE_STEPS) $(LANE_ECO_STEPS)) ) & lane=$$!; \
+	 if $(MAKE) --no-print-directory top-final > build/logs/branch_top_final.log 2>&1; then top=ok; else top=failed; fi; \
+	 wait $$lane; \
+	 if [ $$top = ok ]; then \
+	     ( $(call branch,top,$(TOP_STEPS)) ) & base=$$!; \
+	     $(call branch,top_eco,$(TOP_ECO_STEPS)); \
+	     wait $$base; \
 	 else \
-	     failed="$$failed top-final $(TOP_STEPS)"; \
+	     echo top-final $(TOP_STEPS) $(TOP_ECO_STEPS) > build/logs/branch_top.failed; \
 	 fi; \
-	 for step in $(ECO_STEPS); do \
-	     $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	 for log in lane top_final top top_eco; do \
+	     [ -f build/logs/branch_$$log.log ] && { echo "==== branch $$log"; cat build/logs/branch_$$log.log; }; \
 	 done; \
-	 if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	 failed=$$(cat build/logs/branch_*.failed 2>/dev/null | tr '\n' ' '); \
+	 if [ -n "$${failed// }" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	 echo "make signoff: SIGNOFF PASS at both levels of both revisions and every own check passed"
