@@ -48,16 +48,24 @@ if {[catch {count_changes $block $table $eco_build/reports/check_changes.rpt} co
     exit 1
 }
 
+# Both counts must stay within 4%: the distinct instances, and the sum of the
+# kinds of change, as the sign-off goal eco_changed_cells counts them (an
+# instance that is resized and moved counts twice there)
 set base    [dict get $counts base]
 set changed [dict get $counts changed]
+set kinds   [dict get $counts kinds]
 set limit   [expr {int(floor(0.04 * $base))}]
-set summary [format "%d of %d instances (%.2f%%, at most %d): %d added, %d removed, %d resized, %d swapped, %d moved" \
+set summary [format "%d of %d instances (%.2f%%, at most %d): %d added, %d removed, %d resized, %d swapped, %d moved; %d changes as the goal counts them" \
     $changed $base [expr {100.0 * $changed / $base}] $limit \
     [dict get $counts added] [dict get $counts removed] [dict get $counts resized] \
-    [dict get $counts swapped] [dict get $counts moved]]
+    [dict get $counts swapped] [dict get $counts moved] $kinds]
 
 if {$changed > $limit} {
     puts "ECO CHANGES FAIL (sfb_lane_eco): changed_instances $summary"
+    exit 1
+}
+if {$kinds > $limit} {
+    puts "ECO CHANGES FAIL (sfb_lane_eco): changes_counted $summary"
     exit 1
 }
 puts "ECO CHANGES PASS (sfb_lane_eco): changed_instances $summary"

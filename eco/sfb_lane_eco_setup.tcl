@@ -93,8 +93,10 @@ proc write_base_table {block path} {
     close $file
 }
 
-# Returns a dict of counts: base, added, removed, resized, swapped, moved and
-# changed (the instances with any of these). A report lists each change.
+# Returns a dict of counts: base, added, removed, resized, swapped, moved,
+# changed (the instances with any of these) and kinds (the sum of the five
+# kinds, as the sign-off goal eco_changed_cells counts them: an instance that
+# was resized and then moved counts twice). A report lists each change.
 proc count_changes {block base_path report_path} {
     set base [dict create]
     set file [open $base_path]
@@ -111,7 +113,7 @@ proc count_changes {block base_path report_path} {
         utl::error FLW 138 "$base_path holds no instance"
     }
 
-    set counts [dict create base [dict size $base] added 0 removed 0 resized 0 swapped 0 moved 0 changed 0]
+    set counts [dict create base [dict size $base] added 0 removed 0 resized 0 swapped 0 moved 0 changed 0 kinds 0]
     set report [open $report_path w]
     set seen [dict create]
     foreach inst [counted_insts $block] {
@@ -121,6 +123,7 @@ proc count_changes {block base_path report_path} {
         if {![dict exists $base $name]} {
             dict incr counts added
             dict incr counts changed
+            dict incr counts kinds
             puts $report [format "%-10s %-60s %s" added $name $master]
             continue
         }
@@ -137,6 +140,7 @@ proc count_changes {block base_path report_path} {
         }
         foreach kind $kinds {
             dict incr counts $kind
+            dict incr counts kinds
         }
         if {[llength $kinds]} {
             dict incr counts changed
@@ -147,6 +151,7 @@ proc count_changes {block base_path report_path} {
         if {![dict exists $seen $name]} {
             dict incr counts removed
             dict incr counts changed
+            dict incr counts kinds
             puts $report [format "%-10s %-60s %s" removed $name [lindex $entry 0]]
         }
     }

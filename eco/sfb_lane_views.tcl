@@ -65,6 +65,17 @@ if {$corner eq "slow"} {
 # session: input delay 0 at the pin, no clock uncertainty (the top adds its
 # own) and no output ends, so that for a rising or falling input the worst
 # check's slack S gives a setup of (period - S) and a hold of -S.
+#
+# The ECO views give each check as a table over the input's own transition
+# (constrained_pin_transition), taken at each of the transitions below, where
+# the base views give one scalar taken at the SS pin limit of 100 ps. The
+# top's wires reach the lane pins well inside that limit: on run TE3 the
+# fill wire into u_lane_7 reached its pin at 24.5 ps, and the scalar read
+# that path 16 ps worse than flat timing of the same netlists did. The SS
+# pins keep their max_transition of 100 ps, so the top never reads the table
+# beyond its last point there.
+set check_transitions {5 20 40 70 100}
+
 proc check_values {port edge period} {
     set values {}
     foreach {check delay} {setup max hold min} {
@@ -90,65 +101,94 @@ set_clock_uncertainty -hold  0 [get_clocks clk]
 set_input_delay 0 -clock clk [all_inputs -no_clocks]
 set_false_path -to [all_outputs]
 
+# Values of each check, a list over check_transitions, keyed by pin, check
+# type and edge
+set tables [dict create]
+foreach transition $check_transitions {
+    set_input_transition $transition [all_inputs -no_clocks]
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        foreach edge {rise fall} {
+            lassign [check_values $port $edge $period] setup hold
+            foreach {type value} [list setup_rising $setup hold_rising $hold] {
+                dict lappend tables [list $name $type $edge] $value
+            }
+        }
+    }
+}
+set_input_transition $view_slew [all_inputs -no_clocks]
+
 set file [open $library]
 set text [read $file]
 close $file
 
-# One constraint value inside a pin's block: the values() that follows the
-# pin, then the check type, then the rise or fall constraint. check_place
-# gives the first and last index of the value, or nothing.
-proc check_place {text pin type edge} {
+# One scalar constraint group inside a pin's block: from its name to its
+# closing brace, within the pin's block and its timing group of the given
+# type. Returns the first and last index of the group, or nothing.
+proc constraint_place {text pin type edge} {
     set start [string first "pin(\"$pin\") \{" $text]
     if {$start < 0} { return {} }
     set next [string first "pin(\"" $text [expr {$start + 5}]]
     if {$next < 0} { set next [string length $text] }
     set at [string first "timing_type : $type;" $text $start]
     if {$at < 0 || $at > $next} { return {} }
-    set at [string first "${edge}_constraint(scalar)" $text $at]
-    if {$at < 0 || $at > $next} { return {} }
-    set open [string first "values(\"" $text $at]
-    set close [string first "\")" $text $open]
-    if {$open < 0 || $close < 0 || $close > $next} { return {} }
-    return [list [expr {$open + 8}] [expr {$close - 1}]]
+    set open [string first "${edge}_constraint(scalar)" $text $at]
+    if {$open < 0 || $open > $next} { return {} }
+    set close [string first "\}" $text $open]
+    if {$close < 0 || $close > $next} { return {} }
+    return [list $open $close]
 }
 
-proc check_value {text pin type edge} {
-    set place [check_place $text $pin $type $edge]
-    if {![llength $place]} { return "" }
-    return [string range $text {*}$place]
+# The scalar's value, for the report
+proc constraint_scalar {text place} {
+    set group [string range $text {*}$place]
+    if {![regexp {values\("([^"]+)"\)} $group -> value]} { return "" }
+    return $value
 }
 
-proc replace_check {text_name pin type edge value} {
-    upvar 1 $text_name text
-    set place [check_place $text $pin $type $edge]
-    if {![llength $place]} { return 0 }
-    set text [string replace $text {*}$place [format %.5f $value]]
-    return 1
-}
-
+set template sfb_input_transition
+set index_text [join [lmap t $check_transitions {format %.5f $t}] ", "]
 set replaced 0
 set unmatched {}
-set shift_max 0.0
+set incomplete {}
 set shift_sum 0.0
-foreach port [all_inputs -no_clocks] {
-    set name [get_full_name $port]
-    foreach edge {rise fall} {
-        lassign [check_values $port $edge $period] setup hold
-        foreach {type value} [list setup_rising $setup hold_rising $hold] {
-            if {$value eq ""} continue
-            set old [check_value $text $name $type $edge]
-            if {[replace_check text $name $type $edge $value]} {
-                incr replaced
-                if {$old ne ""} {
-                    set shift [expr {$value - $old}]
-                    set shift_max [expr {max($shift_max, $shift)}]
-                    set shift_sum [expr {$shift_sum + $shift}]
-                }
-            } else {
-                lappend unmatched "$name $type $edge"
-            }
-        }
+set shift_count 0
+set scalar_sum 0.0
+set table_sum 0.0
+set low_count 0
+dict for {key values} $tables {
+    lassign $key name type edge
+    set known [lsearch -all -inline -not -exact $values ""]
+    if {![llength $known]} continue
+    if {[llength $known] != [llength $check_transitions]} {
+        lappend incomplete $key
+        continue
     }
+    set place [constraint_place $text $name $type $edge]
+    if {![llength $place]} {
+        lappend unmatched $key
+        continue
+    }
+    set old [constraint_scalar $text $place]
+    set value_text [join [lmap v $values {format %.5f $v}] ", "]
+    set group "${edge}_constraint($template) \{\n          index_1(\"$index_text\");\n          values(\"$value_text\");\n        \}"
+    set text [string replace $text {*}$place $group]
+    incr replaced
+    # The table's point at the view's own transition against the scalar
+    # that write_timing_model gave there, and its point at 20 ps
+    set at_view [lsearch -exact $check_transitions $view_slew]
+    if {$old ne "" && $at_view >= 0} {
+        set shift_sum [expr {$shift_sum + [lindex $values $at_view] - $old}]
+        incr shift_count
+    }
+    if {$type eq "setup_rising"} {
+        set scalar_sum [expr {$scalar_sum + [lindex $values end]}]
+        set table_sum  [expr {$table_sum + [lindex $values 1]}]
+        incr low_count
+    }
+}
+if {[llength $incomplete]} {
+    utl::error FLW 127 "[llength $incomplete] input checks found by timing at some transitions and not at others: [lrange $incomplete 0 4]"
 }
 if {[llength $unmatched]} {
     utl::error FLW 124 "[llength $unmatched] input checks found by timing have no arc in the model: [lrange $unmatched 0 4]"
@@ -156,8 +196,29 @@ if {[llength $unmatched]} {
 if {$replaced == 0} {
     utl::error FLW 125 "no input check of the model was replaced"
 }
-utl::info FLW 126 [format "%d input checks taken from the lane's timing with its derates, %.1f ps tighter on average, at most %.1f ps" \
-    $replaced [expr {$shift_sum / $replaced}] $shift_max]
+
+# The template goes ahead of the first cell
+set cell_at [string first "\n  cell (" $text]
+if {$cell_at < 0} {
+    set cell_at [string first "\n  cell(" $text]
+}
+if {$cell_at < 0} {
+    utl::error FLW 128 "$library: no cell group found for the template"
+}
+set text [string replace $text $cell_at $cell_at \
+    "\n  lu_table_template($template) \{\n    variable_1 : constrained_pin_transition;\n    index_1(\"$index_text\");\n  \}\n"]
+
+utl::info FLW 126 [format "%d input checks taken from the lane's timing with its derates, as tables over %s ps of input transition" \
+    $replaced [join $check_transitions ", "]]
+if {$shift_count} {
+    utl::info FLW 166 [format "at %s ps, the model's own transition, the tables are %.1f ps tighter than its scalars on average" \
+        $view_slew [expr {$shift_sum / $shift_count}]]
+}
+if {$low_count} {
+    utl::info FLW 129 [format "setup checks on average: %.1f ps at %s ps, %.1f ps at %s ps of input transition" \
+        [expr {$scalar_sum / $low_count}] [lindex $check_transitions end] \
+        [expr {$table_sum / $low_count}] [lindex $check_transitions 1]]
+}
 
 set file [open $library w]
 puts -nonewline $file $text

@@ -62,10 +62,17 @@ close $file
 
 set change_limit [expr {int(floor(0.04 * [dict size $base_master]))}]
 
-# Changes of earlier rounds count against the same limit
-set earlier [dict get [count_changes $block $eco_build/base_cells.txt $reports/${round_name}_before.rpt] changed]
+# Changes of earlier rounds count against the same limit, as the sign-off
+# goal counts them: each kind of change of an instance counts once, so a cell
+# that round 2 resized and legalization moved counts twice (run TE3 used
+# 1,319 distinct instances, which the goal read as 1,400). A swap in this
+# round changes only a cell's master: on a cell whose master an earlier round
+# changed it adds no kind, on any other it adds one.
+set before_counts [count_changes $block $eco_build/base_cells.txt $reports/${round_name}_before.rpt]
+set earlier [dict get $before_counts kinds]
 set room    [expr {$change_limit - $earlier}]
-utl::info FLW 161 "$round_name starts with $earlier of $change_limit changes used"
+utl::info FLW 161 [format "%s starts with %d of %d changes used (%d distinct instances)" \
+    $round_name $earlier $change_limit [dict get $before_counts changed]]
 
 set hold_reserve 40
 set changed      [dict create]
@@ -298,11 +305,15 @@ report_headroom $round_name
 set counts [count_changes $block $eco_build/base_cells.txt $reports/${round_name}_changes.rpt]
 lassign [slvt_share $block] slvt cells
 utl::info FLW 135 [format "%s: %d setup and %d hold swaps made" $round_name $setup_swaps $hold_swaps]
-utl::info FLW 136 [format "changed against the base: %d of %d instances (%.2f%%, limit %d): %d added, %d removed, %d resized, %d swapped, %d moved" \
-    [dict get $counts changed] [dict get $counts base] \
-    [expr {100.0 * [dict get $counts changed] / [dict get $counts base]}] $change_limit \
+utl::info FLW 136 [format "changed against the base: %d changes as the goal counts them, of at most %d (%.2f%% of %d instances); %d distinct instances: %d added, %d removed, %d resized, %d swapped, %d moved" \
+    [dict get $counts kinds] $change_limit \
+    [expr {100.0 * [dict get $counts kinds] / [dict get $counts base]}] [dict get $counts base] \
+    [dict get $counts changed] \
     [dict get $counts added] [dict get $counts removed] [dict get $counts resized] \
     [dict get $counts swapped] [dict get $counts moved]]
+if {[dict get $counts kinds] > $change_limit} {
+    utl::error FLW 162 "$round_name takes the ECO past its limit of $change_limit changes"
+}
 utl::info FLW 137 [format "SLVT: %d of %d cells (%.1f%%, limit 32%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
 report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \

@@ -24,12 +24,12 @@ file mkdir $reports
 proc check_change_limit {step} {
     global block eco_build reports change_limit
     set counts [count_changes $block $eco_build/base_cells.txt $reports/round2_changes.rpt]
-    set changed [dict get $counts changed]
-    utl::info FLW 151 [format "after %s: %d of at most %d instances changed (%d added, %d resized, %d swapped, %d moved)" \
-        $step $changed $change_limit [dict get $counts added] [dict get $counts resized] \
+    set changed [dict get $counts kinds]
+    utl::info FLW 151 [format "after %s: %d of at most %d changes as the goal counts them, %d distinct instances (%d added, %d resized, %d swapped, %d moved)" \
+        $step $changed $change_limit [dict get $counts changed] [dict get $counts added] [dict get $counts resized] \
         [dict get $counts swapped] [dict get $counts moved]]
     if {$changed > $change_limit} {
-        utl::error FLW 152 "$step takes the ECO past its limit of $change_limit changed instances, see $reports/round2_changes.rpt"
+        utl::error FLW 152 "$step takes the ECO past its limit of $change_limit changes, see $reports/round2_changes.rpt"
     }
     return $changed
 }
@@ -67,8 +67,29 @@ if {$round_step eq "edit"} {
 
     set counts       [count_changes $block $eco_build/base_cells.txt $reports/round2_before.rpt]
     set change_limit [expr {int(floor(0.04 * [dict get $counts base]))}]
-    set changed_before [dict get $counts changed]
+    # Counted as the sign-off goal counts them (eco/sfb_round1.tcl)
+    set changed_before [dict get $counts kinds]
     utl::info FLW 150 [format "round 2 starts with %d of %d changes used" $changed_before $change_limit]
+
+    # ------------------------------------------------------------------------
+    # Nothing to repair
+    # ------------------------------------------------------------------------
+
+    # Where round 1 met setup at SS, this round makes no edit and its detailed
+    # route does not run: that route works the whole top again and moved
+    # long strip nets by up to 18 ps on run TE3, more than any margin that
+    # round 1 leaves. 2_edit.edits holds the number of new, resized and moved
+    # cells for the detail step.
+    file delete $eco_build/2_edit.edits
+    set round1_setup [worst_slack -max -scene slow]
+    if {$round1_setup >= 0.0} {
+        utl::info FLW 163 [format "round 1 left setup at SS at %+.1f ps: round 2 makes no edit" $round1_setup]
+        write_db $eco_build/2_edit.odb
+        set file [open $eco_build/2_edit.edits w]
+        puts $file 0
+        close $file
+        exit
+    }
 
     # ------------------------------------------------------------------------
     # Cells the round may change
@@ -226,6 +247,7 @@ if {$round_step eq "edit"} {
         }
     }
     utl::info FLW 153 "[llength $touched] new or resized cells to legalize, [llength $locked] held in place"
+    set edited [llength $touched]
 
     detailed_placement
     foreach inst $locked {
@@ -287,13 +309,21 @@ if {$round_step eq "edit"} {
         -format full_clock_expanded -fields {capacitance slew fanout} -digits 1 > $reports/round2_edit_setup_SS.rpt
 
     set counts [count_changes $block $eco_build/base_cells.txt $reports/round2_changes.rpt]
-    utl::info FLW 155 [format "changed against the base: %d of %d instances (%.2f%%, limit %d): %d added, %d removed, %d resized, %d swapped, %d moved" \
-        [dict get $counts changed] [dict get $counts base] \
-        [expr {100.0 * [dict get $counts changed] / [dict get $counts base]}] $change_limit \
+    utl::info FLW 155 [format "changed against the base: %d changes as the goal counts them, of at most %d (%.2f%% of %d instances); %d distinct instances: %d added, %d removed, %d resized, %d swapped, %d moved" \
+        [dict get $counts kinds] $change_limit \
+        [expr {100.0 * [dict get $counts kinds] / [dict get $counts base]}] [dict get $counts base] \
+        [dict get $counts changed] \
         [dict get $counts added] [dict get $counts removed] [dict get $counts resized] \
         [dict get $counts swapped] [dict get $counts moved]]
+    # Legalization moves some resized cells, and each such move counts again
+    if {[dict get $counts kinds] > $change_limit} {
+        utl::error FLW 152 "legalization takes the ECO past its limit of $change_limit changes, see $reports/round2_changes.rpt"
+    }
 
     write_db $eco_build/2_edit.odb
+    set file [open $eco_build/2_edit.edits w]
+    puts $file $edited
+    close $file
     exit
 }
 
@@ -304,23 +334,35 @@ if {$round_step eq "edit"} {
 read_db $eco_build/2_edit.odb
 set block [ord::get_db_block]
 
-# The router's result depends on its thread count, which is fixed here as in
-# the flow's route stage
-set_thread_count 8
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -output_drc $reports/round2_drc.rpt -verbose 1
+set file [open $eco_build/2_edit.edits]
+set edited [string trim [read $file]]
+close $file
+if {![string is integer -strict $edited]} {
+    utl::error FLW 164 "$eco_build/2_edit.edits holds no count: '$edited'"
+}
 
-# ----------------------------------------------------------------------------
-# Fill and supplies
-# ----------------------------------------------------------------------------
+if {$edited == 0} {
+    # The edit step made no edit: the wires and fill of round 1 stand
+    utl::info FLW 165 "round 2 made no edit: no detailed route"
+} else {
+    # The router's result depends on its thread count, which is fixed here as
+    # in the flow's route stage
+    set_thread_count 8
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+    detailed_route -output_drc $reports/round2_drc.rpt -verbose 1
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
+    # ------------------------------------------------------------------------
+    # Fill and supplies
+    # ------------------------------------------------------------------------
 
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                      FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    check_placement -verbose
+
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+    global_connect
+}
 
 write_db $eco_build/2_round2.odb
 
@@ -350,9 +392,10 @@ report_headroom round2
 set counts [count_changes $block $eco_build/base_cells.txt $reports/round2_changes.rpt]
 set change_limit [expr {int(floor(0.04 * [dict get $counts base]))}]
 lassign [slvt_share $block] slvt cells
-utl::info FLW 156 [format "changed against the base: %d of %d instances (%.2f%%, limit %d): %d added, %d removed, %d resized, %d swapped, %d moved; SLVT %d of %d cells (%.1f%%, limit 32%%)" \
-    [dict get $counts changed] [dict get $counts base] \
-    [expr {100.0 * [dict get $counts changed] / [dict get $counts base]}] $change_limit \
+utl::info FLW 156 [format "changed against the base: %d changes as the goal counts them, of at most %d (%.2f%% of %d instances); %d distinct instances: %d added, %d removed, %d resized, %d swapped, %d moved; SLVT %d of %d cells (%.1f%%, limit 32%%)" \
+    [dict get $counts kinds] $change_limit \
+    [expr {100.0 * [dict get $counts kinds] / [dict get $counts base]}] [dict get $counts base] \
+    [dict get $counts changed] \
     [dict get $counts added] [dict get $counts removed] [dict get $counts resized] \
     [dict get $counts swapped] [dict get $counts moved] $slvt $cells [expr {100.0 * $slvt / $cells}]]
 

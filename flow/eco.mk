@@ -151,10 +151,12 @@ $(TOP_ECO)/round2_edit.stamp: $(TOP_ECO)/1_round1.odb $(TOP_ECO)/0_base.spef $(T
                               eco/sfb_round2.tcl $(TOP_ECO_COMMON) FORCE
 	$(call stamp)
 
-$(TOP_ECO)/2_edit.odb: $(TOP_ECO)/round2_edit.stamp
+# 2_edit.edits counts the cells that the edits made, moved or resized; with
+# none, the detail step routes nothing
+$(TOP_ECO)/2_edit.odb $(TOP_ECO)/2_edit.edits &: $(TOP_ECO)/round2_edit.stamp
 	ROUND_STEP=edit $(call top_eco_stage,eco/sfb_round2.tcl,round2_edit)
 
-$(TOP_ECO)/round2.stamp: $(TOP_ECO)/2_edit.odb eco/sfb_round2.tcl $(TOP_ECO_COMMON) FORCE
+$(TOP_ECO)/round2.stamp: $(TOP_ECO)/2_edit.odb $(TOP_ECO)/2_edit.edits eco/sfb_round2.tcl $(TOP_ECO_COMMON) FORCE
 	$(call stamp)
 
 $(TOP_ECO)/2_round2.odb $(TOP_ECO)/2_round2.spef &: $(TOP_ECO)/round2.stamp
