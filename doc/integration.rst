@@ -45,7 +45,10 @@ The manifest names each level's run by looking up the sha256 of the level's fina
 
 The top's GDS is streamed with the lane's GDS, and the target checks that the lane cell inside it equals the lane's own GDS. ``fakeram_256x128`` is an empty cell in both files, because the kit holds only the SRAM's abstract and its typical timing view. The kit has one set of extraction rules, so one SPEF serves every corner. No abstract or timing model of the top level is made.
 
-The lane's models carry as the clock tree path of ``clk`` the mean insertion of the lane's registers, 266.1 ps at SS, 205.3 ps at TT and 171.1 ps at FF (run R4). The SS model takes every data input at 100 ps of slew and gives every data pin a ``max_transition`` of 100 ps, which the top must meet. The TT and FF models take the inputs at no slew. The models in the hand-off were written from run R4's database by the views stage of commit c4b121d (Yarrow-SFB Top Closure, section 2).
+The lane's models carry as the clock tree path of ``clk`` the mean insertion of the lane's registers, 266.1 ps at SS, 205.3 ps at TT and 171.1 ps at FF (run R4; the same on its rebuild, run R8). Each model is written in a session of its own corner, from constraints without the port drivers, and each data input's setup and hold check is taken from the lane's own timing with its on-chip derates (Yarrow-SFB Top Closure, sections 2 and 13). The two revisions' models differ in how those checks are given:
+
+* Base revision: one value for each check. The SS model takes every data input at 100 ps of transition and gives every data pin a ``max_transition`` of 100 ps, which the top must meet; the TT and FF models take the inputs at no transition. A pin reached faster than 100 ps at SS is therefore timed pessimistically.
+* ECO revision: each check is a table over the data input's own transition (``constrained_pin_transition``) at 5, 20, 40, 70 and 100 ps, each point taken from the lane's own timing at that transition (commit 62c16dc). At 100 ps the table equals the base revision's value. The SS model keeps the 100 ps ``max_transition``, so the top never reads a table beyond its last point at SS. At 20 ps the setup checks are on average 18.6 ps lower than at 100 ps at SS (run E2).
 
 Each mode file sets its period and mode and sources its level's common file. The common files source ``/opt/signoff/sdc.tcl`` from the sign-off tool, whose ``at_mean_arrival`` procedure sets the port delays against the mean clock arrival at the block's registers. That file is not part of the hand-off, and the manifest records its sha256, so a timing tool that reads the constraints needs it or a procedure of the same name. The functional files take the period from ``CLOCK_PERIOD`` in the environment and give 937 ps without it. The ECO revision reads them with ``CLOCK_PERIOD=909`` and adds constraint files of its own, which its manifest lists.
 

@@ -502,51 +502,118 @@ proc pin_inst {pin} {
     return [sta::sta_to_db_inst [$pin instance]]
 }
 
+# Each pass tries every buffer again: a swap that did not help while another
+# endpoint was the worst may help once that one has moved.
+proc clock_pass {} {
+    global clock_moves clock_setup_target clock_hold_target
+    for {set pass 0} {$pass < 4 && [clock_score] < 0.0} {incr pass} {
+        set clock_tried {}
+        # Endpoints and their chains are read before any swap: a swap updates
+        # the timing, which the path objects do not outlive.
+        set todo {}
+        foreach {setup delay scene target} [list 1 max slow $clock_setup_target 0 min fast $clock_hold_target] {
+            foreach end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 20 \
+                             -endpoint_path_count 1 -slack_max $target] {
+                set capture [pin_inst [get_property $end endpoint]]
+                set launch  [pin_inst [get_property $end startpoint]]
+                # The capture clock later for setup and earlier for hold, the
+                # launch clock the other way
+                if {$capture ne "" && [clock_pin_of $capture] ne ""} {
+                    lappend todo [list [clock_chain [clock_pin_of $capture]] [expr {$setup ? "slower" : "faster"}]]
+                }
+                if {$launch ne "" && [clock_pin_of $launch] ne ""} {
+                    lappend todo [list [clock_chain [clock_pin_of $launch]] [expr {$setup ? "faster" : "slower"}]]
+                }
+            }
+        }
+        set improved 0
+        foreach side $todo {
+            lassign $side chain direction
+            foreach buffer $chain {
+                set key "[$buffer getName] $direction"
+                if {$key in $clock_tried} continue
+                lappend clock_tried $key
+                set other [${direction}_master [$buffer getMaster]]
+                if {$other eq ""} continue
+                set before [clock_score]
+                set master [$buffer getMaster]
+                $buffer swapMaster $other
+                set after [clock_score]
+                if {$after > $before + 0.01} {
+                    incr clock_moves
+                    set improved 1
+                    utl::info FLW 108 [format "clock buffer %s to %s: score %.2f to %.2f ps" \
+                        [$buffer getName] [$other getName] $before $after]
+                } else {
+                    $buffer swapMaster $master
+                }
+            }
+        }
+        if {!$improved} break
+    }
+}
+
+# The paths that the clock pass can't move past: a later capture clock
+# delays every path that the same clock launches. On the rebuild of the top
+# on a new machine (run TR13) the pass ended at setup -1.02 ps on
+# u_probe_broadcast/lane_probe_tag[0] into u_lane_7 (every cell SLVT): one
+# flavor later on u_lane_7's clock feed would have taken u_lane_7's
+# credit_valid into u_credit_manager (+3.3 ps, RVT and LVT repeaters) under
+# it. So between clock passes, each setup path below the margin moves its
+# slowest cell one flavor faster, as the first swap pass, and a swap that
+# takes a hold path through the cell below its target, or below where it
+# was, is undone.
+proc margin_swaps {} {
+    global setup_margin
+    set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
+                  -endpoint_path_count 1 -slack_max $setup_margin]
+    set moves {}
+    foreach end $ends {
+        set slowest ""
+        set longest 0.0
+        set previous_pin ""
+        set previous_time 0.0
+        foreach point [get_property $end points] {
+            set pin  [get_property $point pin]
+            set time [get_property $point arrival]
+            set inst [expr {[$pin is_top_level_port] ? "NULL" : [sta::sta_to_db_inst [$pin instance]]}]
+            if {$previous_pin ne "" && $inst ne "NULL"
+                && [$previous_pin instance] eq [$pin instance]
+                && [faster_master [$inst getMaster]] ne ""} {
+                set delay [expr {$time - $previous_time}]
+                if {$delay > $longest} {
+                    set longest $delay
+                    set slowest $inst
+                }
+            }
+            set previous_pin  $pin
+            set previous_time $time
+        }
+        if {$slowest ne "" && $slowest ni $moves} {
+            lappend moves $slowest
+        }
+    }
+    set kept 0
+    foreach inst $moves {
+        set hold_before [hold_through $inst]
+        set master [$inst getMaster]
+        $inst swapMaster [faster_master $master]
+        if {[hold_through $inst] < min(0.0, $hold_before)} {
+            $inst swapMaster $master
+        } else {
+            incr kept
+        }
+    }
+    utl::info FLW 168 [format "margin swaps: %d paths below %.1f ps, %d cells swapped, %d undone for hold; setup WNS %.2f ps" \
+        [llength $ends] $setup_margin $kept [expr {[llength $moves] - $kept}] [worst_slack -max -scene slow]]
+    return $kept
+}
+
 set clock_moves 0
-set clock_tried {}
-for {set pass 0} {$pass < 4 && [clock_score] < 0.0} {incr pass} {
-    # Endpoints and their chains are read before any swap: a swap updates
-    # the timing, which the path objects do not outlive.
-    set todo {}
-    foreach {setup delay scene target} [list 1 max slow $clock_setup_target 0 min fast $clock_hold_target] {
-        foreach end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 20 \
-                         -endpoint_path_count 1 -slack_max $target] {
-            set capture [pin_inst [get_property $end endpoint]]
-            set launch  [pin_inst [get_property $end startpoint]]
-            # The capture clock later for setup and earlier for hold, the
-            # launch clock the other way
-            if {$capture ne "" && [clock_pin_of $capture] ne ""} {
-                lappend todo [list [clock_chain [clock_pin_of $capture]] [expr {$setup ? "slower" : "faster"}]]
-            }
-            if {$launch ne "" && [clock_pin_of $launch] ne ""} {
-                lappend todo [list [clock_chain [clock_pin_of $launch]] [expr {$setup ? "faster" : "slower"}]]
-            }
-        }
-    }
-    set improved 0
-    foreach side $todo {
-        lassign $side chain direction
-        foreach buffer $chain {
-            set key "[$buffer getName] $direction"
-            if {$key in $clock_tried} continue
-            lappend clock_tried $key
-            set other [${direction}_master [$buffer getMaster]]
-            if {$other eq ""} continue
-            set before [clock_score]
-            set master [$buffer getMaster]
-            $buffer swapMaster $other
-            set after [clock_score]
-            if {$after > $before + 0.01} {
-                incr clock_moves
-                set improved 1
-                utl::info FLW 108 [format "clock buffer %s to %s: score %.2f to %.2f ps" \
-                    [$buffer getName] [$other getName] $before $after]
-            } else {
-                $buffer swapMaster $master
-            }
-        }
-    }
-    if {!$improved} break
+clock_pass
+for {set round 0} {$round < 3 && [clock_score] < 0.0} {incr round} {
+    if {[margin_swaps] == 0} break
+    clock_pass
 }
 utl::info FLW 109 [format "%d clock buffers swapped for the last endpoints; setup WNS %.2f ps at SS, hold WNS %.2f ps at FF" \
     $clock_moves [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
