@@ -615,6 +615,16 @@ for {set round 0} {$round < 3 && [clock_score] < 0.0} {incr round} {
     if {[margin_swaps] == 0} break
     clock_pass
 }
+
+# A last margin swap after the last clock pass: a later lane clock delays
+# the paths that the lane launches, and the lane's view reads those paths
+# up to 3 ps better than flat timing does (TR13b: u_lane_7/probe_room into
+# u_probe_broadcast/ready_reg at +2.3 ps on the view and -0.7 ps flat, its
+# lane output driven by a BUFx2 into the top's long wire). Every path left
+# under the margin gets its swap.
+if {$clock_moves > 0} {
+    margin_swaps
+}
 utl::info FLW 109 [format "%d clock buffers swapped for the last endpoints; setup WNS %.2f ps at SS, hold WNS %.2f ps at FF" \
     $clock_moves [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
 

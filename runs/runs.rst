@@ -98,6 +98,14 @@ TR12c  sfb       TR12 routed, route ECO of 252e505       routed     +1.1       0
 TE2    sfb       TR12c database, ECO rounds 1 to 3       routed     +3.0 (SS)  0           +1.1 (FF)  0         0    765 changed (2.29%); first ECO views, flat -14.2 ps
 TE3    sfb       TR12c database, rounds 1 to 3, 22da477  routed     -14.6(SS)  -46.4       +1.6 (FF)  0         0    1,319 changed (3.96%), SLVT 12.4%
 R7     sfb_lane  adb69cc, make signoff on a clean clone  routed     +6.2 (SS)  0           +9.5 (FF)  0         0    R4's netlist; SIGNOFF PASS
+R8     sfb_lane  19e9029, make signoff, new machine      routed     +6.2 (SS)  0           +9.5 (FF)  0         0    R4's netlist; SIGNOFF PASS
+E2     sfb_lane  E1's netlist, views as tables 62c16dc   routed     +3.1 (SS)  0           +9.5 (FF)  0         0    909 ps; SIGNOFF PASS
+TR13   sfb       19e9029, make signoff, new machine      placement  -8.7       -17.0       +13.0      n/a       n/a  6 endpoints
+TR13   sfb       same run, tree stage                    tree       -80.9      -102.2      +11.8(FF)  n/a       n/a  3,152 hold buffers
+TR13   sfb       same run, global route                  global     -5.9       -26.4       +10.0(FF)  0         n/a  0 pins over a limit
+TR13   sfb       same run, detailed route, route ECO     routed     -1.0       -1.0        +1.2 (FF)  0         10   guard shorts; flat -1.8
+TR13b  sfb       TR13 routed, route ECO of 48464ec       routed     +2.3       0           +1.2 (FF)  0         n/a  margin swaps, clock pass
+TE4    sfb       TR13 database, rounds 1-3, 62c16dc      routed     +3.2 (SS)  0           +0.7 (FF)  0         0    638 changes (1.90%); flat +2.9
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records

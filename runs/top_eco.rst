@@ -5,7 +5,9 @@ Yarrow-SFB Top ECO
 Sections 1 to 6 record the first round on run TR2b (run TE1). Sections 7 and 8 record the three
 rounds that ``make top-eco`` now runs on the signed-off base revision, run TR12c: run TE2 on the
 ECO lane's first views, whose loose input checks flat timing exposed, and run TE3 on views with
-the lane's own checks.
+the lane's own checks. Section 9 records the ECO lane's views with their checks as tables over
+the input transition (run E2) and the rounds on the top rebuilt on a new machine (run TE4 on
+TR13), and section 10 the ECO revision made by ``make signoff`` on TR13b (run TE5).
 
 1. Start
 ========
@@ -481,3 +483,90 @@ describes TE3. Sign-off's setup equals the flow's to 0.1 ps.
   come from this checkout's chain.
 * A fourth round: with 14 changes left under the 4% limit, no round can close the seven endpoints
   on the views that sign-off reads.
+
+9. Run TE4: the ECO lane's views as tables, on TR13
+===================================================
+
+9.1 The ECO lane's views (run E2)
+---------------------------------
+
+Commit 62c16dc gives each data input's setup and hold check in the ECO lane's views as a table over
+the input's own transition at 5, 20, 40, 70 and 100 ps, each point taken from the lane's own timing
+with its derates at that transition, where the views of TE3 gave one value taken at the 100 ps pin
+limit (section 8.1: that value read the fill path into ``u_lane_7`` 16 ps worse than flat timing,
+whose wire reached the pin at 24.5 ps). The SS view keeps the 100 ps ``max_transition`` on every
+data pin. The base revision's views are unchanged. Run E2 is the lane's ECO with these views,
+made by ``make signoff`` of section 16 of Yarrow-SFB Top Closure: its netlist is E1's (sha256
+``8283fc1d...``), and only the views differ.
+
+.. code-block:: text
+
+   SS  [INFO FLW-0126] 1460 input checks taken from the lane's timing with its derates, as tables over 5, 20, 40, 70, 100 ps of input transition
+       at 100 ps 20.5 ps tighter than the model's own scalar on average (as TE3's views)
+       [INFO FLW-0129] setup checks on average: -31.4 ps at 100 ps, -50.0 ps at 20 ps of input transition
+   TT  setup checks on average: -37.8 ps at 100 ps, -52.5 ps at 20 ps
+   FF  setup checks on average: -44.3 ps at 100 ps, -55.2 ps at 20 ps
+   SIGNOFF PASS sfb_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+       setup +3.13 ps at SS, hold +9.47 ps at FF, power 37.04 mW (E1's figures)
+   ECO CHANGES PASS (sfb_lane_eco): 89 of 27302 instances (0.33%), 89 swapped; 89 changes as the goal counts them
+   SCAN SHIFT PASS (sfb_lane): 4 chains; TARGETS CHECK PASS (SLVT 2.1%)
+
+The same commit counts the changes of the rounds as the sign-off goal ``eco_changed_cells`` does
+(each kind of change of an instance once, so that a cell that is resized and then moved by
+legalization counts twice), and round 2 makes no edit and routes nothing where round 1 has met
+setup at SS.
+
+9.2 The rounds on TR13
+----------------------
+
+Run TE4 is ``make top-eco`` (in the chain of ``make signoff``) on TR13, the top rebuilt on this
+machine, whose base revision misses 937 ps by 1.0 ps (Yarrow-SFB Top Closure, section 16), with the
+E2 views. It is not the ECO revision to sign off, since its base is not; it shows the rounds on the
+new views.
+
+.. code-block:: text
+
+   0_base     slow  setup WNS   -24.7 TNS     -769.4   hold WNS    33.2 (ps)
+              fast                                      hold WNS     1.2 (ps)
+   eco headroom, sfb 0_base at 909 ps, SS: 124 violating endpoints, 1,278 of 33,643 instances on their paths (3.80%)
+
+   round 1    [INFO FLW-0131] setup pass 0: 216 endpoints below 3.0 ps, 190 cells to SLVT, WNS -6.3 ps, TNS -6.3 ps
+              1 endpoint still misses setup at SS; 190 swaps, 190 changes of at most 1,345 (0.56%)
+
+   round 2    [INFO RSZ-0051] Resized 360 instances: 270 up, 0 up match, 0 down, 90 VT
+   (edit)     sizing     slow  setup WNS     4.1 TNS        0.0 (ps), on the base extraction
+              606 nets to route again; 618 changes as the goal counts them (1.84%), 498 distinct
+              instances: 252 resized, 246 swapped, 120 moved
+
+   round 2    detailed route 27 min at 8 threads, 0 violations
+   (detail)   round2     slow  setup WNS   -16.1 TNS      -39.3   fast hold WNS 0.7 (ps)
+
+   round 3    [INFO FLW-0161] round3 starts with 618 of 1345 changes used (498 distinct instances)
+              [INFO FLW-0131] setup pass 0: 17 endpoints below 3.0 ps, 20 cells to SLVT, WNS 3.2 ps, TNS 0.0 ps
+              round3     slow  setup WNS     3.2 TNS        0.0   hold WNS    33.1 (ps)
+              round3     fast  setup WNS   292.5 TNS        0.0   hold WNS     0.7 (ps)
+              638 changes as the goal counts them (1.90% of 33,643), 518 distinct instances:
+              252 resized, 266 swapped, 120 moved; SLVT 9.5%
+
+On the tables the base misses 909 ps at 124 endpoints (TR12c on TE3's scalar views: 554), and
+round 1 spends 190 swaps where TE3's spent 1,138. Round 2's detailed route again moved the long
+strip nets: four endpoints into ``u_lane_7`` fell to -16.1 ps (``lane_probe_key[19]``) and -13.6
+ps (``lane_fill_data[10]``), and round 3 took them back with 20 swaps. The rounds end at +3.2 ps at
+SS and +0.7 ps of hold at FF (``fill_data[106]`` into ``u_fill_demux/west_data[106]``, the base's
+own worst hold path at 1.2 ps before the rounds) with 1.90% of the change limit's 4%.
+
+Flat timing of TE4's top with its eight ECO lanes agrees with the views to 0.3 ps:
+
+.. code-block:: text
+
+   flat timing, mode func, corner SS, ECO revision: setup WNS 2.9 ps, hold WNS 30.3 ps
+     group means 15.0 ps apart; u_lane_7's registers at 639.9 ps, the top's at 628.6 ps
+   FLAT TIMING PASS (func SS, ECO revision)
+   FLAT TIMING PASS (func FF, ECO revision): hold WNS 4.2 ps
+   FLAT TIMING PASS (shift SS, ECO revision)
+   FLAT TIMING PASS (shift FF, ECO revision): hold WNS 4.2 ps
+
+The scan shift simulation (37 chains, 4,082 flops, 1,059 shift cycles, on TE4's netlist with the
+ECO lane's) and the target checks (SLVT 9.5% of the top's cells and 3.0% of the block's, channels,
+keep-out, routing layers, supply mesh, 0 of 1,404 ports off their edge) pass. TE4's sign-off run
+was not made: its base (TR13) is replaced by TR13b, and run TE5 repeats the rounds there.

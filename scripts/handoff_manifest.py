@@ -143,7 +143,10 @@ for level in sorted({view["level"] for view in views if not view["tracked"]}):
     if not rows:
         fail(f"{netlist['source']} (sha256 {netlist['sha256']}) is not a recorded run of "
              f"{level}, {options.revision} revision; record the run and add its row to {options.runs}")
-    runs[level] = rows[0] | dict(netlist=netlist["source"])
+    # A rebuild with the same netlist (a lane rebuilt on a new machine, or
+    # the ECO lane with new views) is recorded as a run of its own: the last
+    # recorded row names the build
+    runs[level] = rows[-1] | dict(netlist=netlist["source"])
 
 for view in views:
     if not view["tracked"]:
