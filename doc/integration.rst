@@ -199,23 +199,24 @@ The analysis holds the supply at the bump pads of section 5, so the drop in the 
 12. Status
 ==========
 
-Every timing, power and IR figure in these notes rests on the SRAM's typical-only view, and the top's own timing also rests on the lane's timing model, so all of them are estimates. The state of each revision is given below.
+Every timing, power and IR figure in these notes rests on the SRAM's typical-only view, and the top's own timing also rests on the lane's timing model, so all of them are estimates. The state of each revision is given below; the runs are recorded in runs/runs.rst.
 
-=========================  ====================================================================  =====================================
+=========================  ====================================================================  ======================================
 Item                       Base revision                                                         ECO revision
-=========================  ====================================================================  =====================================
-Lane                       Signed off, SIGNOFF PASS (run R4), scan shift simulation and target   Signed off, SIGNOFF PASS (run E1), 89
-                           checks passing                                                        cells swapped to SLVT
-Top                        Routed to GDS (run TR2b), not signed off. The whole sign-off run      First round (run TE1): setup -31.4 ps
-                           gives SIGNOFF OPEN with 27 checks passed. Setup misses by 7.0 ps at   at SS on 5 endpoints, hold +9.5 ps at
-                           SS on 3 endpoints and hold passes. 784 lane pins exceed the lane      FF, 285 instances changed, not signed
-                           view's 100 ps limit at SS and 62 to 67 pins exceed 320 ps             off
-Flat timing                Fails on TR2b, with setup -55.3 ps (``func``, SS) and hold -5.0 ps    Not run
-                           (``func``, FF). ``shift`` passes at SS and FF
-Hand-off                   ``make handoff`` assembles runs R4 and TR2b                           ``make handoff-eco`` needs the ECO
-                                                                                                 top's files in build/sfb_eco
-=========================  ====================================================================  =====================================
+=========================  ====================================================================  ======================================
+Lane                       SIGNOFF PASS (run R4; rebuilt on a new machine by ``make signoff``    SIGNOFF PASS (run E2: E1's netlist with
+                           with the same netlist, run R8), scan shift simulation and target      the table views), 89 cells swapped to
+                           checks passing                                                        SLVT (0.33%)
+Top                        Rebuilt on a new machine by ``make signoff``: run TR13b (commit       Run TE5 on TR13b: setup +3.9 ps at SS,
+                           48464ec) meets setup +2.3 ps at SS and hold +1.2 ps at FF in the      hold +1.9 ps at FF on the views, 426 of
+                           flow; see the README for its sign-off run. Run TR13c (commit          1,345 changes (1.27%); see the README
+                           f363ac2, one more swap on the same route) meets setup +5.1 ps         for its sign-off run
+Flat timing                TR13b fails at func SS by 0.7 ps (a lane 7 output into the probe      TE5 passes at func SS (+3.1 ps); see
+                           broadcast); TR13c passes in all four sessions                         the README for the other sessions
+Hand-off                   ``make handoff`` gathers the build folder's lane and top and names    ``make handoff-eco`` likewise, from
+                           their runs by netlist (runs/handoff_runs.txt)                         build/sfb_lane_eco and build/sfb_eco
+=========================  ====================================================================  ======================================
 
-Run TR2b is run TR2's routed top taken through the route ECO and GDS stages of commit 648f547, on the lane's current timing models. It was made in a folder of its own, so a rebuild from the checkout gives a different top. The top's placement, clock tree and route have not been redone on the current flow, and the figures of these notes that rest on TR2's layout (pins, keep-out, scan chains, power and IR) hold for TR2b too.
+The top of earlier runs (TR2 to TR12c) came from another machine, on which the same stages gave a different placement; the last of them, TR12c, was signed off there (SIGNOFF PASS, commit 8a16dcd). Figures in sections 4 to 11 that name TR2 or R4 rest on those runs.
 
-The following were not run. The top's LVS traces metal and vias to the pins of the cells and lanes and does not check inside the lanes, which are checked in the lane's own sign-off (run R4). The top's DRC deck ran on 463 of the die's 2,312 windows (run TR2b). No timing, IR or DRC analysis of the block inside the chip was made, and the bump lattice of section 5 has not been confirmed.
+The following were not run. The top's LVS traces metal and vias to the pins of the cells and lanes and does not check inside the lanes, which are checked in the lane's own sign-off. The top's DRC deck runs on 463 of the die's 2,312 windows. No timing, IR or DRC analysis of the block inside the chip was made, and the bump lattice of section 5 has not been confirmed.

@@ -106,6 +106,8 @@ TR13   sfb       same run, global route                  global     -5.9       -
 TR13   sfb       same run, detailed route, route ECO     routed     -1.0       -1.0        +1.2 (FF)  0         10   guard shorts; flat -1.8
 TR13b  sfb       TR13 routed, route ECO of 48464ec       routed     +2.3       0           +1.2 (FF)  0         n/a  margin swaps, clock pass
 TE4    sfb       TR13 database, rounds 1-3, 62c16dc      routed     +3.2 (SS)  0           +0.7 (FF)  0         0    638 changes (1.90%); flat +2.9
+TR13c  sfb       TR13 routed, route ECO of f363ac2       routed     +5.1       0           +1.2 (FF)  0         n/a  flat +2.4, all 4 pass
+TE5    sfb       TR13b database, rounds 1-3, 48464ec     routed     +3.9 (SS)  0           +1.9 (FF)  0         n/a  426 changes (1.27%); flat +3.1
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records

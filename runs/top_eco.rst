@@ -570,3 +570,54 @@ The scan shift simulation (37 chains, 4,082 flops, 1,059 shift cycles, on TE4's 
 ECO lane's) and the target checks (SLVT 9.5% of the top's cells and 3.0% of the block's, channels,
 keep-out, routing layers, supply mesh, 0 of 1,404 ports off their edge) pass. TE4's sign-off run
 was not made: its base (TR13) is replaced by TR13b, and run TE5 repeats the rounds there.
+
+10. Run TE5: the ECO revision by ``make signoff`` on TR13b
+===========================================================
+
+Run TE5 is the top's ECO made by ``make signoff`` at commit 48464ec (Yarrow-SFB Top Closure,
+sections 16 and 17) on TR13b, whose route ECO ends at setup +2.3 ps at 937 ps, with the E2 views:
+
+.. code-block:: text
+
+   0_base     slow  setup WNS   -25.6 TNS     -643.6   hold WNS    33.2 (ps)
+              fast                                      hold WNS     1.2 (ps)
+   eco headroom, sfb 0_base at 909 ps, SS: 75 violating endpoints, 567 of 33,643 instances on their paths (1.69%)
+
+   round 1    [INFO FLW-0131] setup pass 0: 114 endpoints below 3.0 ps, 92 cells to SLVT, WNS -0.2 ps, TNS -0.2 ps
+              92 changes of at most 1,345 (0.27%)
+
+   round 2    [INFO RSZ-0051] Resized 289 instances: 218 up, 0 up match, 0 down, 71 VT
+   (edit)     sizing     slow  setup WNS     6.5 TNS        0.0 (ps), on the base extraction
+              452 nets to route again
+
+   round 2    detailed route 25 min at 8 threads, 0 violations
+   (detail)   round2     slow  setup WNS   -13.8 TNS      -69.3   fast hold WNS 1.9 (ps)
+              412 changes as the goal counts them (1.22%), 328 distinct instances
+
+   round 3    [INFO FLW-0131] setup pass 0: 17 endpoints below 3.0 ps, 17 cells to SLVT, WNS 3.9 ps, TNS 0.0 ps
+   final      slow  setup WNS     3.9 TNS        0.0   hold WNS    33.1 (ps)
+              fast  setup WNS   291.2 TNS        0.0   hold WNS     1.9 (ps)
+              426 changes as the goal counts them (1.27% of 33,643; limit 1,345), 342 distinct
+              instances: 194 resized, 148 swapped, 84 moved; SLVT 9.1%
+
+Round 1 left one endpoint at -0.2 ps, so round 2 ran; its detailed route moved the long strip nets
+into ``u_lane_7`` again (``lane_probe_key[63]`` at -13.8 ps, ``lane_fill_data[169]`` at -12.3
+ps), and round 3 took them back with 17 swaps. The sign-off goal ``eco_changed_cells`` sums the
+kinds of change, which is the rounds' count of 426 (342 distinct instances, 84 of them resized and
+moved).
+
+The own checks of TE5 (``make flat-timing-eco``, ``make scan-shift-top-eco`` and ``make
+check-targets-top-eco`` in the same build folder):
+
+.. code-block:: text
+
+   FLAT TIMING PASS (func SS, ECO revision): setup WNS 3.1 ps, hold WNS 30.3 ps; group means 21.9 ps apart
+   FLAT TIMING PASS (func FF, ECO revision): hold WNS 5.0 ps
+   FLAT TIMING PASS (shift SS, ECO revision), FLAT TIMING PASS (shift FF, ECO revision): hold WNS 5.0 ps
+   SCAN SHIFT PASS (sfb): 37 chains, 4082 flops, 1059 shift cycles
+   TARGETS CHECK PASS (sfb, ECO revision): SLVT 9.1% of the top's cells, 3.0% of the block's
+
+TE5's whole sign-off run (``signoff run signoff/sfb_eco.toml -j 7`` in ``make signoff``) had not
+finished when this was written. It reads the pending list of commit 48464ec, whose sfb_eco rows
+describe TE3, so a check that now passes under such a row fails as a stale row. The ECO revision
+is to be made again on TR13c's base (commit f363ac2).

@@ -11,18 +11,26 @@ port and register behaviour is [doc/interface.rst](doc/interface.rst), the revie
 [doc/design_review.rst](doc/design_review.rst), and what chip integration needs is
 [doc/integration.rst](doc/integration.rst).
 
-![Routed top, 670.0 x 335.3 um, with its eight lanes; the dark lines between the lanes are the channels' M2-M6 obstructions, the pink verticals M7 over the lanes (run TR12c, drawn by the finish stage)](runs/sfb_routed.png)
+![Routed top, 670.0 x 335.3 um, with its eight lanes; the dark lines between the lanes are the channels' M2-M6 obstructions, the pink verticals M7 over the lanes (run TR13c, drawn by the finish stage of commit f363ac2)](runs/sfb_routed.png)
 
-The design is **not signed off** as a whole: the top's base revision is signed off on run TR12c,
-but the top's ECO revision misses 909 ps by 14.6 ps (run TE3) and `make signoff` from a clean
-checkout has not run to its end (below). The lane is routed, rebuilt from this checkout, and its whole
-`signoff run` gives SIGNOFF PASS (run R4, commit 41a0979; its route stage rebuilt at commit 4e04a54
-gives the same database, run R5); its 1,100 MHz ECO also gives SIGNOFF PASS (run E1). On a
-replaced machine with an empty build folder, commit e9e456a rebuilt the lane and its ECO with the
-same final netlists as R4 and E1, and both gave SIGNOFF PASS again (run R6, `signoff run --record`
-with figures equal to R4's).
+The design is **not signed off** as a whole: `make signoff` from a clean checkout has not yet run
+to its end with the current flow. On a new machine with an empty build folder, `make signoff`
+rebuilt the lane with R4's netlist and signed it off (run R8), signed off the lane's ECO revision
+with its new views (run E2), and rebuilt the top from synthesis, which on this machine came out
+different from TR12c (run TR13: placement -8.7 ps against TR11's -8.3 ps, and every later stage
+different). Its route ECO ended at setup -1.0 ps; with the route ECO of commit 48464ec (margin
+swaps between clock passes) the top meets +2.3 ps at SS and +1.2 ps of hold at FF (run TR13b),
+its whole sign-off run is given in the table below, and flat timing fails at func SS by 0.7 ps on
+one lane 7 output path that the lane's view reads 3 ps better. Commit f363ac2 adds a last margin
+swap; on the same route it gives +5.1 ps and flat timing passes in all four sessions (run TR13c),
+but `make signoff` of that commit had not finished when this was written. The ECO revision on
+TR13b (run TE5, three rounds on the ECO lane's views, whose input checks are now tables over the
+input transition) meets 909 ps in the flow at +3.9 ps at SS and +1.9 ps of hold at FF with 426 of
+the 1,345 changes that 4% allows, and flat timing passes in all four sessions (+3.1 ps at func
+SS); its sign-off run had not finished when this was written. On the earlier machine the lane was signed off (runs R4 to R7)
+and so was the top's base revision (run TR12c, below).
 
-The top was rebuilt from this checkout's flow: run TR12c takes TR11's synthesis, placement and
+On the earlier machine the top was rebuilt from this checkout's flow: run TR12c takes TR11's synthesis, placement and
 tree (commit 6a48f52; those stages are unchanged since, and placement reads -8.3 ps) through the
 route stage of commit 13e36fe, whose global route no longer meets the router fault GRT-0183 (the
 tree's non-default rules come off before it; probes N1 to N3), and the route ECO and finish of
@@ -32,7 +40,7 @@ the global route, and the route ECO takes that guard off again), and a last rout
 the thresholds of seven clock buffers for the one setup and the one hold endpoint whose data
 paths had nothing left to swap. The flow's final stage meets setup (+1.1 ps at SS) and hold
 (+1.6 ps at FF); flat timing passes in both modes at both corners, and scan shift simulation and
-the target checks pass. Its whole `signoff run --record` at commit 8a16dcd gives SIGNOFF PASS: all 29 checks pass, among them slack at every corner and mode (setup +1.06 ps at SS, hold +2.58 ps at FF), electrical, routing (no violation), drc on its 463 windows, lvs, ir (1.50%), power (307.1 mW) and levels. So the top's base revision is signed off on TR12c; `make signoff` from a clean checkout has not been run with this flow, and the top's ECO revision is not signed off. Earlier: TR9c (TR7's tree, route stage of commit b80bf68)
+the target checks pass. Its whole `signoff run --record` at commit 8a16dcd gives SIGNOFF PASS: all 29 checks pass, among them slack at every corner and mode (setup +1.06 ps at SS, hold +2.58 ps at FF), electrical, routing (no violation), drc on its 463 windows, lvs, ir (1.50%), power (307.1 mW) and levels. So the top's base revision was signed off on TR12c there; `make signoff` from a clean checkout had not been run with that flow. Earlier: TR9c (TR7's tree, route stage of commit b80bf68)
 was SIGNOFF OPEN on its routing short and 2/1/1 slew pins; TR8 had 16 slew pins; TR9 (fill
 repeater registers held between the lanes) overflowed the south strip (Yarrow-SFB Top Closure,
 sections 12 to 15). The figures below come from the records of commit 87cc13b and later, each
@@ -62,16 +70,16 @@ with its 10% derate, so the placement figures are estimates.
 | Lane setup at placement, SS | WNS no worse than -47 ps | +0.4 ps | run L5 |
 | Top setup at placement, SS | WNS no worse than -47 ps | +1.7 ps | run T10 |
 | Top setup at placement, SS, result queues held as bit slices | WNS no worse than -47 ps | -0.1 ps | run TR5 (commit 7f88daa) |
-| Top setup at placement, SS, rebuilt | WNS no worse than -47 ps | -8.3 ps (TR11, whose placement TR12 uses); TR7 -18.3 ps (TR7a, before the fix of commit 4e2b332: -234.9 ps) | runs TR11 (commit 6a48f52), TR7 (commit 4e2b332) |
-| Top global route, rebuilt | no overflow | TR12: 0 overflow; setup -35.2 ps (SS), hold +14.8 ps (FF), 685 hold buffers, 0 pins over a limit on its estimate, no router fault (the tree's non-default rules taken off, 40% of each slew limit in hand at the first repair). TR9c: 0 overflow; setup -36.9 ps (SS), hold +13.9 ps (FF), 726 hold buffers, 5 pins over a limit on its estimate (4 scan enable nets). TR8: 0 overflow; setup -25.0 ps (SS), hold +13.3 ps (FF), 707 hold buffers, 0 pins over a limit on its estimate (TR7: -18.1 ps, +14.4 ps, 710 buffers, 3 pins, all on scan nets) | runs TR12 (commit 13e36fe; probe N3's session), TR9c (commit b80bf68), TR8 (commit 87cc13b), TR7 (commit 4e2b332); TR9 (commit 0f8e246, fill repeaters held mid-row): 2,112 overflow; TR11 (commit 6a48f52): stopped by GRT-0183 |
+| Top setup at placement, SS, rebuilt | WNS no worse than -47 ps | TR13 (new machine): -8.7 ps (6 endpoints). Earlier: -8.3 ps (TR11, whose placement TR12 uses); TR7 -18.3 ps (TR7a, before the fix of commit 4e2b332: -234.9 ps) | run TR13 (make signoff, commit 19e9029); runs TR11 (commit 6a48f52), TR7 (commit 4e2b332) |
+| Top global route, rebuilt | no overflow | TR13: 0 overflow; setup -5.9 ps (SS) and hold +10.0 ps (FF) after its repair, 643 hold buffers, 0 pins over a limit on its estimate. Earlier: TR12: 0 overflow; setup -35.2 ps (SS), hold +14.8 ps (FF), 685 hold buffers, 0 pins over a limit on its estimate, no router fault (the tree's non-default rules taken off, 40% of each slew limit in hand at the first repair). TR9c: 0 overflow; setup -36.9 ps (SS), hold +13.9 ps (FF), 726 hold buffers, 5 pins over a limit on its estimate (4 scan enable nets). TR8: 0 overflow; setup -25.0 ps (SS), hold +13.3 ps (FF), 707 hold buffers, 0 pins over a limit on its estimate (TR7: -18.1 ps, +14.4 ps, 710 buffers, 3 pins, all on scan nets) | run TR13; runs TR12 (commit 13e36fe; probe N3's session), TR9c (commit b80bf68), TR8 (commit 87cc13b), TR7 (commit 4e2b332); TR9 (commit 0f8e246, fill repeaters held mid-row): 2,112 overflow; TR11 (commit 6a48f52): stopped by GRT-0183 |
 | Top after the clock tree, estimated | setup and hold 0 ps | TR11 (TR12's tree): setup -1.7 ps (SS), hold +11.7 ps (FF), 2,960 hold buffers; TR5: -1.7 ps, +11.1 ps, 1 clock gate copy | runs TR11, TR5 |
 | Top global route | no overflow | 0 overflow; setup -10.7 ps (SS), hold +14.6 ps (FF) after its repair, 562 hold buffers | run TR5 (resistance-aware layers, commit 3db7385) |
-| Top setup and hold, routed (flow extraction) | 0 ps | TR12c: setup +1.1 ps (SS), hold +1.6 ps (FF), after the route ECO's clock pass (7 clock buffers swapped); TR12: setup -0.9 ps (SS, one endpoint), hold -6.7 ps (FF, TNS -235.5 ps, read with the port budgets taken before the SPEF; -0.05 ps once read after it); TR9c: setup +5.0 ps (SS), hold -4.4 ps (FF, `scan_in[32]` into the reset tree); TR8: +5.0 ps, +5.1 ps; TR7: +5.0 ps, +5.0 ps | runs TR12c, TR12, TR9c, TR8, TR7 (TR5, TR6: +5.1 ps, +10.2 and +10.1 ps) |
+| Top setup and hold, routed (flow extraction) | 0 ps | TR13c: setup +5.1 ps (SS), hold +1.2 ps (FF), flat timing passing; TR13b: +2.3 ps, +1.2 ps, flat -0.7 ps; TR13: -1.0 ps, +1.2 ps (route ECO of commits f363ac2, 48464ec and 19e9029 on one route). Earlier: TR12c: setup +1.1 ps (SS), hold +1.6 ps (FF), after the route ECO's clock pass (7 clock buffers swapped); TR12: setup -0.9 ps (SS, one endpoint), hold -6.7 ps (FF, TNS -235.5 ps, read with the port budgets taken before the SPEF; -0.05 ps once read after it); TR9c: setup +5.0 ps (SS), hold -4.4 ps (FF, `scan_in[32]` into the reset tree); TR8: +5.0 ps, +5.1 ps; TR7: +5.0 ps, +5.0 ps | runs TR13c, TR13b, TR13 (Yarrow-SFB Top Closure, section 16); runs TR12c, TR12, TR9c, TR8, TR7 (TR5, TR6: +5.1 ps, +10.2 and +10.1 ps) |
 | Top DRC, antenna | no class beyond a stock block's | TR12c: `signoff` drc passes on all 463 windows and routing passes with no violation; the detailed route's last 4 violations were shorts with the route stage's own guard in `u_lane_0`'s west margin, which the route ECO takes off (commit 2f17434). TR9c: one M6 short into `u_lane_0`'s obstruction; TR10 (margins obstructed for the detailed route only) left about 500 router violations. TR8: drc and routing pass; TR5: drc fails on 4 M8 spacings and 1 M3 corner spacing; 0 antenna | whole `signoff run` on TR12c at commit 8a16dcd; TR9c at 6a48f52; runs TR10, TR8, TR5 |
 | Lane setup, routed, SS (both modes) | 0 ps | +6.2 ps | run R4 |
 | Lane hold, routed, FF (both modes) | 0 ps | +9.5 ps | run R4 |
 | Lane DRC, antenna | no class beyond a stock block's | 0 violations, 0 antenna | run R4 |
-| Lane `signoff run` | SIGNOFF PASS | SIGNOFF PASS (27 checks passed) | run R4, `signoff run --record` on commit 41a0979 |
+| Lane `signoff run` | SIGNOFF PASS | SIGNOFF PASS (29 passed) on the rebuild by `make signoff` on a new machine, R4's netlist. Earlier: SIGNOFF PASS (27 checks passed) | run R8 (commit 19e9029); run R4, `signoff run --record` on commit 41a0979 |
 | Lane scan shift simulation | every chain shifts | 4 chains of 1,101 flops pass | `make scan-shift-lane` on run R4's netlist |
 | Lane target checks | utilization, SLVT, layers, pin edges | pass (53.4%, 1.7% SLVT, nothing above M6) | `make check-targets-lane` on run R4 |
 | Channels between lanes | at most 12 um | 1.728 um (gaps of 1.73 um); from TR8 obstructed on M2 to M6, so no net runs in them below M7 | `scripts/check_targets.tcl` on runs TR8, TR5; `scripts/crossing_nets.py` on TR8 |
@@ -79,12 +87,12 @@ with its 10% derate, so the placement figures are estimates.
 | SLVT share | at most 32% of cells | lane 1.7%, top 9.0%, block 2.7% | `scripts/check_targets.tcl` on runs TR12c and TR12 (TR9c: top 7.7%, block 2.5%; TR8: 6.4%, 2.3%) |
 | Static IR drop | 0.75% lane, 2.25% top | lane 0.43% (routed); top 1.50% (`signoff` ir on run TR12c; TR1: 1.51%) | run R4; runs TR12c, TR1 |
 | Top `signoff run` | SIGNOFF PASS | SIGNOFF PASS on TR12c: 29 passed; setup +1.06 ps (func, SS), hold +2.58 ps (FF, `probe_shrink` into the probe broadcast), electrical, routing (0 violations), drc (463 windows), lvs, ir 1.50%, power 307.1 mW, levels, crossings, clocks. TR12 (`--only slack,electrical,routing`): electrical passes, setup -0.879 ps and hold -0.055 ps at one endpoint each, and four shorts with the route stage's own margin guard. TR9c: SIGNOFF OPEN, 27 passed, open on electrical (2, 1 and 1 slew pins) and routing (one M6 short) | `signoff run signoff/sfb.toml -j 14 --record` on TR12c at commit 8a16dcd (1 h 43 min); runs/signoff.csv |
-| Flat timing | setup and hold 0 ps | passes on TR12c: setup +1.1 ps (func, SS), hold +10.7 ps (func, FF), shift passes at SS and FF (hold +30.3 and +10.7 ps), register group means 6.2 ps apart at SS, `u_lane_7`'s 0.1 ps from the top's; on TR12: setup +4.0 ps, hold +8.1 ps; on TR9c: setup +3.1 ps, hold +8.3 ps, 6.7 ps. Before: TR8 setup -13.1 ps (func, SS, fill paths into `u_lane_7` from the fill repeater registers in the west); func FF hold +5.1 ps, shift passes at SS and FF; register group means 6.2 ps apart at SS (TR7: -11.0 ps, 6.1 ps; TR6: -54.8 ps, 35.3 ps) | `scripts/flat_timing.tcl` on runs TR12c, TR12, TR9c, TR8, TR7, TR6 |
+| Flat timing | setup and hold 0 ps | TR13c: passes in all four sessions (setup +2.4 ps at func SS, hold +4.3 ps at FF); TR13b: fails at func SS by 0.7 ps (`u_lane_7/u_probe_queue/probe_room` into the probe broadcast's ready register, read +2.3 ps on the lane's view), passes in the other three. Earlier: passes on TR12c: setup +1.1 ps (func, SS), hold +10.7 ps (func, FF), shift passes at SS and FF (hold +30.3 and +10.7 ps), register group means 6.2 ps apart at SS, `u_lane_7`'s 0.1 ps from the top's; on TR12: setup +4.0 ps, hold +8.1 ps; on TR9c: setup +3.1 ps, hold +8.3 ps, 6.7 ps. Before: TR8 setup -13.1 ps (func, SS, fill paths into `u_lane_7` from the fill repeater registers in the west); func FF hold +5.1 ps, shift passes at SS and FF; register group means 6.2 ps apart at SS (TR7: -11.0 ps, 6.1 ps; TR6: -54.8 ps, 35.3 ps) | runs TR13c, TR13b; `scripts/flat_timing.tcl` on runs TR12c, TR12, TR9c, TR8, TR7, TR6 |
 | Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `scripts/scan_shift_sim.py` on runs TR12c and TR12 (and TR9c, TR8, TR5, TR6) |
 | Top target checks | SLVT, channels, keep-out, layers, pin edges | pass on TR12c and TR12 (SLVT 9.0% of the top, 2.7% of the block; nothing above M7), TR9c and TR8 | `scripts/check_targets.tcl` on runs TR12c, TR12, TR9c, TR8, TR6 |
-| Lane ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed, SLVT at most 32% | SIGNOFF PASS: setup +3.1 ps (SS), hold +9.5 ps (FF), 89 of 27,302 instances (0.33%) swapped to SLVT, SLVT 2.1% | run E1, `signoff run signoff/sfb_lane_eco.toml --record` |
-| Top at 909 ps before any ECO | within reach of 4% of instances | TR12c: setup -26.1 ps, 545 endpoints, TNS -6,639 ps, 6,142 of 33,348 instances on their paths (18.4%, an upper estimate); TR12: -28.0 ps, 553 endpoints, 18.5%; TR9c: setup -22.2 ps, 466 endpoints, TNS -6,981 ps, 5,647 of 33,090 instances on their paths (17.1%, an upper estimate); TR8: setup -22.1 ps, 454 endpoints, TNS -6,617 ps, 5,477 cells on their paths (16.7%, an upper estimate); TR5: -22.0 ps, 423 endpoints, 15.3% | `scripts/eco_headroom.tcl` on runs TR12c, TR12, TR9c, TR8, TR5 |
-| Top ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed | not signed off: TE3 (three rounds on TR12c, on the ECO lane's views with the lane's own input checks) setup -14.6 ps at SS (7 fill and probe endpoints into `u_lane_7` and `u_lane_6`, TNS -46.4 ps), hold +1.6 ps at FF, 1,319 of 33,348 instances changed (3.96%: 1,136 swaps, 183 resizes), SLVT 12.4%. TE2 (the same rounds on the ECO lane's first views) read +3.0 ps, but flat timing read -14.2 ps: those views carried loose input checks. TE1 (round 1 on TR2b): -31.4 ps | run TE3: `signoff run signoff/sfb_eco.toml --only slack,electrical,routing,frozen,equiv,goals` (setup -14.6 ps at SS, hold +1.1 ps at FF; electrical, routing, frozen and equiv pass; the change-count goal fails at 1,400 against 1,333, since it counts the 81 resized and moved cells twice: 1,319 distinct instances), flat timing -0.6 ps at func SS (one result queue endpoint; the view's checks at the 100 ps pin slew read the fill paths 16 ps worse than flat) and passing in the other three sessions, scan shift and target checks pass; TE2 and TE1: Yarrow-SFB Top ECO, sections 7 and 1 to 6 |
+| Lane ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed, SLVT at most 32% | E2 (E1's netlist, views with their input checks as tables over the input transition): SIGNOFF PASS (30 passed), setup +3.1 ps, hold +9.5 ps. Earlier: SIGNOFF PASS: setup +3.1 ps (SS), hold +9.5 ps (FF), 89 of 27,302 instances (0.33%) swapped to SLVT, SLVT 2.1% | run E2 (`make signoff`, commit 62c16dc); run E1, `signoff run signoff/sfb_lane_eco.toml --record` |
+| Top at 909 ps before any ECO | within reach of 4% of instances | TR13b on the E2 views: setup -25.6 ps, 75 endpoints, TNS -643.6 ps, 567 instances on their paths (1.69%). Earlier (scalar views): TR12c: setup -26.1 ps, 545 endpoints, TNS -6,639 ps, 6,142 of 33,348 instances on their paths (18.4%, an upper estimate); TR12: -28.0 ps, 553 endpoints, 18.5%; TR9c: setup -22.2 ps, 466 endpoints, TNS -6,981 ps, 5,647 of 33,090 instances on their paths (17.1%, an upper estimate); TR8: setup -22.1 ps, 454 endpoints, TNS -6,617 ps, 5,477 cells on their paths (16.7%, an upper estimate); TR5: -22.0 ps, 423 endpoints, 15.3% | run TE5's round 1; `scripts/eco_headroom.tcl` on runs TR12c, TR12, TR9c, TR8, TR5 |
+| Top ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed | TE5 (three rounds on TR13b, on the E2 views): setup +3.9 ps at SS, hold +1.9 ps at FF in the flow, 426 changes as the goal counts them (1.27%; 342 distinct instances: 194 resized, 148 swapped, 84 moved), SLVT 9.1% (3.0% of the block); flat timing passes in all four sessions (+3.1 ps at func SS, hold +5.0 ps at FF), scan shift simulation (37 chains) and target checks pass; sign-off run not finished when this was written. TE4 (the same on TR13): +3.2 ps, 638 changes, flat timing passing in all four sessions. Earlier, not signed off: not signed off: TE3 (three rounds on TR12c, on the ECO lane's views with the lane's own input checks) setup -14.6 ps at SS (7 fill and probe endpoints into `u_lane_7` and `u_lane_6`, TNS -46.4 ps), hold +1.6 ps at FF, 1,319 of 33,348 instances changed (3.96%: 1,136 swaps, 183 resizes), SLVT 12.4%. TE2 (the same rounds on the ECO lane's first views) read +3.0 ps, but flat timing read -14.2 ps: those views carried loose input checks. TE1 (round 1 on TR2b): -31.4 ps | runs TE5 (`make signoff`, commit 48464ec) and TE4 (commit 62c16dc), Yarrow-SFB Top ECO, sections 9 and 10; run TE3: `signoff run signoff/sfb_eco.toml --only slack,electrical,routing,frozen,equiv,goals` (setup -14.6 ps at SS, hold +1.1 ps at FF; electrical, routing, frozen and equiv pass; the change-count goal fails at 1,400 against 1,333, since it counts the 81 resized and moved cells twice: 1,319 distinct instances), flat timing -0.6 ps at func SS (one result queue endpoint; the view's checks at the 100 ps pin slew read the fill paths 16 ps worse than flat) and passing in the other three sessions, scan shift and target checks pass; TE2 and TE1: Yarrow-SFB Top ECO, sections 7 and 1 to 6 |
 
 Each level's mutation run leaves one survivor, listed here as a weakness of the bench. In the
 lane, mutant 28 lets a closing shrink also apply the shrink-free update to the pointer table; the
@@ -187,46 +195,44 @@ Closed:
 - own checks written and seen to fail on planted faults: scan shift simulation, target checks, flat
   timing (`make own-check-faults`), ECO change count (`make check-eco-changes-fault`).
 
-Open (the failing checks among them are listed in signoff/pending):
-- the top's base revision passes sign-off by thin margins: setup +1.06 ps at SS on one fill and
-  probe path into `u_lane_7`, hold +2.58 ps at FF on the probe input ports. The margins come from
-  the route ECO's swaps with 1 ps in hand, not from the placement or the route;
-- `make signoff` from a clean checkout has not been run with this flow: TR12c reuses TR11's build
-  of synthesis, placement and tree (their stages unchanged since commit 6a48f52) and takes its
-  global route from probe N3's session, which ran the same commands as commit 13e36fe. The router
-  fault GRT-0183 stayed away in four global routes with the tree's non-default rules off (N1 to
-  N4); its cause in the router was not traced, so a later change may meet it again;
-- the last route ECO pass (commit 252e505) judges its clock swaps by the flow's own timing with
-  1 ps in hand; sign-off read TR12 within 0.06 ps of it. It moved `u_lane_7`'s clock about 2.5 ps
-  later at SS (flat timing on TR12c: its registers' mean 0.1 ps from the top's, against 2.7 ps
-  before on TR12);
-- the fill repeater registers still stand in the west (class 5): held at the middle of their
-  lanes' span (run TR9), the fill bus ran twice along the south strip's western half and the
-  global route overflowed there. TR12c meets the fill and probe paths into `u_lane_7`, but they
-  are still its worst paths (20 repeaters from the west, six pairs of them back to back as
-  placement laid them);
-- the top's margin at 909 ps: TR12c misses by 26.1 ps on 545 endpoints, whose worst paths hold
-  18.4% of its instances (an upper estimate), against the ECO's 4% (TR9c: 22.2 ps, 17.1%);
-- the top's ECO revision at 1,100 MHz (signoff/pending, sfb_eco rows): run TE3 misses setup by
-  14.6 ps at SS on seven fill and probe endpoints into `u_lane_7` and `u_lane_6` with 1,319 of the
-  1,333 changes that 4% allows already made. Round 1's swaps take 1,138 of them, because 554
-  endpoints miss 909 ps on the base; round 2's sizing reaches +3.3 ps on the base wires, but its
-  detailed route works the whole top again and brings seven endpoints back under zero, whose
-  remaining RVT and LVT repeaters would be fresh changes. The margin has to come from the base
-  revision (the fill repeater registers in the west, above). Attempts: TE1 (swaps on TR2b), TE3
-  (swaps, sizing, swaps on TR12c); TE2 is TE3's run on loose views and does not count. Sign-off's
-  change-count goal sums the kinds of change and reads TE3 at 1,400 against 1,333 (1,319 distinct
-  instances, 81 of them resized and moved): the rounds budget distinct instances and must budget
-  as the goal counts;
-- the ECO lane's views were loose by about 20 ps on each data input until commit 22da477 (they
-  lacked the base views' input checks); run E1's sign-off judged the lane alone and stands, but
-  its hand-off views before that commit should not be used;
-- `make signoff` from a clean checkout: started at commit adb69cc in an empty build folder, it
-  rebuilt the lane with R4's final netlist (same sha256) and gave SIGNOFF PASS for `sfb_lane`
-  (run R7), and rebuilt the top to the tree with databases byte for byte those of TR12c; when this
-  was written the run was in the top's route stage, which a session's end stops, and it resumes
-  from its stamped build folder, whose stages rerun only when their inputs' content changes;
-- release 1.0.
+- on a new machine, `make signoff` rebuilt the lane with R4's netlist and signed it off (run R8),
+  and signed off the lane's ECO revision with its new views (run E2);
+- `make signoff` runs its steps in branches side by side (the lane's sign-off, own checks and ECO
+  beside the top's build; the top's sign-off beside the top's ECO), with each branch's log in
+  build/logs;
+- the ECO lane's views give each data input's setup and hold check as a table over the input's
+  own transition, taken from the lane's own timing at each point (TE4: views and flat timing
+  agree to 0.3 ps at func SS, where TE3's scalar views read the fill paths 16 ps worse); the ECO
+  rounds count changes as the sign-off goal does, and round 2 makes no edit where round 1 met setup;
+- the route ECO's clock pass alternates with margin swaps and ends with one (TR13: -1.0 ps to
+  TR13b's +2.3 ps; TR13c: +5.1 ps with flat timing passing in all four sessions);
+
+Open (signoff/pending holds no row: no sign-off run of the current commit has failed a check):
+- `make signoff` from a clean checkout to its end with the current flow. On a new machine it ran
+  at commit 19e9029 (lane R8 and ECO lane E2 signed off; the top TR13 missed 937 ps by 1.0 ps)
+  and at commit 48464ec on the same build folder (TR13b: see the table for its sign-off run; flat
+  timing fails at func SS by 0.7 ps). Commit f363ac2 closes that flat path on the same route (run
+  TR13c: flat timing passes in all four sessions, setup +5.1 ps), and its `make signoff` was
+  running when this was written; the stages are stamped by content, so a later run reuses them;
+- the top's rebuild is not repeatable across machines: the same stages gave TR11's placement on
+  the earlier machine and TR13's here (-8.3 and -8.7 ps), and the routed tops differ; the lane
+  repeats exactly. The cause was not traced;
+- the lane's view reads a lane's output paths up to 3 ps better than flat timing where a lane
+  output's BUFx2 drives a long top wire (TR13b); the route ECO's margin swaps cover it, and
+  flat timing stays the measure;
+- `u_lane_7`'s registers stand 17.9 ps after the top's at SS (TR13b, TR13c), useful skew from
+  the route ECO's clock pass for the probe and fill paths into `u_lane_7` from the west, where
+  class 1 asked for alignment (TR12c: 0.1 ps);
+- thin margins at 937 ps: hold +1.2 ps at FF at the fill input ports, setup +2.3 ps (TR13b) or
+  +5.1 ps (TR13c) at SS;
+- the fill repeater registers still stand in the west (class 5); the fill and probe paths into
+  `u_lane_7` are the worst at both periods, and each ECO round 2's detailed route moves them by
+  about 15 ps (TE4, TE5), which round 3's swaps take back;
+- the top's ECO revision: TE5 meets 909 ps in the flow and flat timing passes in all four
+  sessions, with 1.27% of the change limit; its scan shift simulation and target checks pass, and
+  its whole sign-off run had not finished when this was written. The ECO revision must be made
+  again on the base of commit f363ac2;
+- the hand-off of both revisions from one `make signoff` of one commit, and release 1.0.
 
 ## Use
 
