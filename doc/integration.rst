@@ -208,11 +208,11 @@ Lane                       SIGNOFF PASS (run R4; rebuilt on a new machine by ``m
                            with the same netlist, run R8), scan shift simulation and target      the table views), 89 cells swapped to
                            checks passing                                                        SLVT (0.33%)
 Top                        Rebuilt on a new machine by ``make signoff``: run TR13b (commit       Run TE5 on TR13b: setup +3.9 ps at SS,
-                           48464ec) meets setup +2.3 ps at SS and hold +1.2 ps at FF in the      hold +1.9 ps at FF on the views, 426 of
-                           flow; see the README for its sign-off run. Run TR13c (commit          1,345 changes (1.27%); see the README
-                           f363ac2, one more swap on the same route) meets setup +5.1 ps         for its sign-off run
-Flat timing                TR13b fails at func SS by 0.7 ps (a lane 7 output into the probe      TE5 passes at func SS (+3.1 ps); see
-                           broadcast); TR13c passes in all four sessions                         the README for the other sessions
+                           48464ec): SIGNOFF PASS, setup +2.3 ps at SS and hold +0.44 ps at FF.  hold +1.9 ps at FF on the views, 426 of
+                           Run TR13c (commit f363ac2, one more swap on the same route) meets     1,345 changes (1.27%); sign-off run not
+                           setup +5.1 ps in the flow                                             finished
+Flat timing                TR13b fails at func SS by 0.7 ps (a lane 7 output into the probe      TE5 passes in all four sessions (+3.1
+                           broadcast); TR13c passes in all four sessions                         ps at func SS)
 Hand-off                   ``make handoff`` gathers the build folder's lane and top and names    ``make handoff-eco`` likewise, from
                            their runs by netlist (runs/handoff_runs.txt)                         build/sfb_lane_eco and build/sfb_eco
 =========================  ====================================================================  ======================================

@@ -104,7 +104,7 @@ TR13   sfb       19e9029, make signoff, new machine      placement  -8.7       -
 TR13   sfb       same run, tree stage                    tree       -80.9      -102.2      +11.8(FF)  n/a       n/a  3,152 hold buffers
 TR13   sfb       same run, global route                  global     -5.9       -26.4       +10.0(FF)  0         n/a  0 pins over a limit
 TR13   sfb       same run, detailed route, route ECO     routed     -1.0       -1.0        +1.2 (FF)  0         10   guard shorts; flat -1.8
-TR13b  sfb       TR13 routed, route ECO of 48464ec       routed     +2.3       0           +1.2 (FF)  0         n/a  margin swaps, clock pass
+TR13b  sfb       TR13 routed, route ECO of 48464ec       routed     +2.3       0           +1.2 (FF)  0         0    SIGNOFF PASS; flat -0.7
 TE4    sfb       TR13 database, rounds 1-3, 62c16dc      routed     +3.2 (SS)  0           +0.7 (FF)  0         0    638 changes (1.90%); flat +2.9
 TR13c  sfb       TR13 routed, route ECO of f363ac2       routed     +5.1       0           +1.2 (FF)  0         n/a  flat +2.4, all 4 pass
 TE5    sfb       TR13b database, rounds 1-3, 48464ec     routed     +3.9 (SS)  0           +1.9 (FF)  0         n/a  426 changes (1.27%); flat +3.1

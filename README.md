@@ -20,8 +20,9 @@ with its new views (run E2), and rebuilt the top from synthesis, which on this m
 different from TR12c (run TR13: placement -8.7 ps against TR11's -8.3 ps, and every later stage
 different). Its route ECO ended at setup -1.0 ps; with the route ECO of commit 48464ec (margin
 swaps between clock passes) the top meets +2.3 ps at SS and +1.2 ps of hold at FF (run TR13b),
-its whole sign-off run is given in the table below, and flat timing fails at func SS by 0.7 ps on
-one lane 7 output path that the lane's view reads 3 ps better. Commit f363ac2 adds a last margin
+its whole sign-off run gives SIGNOFF PASS (30 checks; hold +0.44 ps at FF), and flat timing fails
+at func SS by 0.7 ps on one lane 7 output path that the lane's view reads 3 ps better, so that
+`make signoff` fails on its flat timing step. Commit f363ac2 adds a last margin
 swap; on the same route it gives +5.1 ps and flat timing passes in all four sessions (run TR13c),
 but `make signoff` of that commit had not finished when this was written. The ECO revision on
 TR13b (run TE5, three rounds on the ECO lane's views, whose input checks are now tables over the
@@ -86,7 +87,7 @@ with its 10% derate, so the placement figures are estimates.
 | Keep-out 25 x 25 um | no cells, no M1 to M5 | 0 cells, 0 nets with M1 to M5 inside | `scripts/check_targets.tcl` on runs TR8, TR5 |
 | SLVT share | at most 32% of cells | lane 1.7%, top 9.0%, block 2.7% | `scripts/check_targets.tcl` on runs TR12c and TR12 (TR9c: top 7.7%, block 2.5%; TR8: 6.4%, 2.3%) |
 | Static IR drop | 0.75% lane, 2.25% top | lane 0.43% (routed); top 1.50% (`signoff` ir on run TR12c; TR1: 1.51%) | run R4; runs TR12c, TR1 |
-| Top `signoff run` | SIGNOFF PASS | SIGNOFF PASS on TR12c: 29 passed; setup +1.06 ps (func, SS), hold +2.58 ps (FF, `probe_shrink` into the probe broadcast), electrical, routing (0 violations), drc (463 windows), lvs, ir 1.50%, power 307.1 mW, levels, crossings, clocks. TR12 (`--only slack,electrical,routing`): electrical passes, setup -0.879 ps and hold -0.055 ps at one endpoint each, and four shorts with the route stage's own margin guard. TR9c: SIGNOFF OPEN, 27 passed, open on electrical (2, 1 and 1 slew pins) and routing (one M6 short) | `signoff run signoff/sfb.toml -j 14 --record` on TR12c at commit 8a16dcd (1 h 43 min); runs/signoff.csv |
+| Top `signoff run` | SIGNOFF PASS | TR13b (new machine): SIGNOFF PASS, 30 passed: setup +2.34 ps (func, SS), hold +0.44 ps (FF), electrical, routing (0 violations), drc (0 on 463 windows), lvs, ir 1.50%, power 308.1 mW, levels, goals; its flat timing fails by 0.7 ps (above). Earlier: SIGNOFF PASS on TR12c: 29 passed; setup +1.06 ps (func, SS), hold +2.58 ps (FF, `probe_shrink` into the probe broadcast), electrical, routing (0 violations), drc (463 windows), lvs, ir 1.50%, power 307.1 mW, levels, crossings, clocks. TR12 (`--only slack,electrical,routing`): electrical passes, setup -0.879 ps and hold -0.055 ps at one endpoint each, and four shorts with the route stage's own margin guard. TR9c: SIGNOFF OPEN, 27 passed, open on electrical (2, 1 and 1 slew pins) and routing (one M6 short) | `signoff run signoff/sfb.toml -j 7` in `make signoff` at commit 48464ec (1 h 2 min); `signoff run signoff/sfb.toml -j 14 --record` on TR12c at commit 8a16dcd (1 h 43 min); runs/signoff.csv |
 | Flat timing | setup and hold 0 ps | TR13c: passes in all four sessions (setup +2.4 ps at func SS, hold +4.3 ps at FF); TR13b: fails at func SS by 0.7 ps (`u_lane_7/u_probe_queue/probe_room` into the probe broadcast's ready register, read +2.3 ps on the lane's view), passes in the other three. Earlier: passes on TR12c: setup +1.1 ps (func, SS), hold +10.7 ps (func, FF), shift passes at SS and FF (hold +30.3 and +10.7 ps), register group means 6.2 ps apart at SS, `u_lane_7`'s 0.1 ps from the top's; on TR12: setup +4.0 ps, hold +8.1 ps; on TR9c: setup +3.1 ps, hold +8.3 ps, 6.7 ps. Before: TR8 setup -13.1 ps (func, SS, fill paths into `u_lane_7` from the fill repeater registers in the west); func FF hold +5.1 ps, shift passes at SS and FF; register group means 6.2 ps apart at SS (TR7: -11.0 ps, 6.1 ps; TR6: -54.8 ps, 35.3 ps) | runs TR13c, TR13b; `scripts/flat_timing.tcl` on runs TR12c, TR12, TR9c, TR8, TR7, TR6 |
 | Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `scripts/scan_shift_sim.py` on runs TR12c and TR12 (and TR9c, TR8, TR5, TR6) |
 | Top target checks | SLVT, channels, keep-out, layers, pin edges | pass on TR12c and TR12 (SLVT 9.0% of the top, 2.7% of the block; nothing above M7), TR9c and TR8 | `scripts/check_targets.tcl` on runs TR12c, TR12, TR9c, TR8, TR6 |
@@ -210,7 +211,7 @@ Closed:
 Open (signoff/pending holds no row: no sign-off run of the current commit has failed a check):
 - `make signoff` from a clean checkout to its end with the current flow. On a new machine it ran
   at commit 19e9029 (lane R8 and ECO lane E2 signed off; the top TR13 missed 937 ps by 1.0 ps)
-  and at commit 48464ec on the same build folder (TR13b: see the table for its sign-off run; flat
+  and at commit 48464ec on the same build folder (TR13b: SIGNOFF PASS for `sfb`, but flat
   timing fails at func SS by 0.7 ps). Commit f363ac2 closes that flat path on the same route (run
   TR13c: flat timing passes in all four sessions, setup +5.1 ps), and its `make signoff` was
   running when this was written; the stages are stamped by content, so a later run reuses them;
@@ -223,8 +224,8 @@ Open (signoff/pending holds no row: no sign-off run of the current commit has fa
 - `u_lane_7`'s registers stand 17.9 ps after the top's at SS (TR13b, TR13c), useful skew from
   the route ECO's clock pass for the probe and fill paths into `u_lane_7` from the west, where
   class 1 asked for alignment (TR12c: 0.1 ps);
-- thin margins at 937 ps: hold +1.2 ps at FF at the fill input ports, setup +2.3 ps (TR13b) or
-  +5.1 ps (TR13c) at SS;
+- thin margins at 937 ps: hold +0.44 ps at FF in sign-off (+1.2 ps in the flow, at the fill
+  input ports), setup +2.3 ps (TR13b) or +5.1 ps (TR13c) at SS;
 - the fill repeater registers still stand in the west (class 5); the fill and probe paths into
   `u_lane_7` are the worst at both periods, and each ECO round 2's detailed route moves them by
   about 15 ps (TE4, TE5), which round 3's swaps take back;
