@@ -30,8 +30,13 @@ function: reset-x
 	$(SIGNOFF) run signoff/sfb_lane.toml --only lock,design,bench --out build/signoff/sfb_lane.function
 	$(SIGNOFF) run signoff/sfb.toml --only lock,design,bench,coverage,mutants --out build/signoff/sfb.function
 
-# Four-state simulation: no control output is unknown after reset
+# Four-state simulation: no control output is unknown after reset. The planted
+# fault must fail it first.
 reset-x:
+	@mkdir -p build/logs
+	@if RESET_X_FAULT=result_valid bash scripts/reset_x_sim.sh > build/logs/reset_x_fault.log 2>&1; then \
+	     echo "reset-x: fault result_valid was not caught"; exit 1; fi; \
+	 grep "^XCHECK FAIL" build/logs/reset_x_fault.log
 	bash scripts/reset_x_sim.sh
 
 bench:

@@ -34,8 +34,21 @@ set_timing_derate -late  -net_delay  1.05
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan enable is 0 in functional mode and 1 in shift mode
-set_case_analysis $scan_enable [get_ports scan_en]
+# Scan enable is 0 in functional mode. In shift mode the 1 is set on the scan
+# flops' SE pins instead of the port, because a clock gate whose SE is held at
+# 1 passes no rising edge in OpenSTA and would leave every gated register
+# untimed. The gates' SE pins stay free, so they pass the clock. A netlist
+# before scan insertion has no scan flop, and there the port is held.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *]
+if {$scan_enable && [llength $scan_flops] > 0} {
+    set scan_selects {}
+    foreach flop $scan_flops {
+        lappend scan_selects [get_pins [get_full_name $flop]/SE]
+    }
+    set_case_analysis 1 $scan_selects
+} else {
+    set_case_analysis $scan_enable [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Port drivers and loads

@@ -123,7 +123,7 @@ signoff-lane: $(LANE_FINAL) $(LANE_HANDOFF)
 signoff-top: $(TOP_FINAL)
 	$(call signoff_run,sfb,7)
 
-own-checks: scan-shift-lane check-targets-lane scan-shift-top check-targets-top flat-timing
+own-checks: reset-x scan-shift-lane check-targets-lane scan-shift-top check-targets-top flat-timing
 
 # Every level from its sources to GDS, lane first, then both sign-off runs and
 # the own checks, then the ECO revision. A check runs even when an earlier one
@@ -138,7 +138,7 @@ own-checks: scan-shift-lane check-targets-lane scan-shift-top check-targets-top 
 # its sign-off (7 cores) runs beside the top's ECO (3 threads, 8 in its
 # detailed route), whose own sign-off and checks follow it. The lane's branch
 # ends before the top's ECO starts, which reads the ECO lane's views.
-LANE_STEPS    := signoff-lane scan-shift-lane check-targets-lane
+LANE_STEPS    := reset-x signoff-lane scan-shift-lane check-targets-lane
 TOP_STEPS     := signoff-top scan-shift-top check-targets-top flat-timing
 LANE_ECO_STEPS := lane-eco signoff-lane-eco check-eco-changes scan-shift-lane-eco check-targets-lane-eco
 TOP_ECO_STEPS := top-eco signoff-top-eco scan-shift-top-eco check-targets-top-eco flat-timing-eco

@@ -145,18 +145,10 @@ if {$revision eq "eco" && $mode eq "func" && [catch {read_sdc eco/sfb_eco.sdc} m
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# An ICG whose SE is held at 1 passes no rising edge in OpenSTA, which would
-# leave every gated register untimed in shift mode. The case analysis moves
-# from the scan_en port to the scan flops' SE pins, so the gates pass the
-# clock and the flops still shift. scan_en then starts no timed path, since
-# it holds its value for the whole shift.
+# The shift constraints hold the scan flops' SE pins, not the port, so scan_en
+# still reaches the clock gates here. It holds its value for the whole shift,
+# so it starts no timed path.
 if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set scan_enables {}
-    foreach flop [get_cells -hierarchical -filter "ref_name =~ SDFH*" *] {
-        lappend scan_enables [get_pins [get_full_name $flop]/SE]
-    }
-    set_case_analysis 1 $scan_enables
     set_false_path -from [get_ports scan_en]
 }
 

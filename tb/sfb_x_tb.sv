@@ -194,9 +194,10 @@ module sfb_x_tb;
         s_axi_arvalid   = 1'b0;
         s_axi_rready    = 1'b1;
 
-        // Reset at the minimum lengths, then settle
-        wait_cycles(8);
+        // Resets at their minimum lengths, 4 clk and 4 axi_clk cycles, then settle
+        wait_cycles(4);
         rst_n     = 1'b1;
+        wait_cycles(4);
         axi_rst_n = 1'b1;
         wait_cycles(20);
 

@@ -90,6 +90,7 @@ module sfb_lane_fill (
     logic  count_bad;
     logic  count_short;
     logic  same_open;
+    logic  slot_live;
     logic  first_ok;
     logic  append_ok;
     logic  drain_discard;
@@ -99,10 +100,13 @@ module sfb_lane_fill (
     assign count_short   = !input_count[3] && !input_last;
     assign same_open     = open_valid && (input_fiber == open_slot);
 
-    assign first_ok      = input_first && !live[input_fiber] && !count_bad;
+    // A first beat retires the open fiber of its own slot when that fiber drains
+    assign slot_live     = live[input_fiber] && !(same_open && draining[open_slot]);
+
+    assign first_ok      = input_first && !slot_live && !count_bad;
     assign append_ok     = !input_first && same_open && !count_bad && !draining[open_slot];
     assign drain_discard = !input_first && same_open && !count_bad && draining[open_slot];
-    assign rule_break    = input_first ? (live[input_fiber] || count_bad) : (!same_open || count_bad);
+    assign rule_break    = input_first ? (slot_live || count_bad) : (!same_open || count_bad);
 
     // Table events
     assign open_new         = input_valid && first_ok;

@@ -84,6 +84,7 @@ module sfb_lane_search (
     logic                pass_open;
     logic [3:0]          pass_fiber;
     logic [15:0]         pass_select;
+    logic                pass_live;
     logic [15:0]         bound;
 
     // Beat under compare
@@ -181,6 +182,8 @@ module sfb_lane_search (
     logic [8:0]          input_start;
     logic [8:0]          head_start;
     logic                head_live;
+    logic                head_draining;
+    logic                head_searchable;
     logic [9:0]          head_words;
     logic                head_alloc;
     logic [1:0][7:0]     start_addr;
@@ -192,6 +195,7 @@ module sfb_lane_search (
     assign input_start   = start_word[input_fiber];
     assign head_start    = queued ? first_start : input_start;
     assign head_live     = queued ? live[first_fiber] : live[input_fiber];
+    assign head_draining = queued ? draining[first_fiber] : draining[input_fiber];
     assign head_words    = queued ? (length[first_fiber] - freed[first_fiber])
                                   : (length[input_fiber] - freed[input_fiber]);
     assign head_alloc    = alloc && (alloc_slot == head_fiber);
@@ -227,6 +231,9 @@ module sfb_lane_search (
 
     // The pass fiber is also held one-hot, so each lookup is an AND-OR of
     // sixteen terms and the fiber number does not drive every table select.
+    // A pass whose start found no searchable fiber in its slot built no window,
+    // so it treats the slot as empty until it ends, even if a fiber opens there
+    // meanwhile. A closing shrink on the same slot ends that fiber at the start.
     always_comb begin
         fiber_live       = 1'b0;
         fiber_damaged    = 1'b0;
@@ -236,7 +243,7 @@ module sfb_lane_search (
         fiber_length     = 10'd0;
         fiber_freed      = 10'd0;
         for (int i = 0; i < 16; i++) begin
-            fiber_live       = fiber_live | (pass_select[i] & live[i]);
+            fiber_live       = fiber_live | (pass_select[i] & live[i] & pass_live);
             fiber_damaged    = fiber_damaged | (pass_select[i] & damaged[i]);
             fiber_draining   = fiber_draining | (pass_select[i] & draining[i]);
             fiber_complete   = fiber_complete | (pass_select[i] & complete[i]);
@@ -245,6 +252,9 @@ module sfb_lane_search (
             fiber_freed      = fiber_freed | ({10{pass_select[i]}} & freed[i]);
         end
     end
+
+    assign head_searchable = head_live && !head_draining
+                          && !(beat_valid && end_allowed && (head_fiber == pass_fiber));
 
     assign fiber_oldest = |(oldest_select & pass_select);
     assign pass_alloc   = alloc && pass_select[alloc_slot];
@@ -314,6 +324,7 @@ module sfb_lane_search (
 
     // Outcomes of the two rd_out compares
     logic [3:0]            outcome_done;
+    logic [3:0]            outcome_wait;
     logic [3:0]            outcome_advance;
     logic [3:0]            outcome_take;
     logic [3:0]            outcome_take_start;
@@ -334,11 +345,14 @@ module sfb_lane_search (
         assign above_assumed[0] = fresh[0] ? 1'(o % 2) : above_window[0];
         assign above_assumed[1] = fresh[1] ? 1'(o / 2) : above_window[1];
 
-        // Advance when the largest key passes word w, reading w+2 into w's bank
+        // Advance when the largest key passes word w, reading w+2 into w's bank.
+        // A forced buffer write on that bank holds the advance, and the beat
+        // waits with it, so a shrink beat still frees the word it passes.
+        assign outcome_wait[o]    = go && w1_valid && force_write[older_bank] && above_assumed[older_bank];
         assign outcome_advance[o] = go && w1_valid && !force_write[older_bank] && above_assumed[older_bank];
 
         // The beat resolves when its largest key falls inside the window or the fiber ends there
-        assign outcome_done[o] = beat_valid && queue_room
+        assign outcome_done[o] = beat_valid && queue_room && !outcome_wait[o]
                               && (beat_error || no_keys
                                   || (w_valid && (!above_assumed[older_bank]
                                                   || (w1_valid && !above_assumed[!older_bank])
@@ -555,6 +569,7 @@ module sfb_lane_search (
     always_ff @(posedge pass_clk) begin
         pass_fiber  <= head_fiber;
         pass_select <= 16'd1 << head_fiber;
+        pass_live   <= head_searchable;
     end
 
     // ========================================================================

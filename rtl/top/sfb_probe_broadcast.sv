@@ -46,8 +46,8 @@ module sfb_probe_broadcast #(
 
     // A lane's probe_room falls at edge t and ready_reg follows at t + 1, so
     // the beats accepted at t and t + 1 still reach that lane. The lane takes
-    // up to three. Stall counting starts with port_active, at the first edge
-    // at which ready_reg can be high after reset.
+    // up to three. Stall counting starts with port_active, which rises with
+    // the first ready_reg after reset, so the release cycles are not counted.
     always_ff @(posedge clk) begin
         if (!probe_reset_n) begin
             ready_reg        <= 1'b0;
@@ -56,7 +56,7 @@ module sfb_probe_broadcast #(
             probe_stall      <= 1'b0;
         end else begin
             ready_reg        <= &lane_probe_room;
-            port_active      <= 1'b1;
+            port_active      <= port_active | (&lane_probe_room);
             lane_probe_valid <= probe_accept;
             probe_stall      <= probe_valid && !ready_reg && port_active;
         end
