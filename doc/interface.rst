@@ -273,9 +273,10 @@ A beat returns ``error`` = 1, with every hit and value 0, in the cases below. Ea
 |                                    | retires it, with ``shrunk`` = 1. Other beats   |
 |                                    | free nothing.                                  |
 +------------------------------------+------------------------------------------------+
-| ``probe_fiber`` differs from the   | ``error``. Nothing is freed and the window     |
-| pass's fiber                       | does not move. A beat with ``probe_last``      |
-|                                    | still ends the pass.                           |
+| ``probe_fiber`` differs from the   | ``error``, whatever the state of either fiber. |
+| pass's fiber                       | Nothing is freed, even by a shrink last beat,  |
+|                                    | and the window does not move. A beat with      |
+|                                    | ``probe_last`` still ends the pass.            |
 +------------------------------------+------------------------------------------------+
 | Valid keys out of order, within    | ``error``. Nothing is freed and the window     |
 | the beat or against the pass's key | does not move. The beat does not raise the     |
@@ -298,9 +299,12 @@ A beat returns ``error`` = 1, with every hit and value 0, in the cases below. Ea
 |                                    | and the entries freed earlier in the pass no   |
 |                                    | longer hit on later passes.                    |
 +------------------------------------+------------------------------------------------+
-| Pass started less than 2 edges     | The order is free, and a lane that does not    |
-| after the first fill beat of its   | yet see the fiber returns ``error`` as for an  |
-| fiber (P3 broken)                  | absent slot (section 9).                       |
+| Pass started less than 2 edges     | The order is free. A lane that does not see    |
+| after the first fill beat of its   | the fiber at the pass's first beat returns     |
+| fiber (P3 broken)                  | ``error`` on every beat of the pass, as for an |
+|                                    | absent slot (section 9), and frees nothing. A  |
+|                                    | lane that sees it returns the results of the   |
+|                                    | complete fiber.                                |
 +------------------------------------+------------------------------------------------+
 
 =========================
@@ -330,8 +334,10 @@ The rates are given in the next table. The workload run of the testbench must re
 ========  ===================================  ======================  ================================================================
 Figure    Peak                                 Sustained limit         Condition
 ========  ===================================  ======================  ================================================================
-Searches  4N keys a cycle (32 at eight lanes)  31.5 keys a cycle       one probe beat accepted a cycle, keys advance at most one word a
-                                                                       beat, ``res_ready`` high
+Searches  4N keys a cycle (32 at eight lanes)  63/64 of the peak, or   one probe beat accepted a cycle, keys advance at most one word a
+                                               31.5 keys a cycle at    beat, ``res_ready`` high
+                                               eight lanes and 23.625
+                                               at six
 Fill      8 nonzeros a cycle                   7.875 nonzeros a cycle  one fill beat accepted a cycle while credit lasts
 ========  ===================================  ======================  ================================================================
 
@@ -370,7 +376,7 @@ Address not in the map or not a multiple of 4  SLVERR, and a read returns 0. Thi
                                                from N to 7 when N = 6.
 =============================================  ================================================================
 
-Each counter counts only while COUNT_EN is 1 before the edge. An event reaches its counter after the pipeline delay given below, counted in ``clk`` edges.
+Each counter counts only while COUNT_EN is 1 before the edge at which the counter is updated (the last column of the table below). An event reaches its counter after the pipeline delay given below, counted in ``clk`` edges.
 
 ========================  ==================================================================  =======================
 Counter                   Event                                                               Counter updated at edge
@@ -459,7 +465,7 @@ Ready                                                   Reset released  Ready hi
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``  ``axi_rst_n``   3 of ``axi_clk``                                   4
 ======================================================  ==============  =================================================  =========================
 
-A transfer offered in the first cycle in which a ready is high is accepted as in normal operation.
+When both resets are released, the AXI readies rise at the later of the two edges that the table gives for each reset alone. A transfer offered in the first cycle in which a ready is high is accepted as in normal operation.
 
 =====================
 9. Requests that meet
@@ -474,9 +480,11 @@ Where two requests can meet on one address or resource, the outcome is given bel
 | one bank in one cycle          | bank's write buffer for the next cycle. If a       |
 |                                | second word for that bank arrives while the buffer |
 |                                | is full, the buffered write goes first and the     |
-|                                | search read waits a cycle. No word is lost,        |
-|                                | ``fill_ready`` stays high, and only the latency of |
-|                                | the probe changes.                                 |
+|                                | search read waits a cycle, together with the       |
+|                                | window advance into that bank, so a shrink beat    |
+|                                | still frees the word that it moves past. No word   |
+|                                | is lost, ``fill_ready`` stays high, and only the   |
+|                                | latency of the probe changes.                      |
 +--------------------------------+----------------------------------------------------+
 | Fill and shrink on one lane in | Both act. Fill takes the tail and the shrink frees |
 | one cycle                      | from the head, and a streamer that keeps F1 never  |
@@ -502,8 +510,10 @@ Where two requests can meet on one address or resource, the outcome is given bel
 | the lane                       | damaged) reaches the lane later than a probe beat  |
 |                                | accepted at the same edge. A probe beat accepted 2 |
 |                                | or more edges after such a fill beat sees the new  |
-|                                | state. One accepted earlier may see either state,  |
-|                                | and the order is free.                             |
+|                                | state, except that a pass whose first beat did not |
+|                                | see the fiber opened returns ``error`` on all its  |
+|                                | beats (section 4.5). One accepted earlier may see  |
+|                                | either state, and the order is free.               |
 +--------------------------------+----------------------------------------------------+
 | Shrink and fill for the same   | The shrink last beat frees every stored word, and  |
 | draining fiber                 | each later fill beat of the fiber is discarded     |
@@ -542,12 +552,14 @@ Where two requests can meet on one address or resource, the outcome is given bel
 |                                | transaction completes with its normal response. A  |
 |                                | write completed by edge *z* lands before the       |
 |                                | counters are cleared and is lost to the reset. A   |
-|                                | read taken by edge *z* returns the value of CTRL   |
-|                                | or a counter before the reset, and for LANE_CREDIT |
-|                                | the old balance or 4,096. A write of which only AW |
-|                                | or only W was taken keeps that beat, takes the     |
-|                                | other after the reset, and writes the reset        |
-|                                | registers.                                         |
+|                                | read taken by edge *z* returns CTRL or a counter   |
+|                                | as it stands before the reset holds it at ``clk``  |
+|                                | edge 2\ *z* + 2, which can include events after    |
+|                                | the assertion, and for LANE_CREDIT any value of    |
+|                                | the balance before its reset, or 4,096. A write of |
+|                                | which only AW or only W was taken keeps that beat, |
+|                                | takes the other after the reset, and writes the    |
+|                                | reset registers.                                   |
 +--------------------------------+----------------------------------------------------+
 | AXI transaction across an AXI  | The transaction is dropped and no response is      |
 | reset                          | given. A write whose AW and W had both been taken  |
