@@ -296,7 +296,7 @@ The window advances by one word when the largest pending key is greater than the
 
 The window-advance loop is the lane's one-cycle critical loop. It runs from the clock of a coordinate bank through its read data, the select between ``rd_out`` and the window register, the compare, and the choice of the next address (hold, *w* + 2, or the start word of a new pass) back to the address pins of the banks. It is held to at most eight gates and about 90 um of wire, with the budget derived in section 11. The candidate addresses come from registers. The hold delay needed for the SRAM's 50 ps hold on ``addr_in`` goes on those registers' outputs and never between ``rd_out`` and ``addr_in``.
 
-A pass starts by reading the fiber's first stored word and the word after it, one from each bank, in the same cycle. A pass whose window must move past the last written word of a fiber that is still open waits for fill, and its beat is held.
+A pass starts by reading the fiber's first stored word and the word after it, one from each bank, in the same cycle. The pass takes the slot's state once, at its first beat. If the slot then holds no fiber, or one that is draining or retiring in that cycle, every beat of the pass returns ``error``, even if a fiber opens in the slot before the pass ends. A pass whose window must move past the last written word of a fiber that is still open waits for fill, and its beat is held.
 
 When a beat with ``probe_shrink`` moves the window, the search unit frees every stored word behind the window, which includes any word that earlier beats of the pass left behind, and the count is registered into the lane credit register in the advance cycle. On a beat with both ``probe_shrink`` and ``probe_last`` it frees every remaining stored word of the fiber instead. A fiber's last word is freed only at its retirement or when it enters draining.
 
