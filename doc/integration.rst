@@ -170,6 +170,8 @@ Chains                    Bits                    Clock        Length  Inverts  
 
 In ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns, and each chain shifts on its own clock. A lane chain has an odd number of scan flops, whose output is inverted, so ``scan_out`` returns the data of ``scan_in`` inverted. The chains hold 39,314 flops, and the longest takes 1,101 shift cycles to load. The reset synchronizers and the first stage of each two-flop synchronizer are not on a chain, and every clock gate is enabled by ``scan_en``. The scan shift simulation passed through the lane's four chains on run R4's netlist and through all 37 chains on run TR2's top netlist.
 
+The ``shift`` constraints set ``scan_en`` = 1 as a case analysis on the SE pin of every scan flop, not on the port. OpenSTA passes no rising clock edge through a clock gate whose SE pin is held at 1, because the gate's clock arcs carry conditions on ENA and SE, so a case analysis on the port would leave every register behind a gate untimed. The gates' SE pins stay driven by ``scan_en``, which is timed at the shift period, so the gates pass the clock and every shift path is timed, the paths from ``scan_in`` and to ``scan_out`` included. A netlist read before scan insertion has no scan flop, and there the port is held. A timing tool that reads the constraints must time the gated registers in this mode. The flow times both modes in one session with ``scan_en`` left free, so its hold repair covers the shift paths.
+
 =====================
 11. Power and IR drop
 =====================
