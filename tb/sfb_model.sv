@@ -524,6 +524,10 @@ package sfb_model_pkg;
         longint         balance[];
         longint         overflow[];
         int             failures;
+
+        // A directed test checks the searches of these lanes itself, and the model keeps only their balance
+        bit             hand[];
+
         bit             stream_pass_open;
         int             stream_pass_fiber;
         longint         words_checked;
@@ -538,8 +542,10 @@ package sfb_model_pkg;
             lane  = new[lanes];
             balance  = new[lanes];
             overflow = new[lanes];
+            hand     = new[lanes];
             for (int i = 0; i < lanes; i++) begin
                 lane[i] = new(i);
+                hand[i] = 1'b0;
             end
             failures             = 0;
             words_checked        = 0;
@@ -600,6 +606,9 @@ package sfb_model_pkg;
             end else begin
                 balance[i] -= WORD_CREDIT;
             end
+            if (hand[i]) begin
+                return drop;
+            end
             lane[i].fill(beat, drop, when);
             check_hazards();
             return drop;
@@ -613,7 +622,9 @@ package sfb_model_pkg;
                 stream_pass_fiber = int'(beat.fiber);
             end
             for (int i = 0; i < lanes; i++) begin
-                lane[i].probe(beat, when, stream_pass_fiber, pass_start);
+                if (!hand[i]) begin
+                    lane[i].probe(beat, when, stream_pass_fiber, pass_start);
+                end
             end
             if (beat.last) begin
                 stream_pass_open = 1'b0;
@@ -654,8 +665,15 @@ package sfb_model_pkg;
             if (count <= 0 || count % WORD_CREDIT != 0) begin
                 fail($sformatf("lane %0d credit count %0d at edge %0d is not a nonzero multiple of 8", i, count, when));
             end
+            balance[i] += count;
+            if (balance[i] > LANE_CREDIT) begin
+                fail($sformatf("lane %0d returned more credit than it was charged: balance %0d at edge %0d", i,
+                               balance[i], when));
+            end
+            if (hand[i]) begin
+                return;
+            end
             lane[i].credit_seen += count;
-            balance[i]          += count;
             if (lane[i].credit_seen > lane[i].credit_predicted) begin
                 fail($sformatf("lane %0d returned %0d credits by edge %0d, but only %0d were freed",
                                i, lane[i].credit_seen, when, lane[i].credit_predicted));

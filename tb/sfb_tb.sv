@@ -307,6 +307,18 @@ module sfb_tb;
 
     int             next_tag;
 
+    // Results of the lane that a directed test checks by hand. Each word is one of two outcomes, the slot seen
+    // empty or the complete fiber, and every word of one pass must take the same.
+    typedef struct {
+        result_t     slot_empty;
+        result_t     fiber_seen;
+        int          pass;
+    } hand_word_t;
+
+    hand_word_t     hand_words[$];
+    int             hand_outcome[int];
+    int             hand_passes;
+
     // ========================================================================
     // Failure and end of run
     // ========================================================================
@@ -959,7 +971,7 @@ module sfb_tb;
                 probe_first_edge = edge_now;
             end
             probe_last_edge = edge_now;
-        end else if (probe_valid && rst_n && count_enable && edge_now - core_release_edge >= FILL_READY_EDGE) begin
+        end else if (probe_valid && rst_n && count_enable && edge_now - core_release_edge >= PROBE_READY_EDGE) begin
             probe_stall_count++;
         end
 
@@ -970,7 +982,11 @@ module sfb_tb;
                 if (trace) begin
                     $display("%0d result lane %0d %s", edge_now, i, model.show(word));
                 end
-                model.result_seen(i, word, edge_now);
+                if (model.hand[i]) begin
+                    hand_result(i, word);
+                end else begin
+                    model.result_seen(i, word, edge_now);
+                end
                 if (result_gap_watch && result_last_edge[i] >= 0 && edge_now - result_last_edge[i] > result_gap_worst) begin
                     result_gap_worst = edge_now - result_last_edge[i];
                 end
@@ -1001,6 +1017,73 @@ module sfb_tb;
         if (rst_n && edge_now - model.oldest_due(edge_now) > HANG_CYCLES) begin
             fail($sformatf("no progress: a result or credit due since edge %0d has not come", model.oldest_due(edge_now)));
             model.reset();
+        end
+    endfunction
+
+    // ========================================================================
+    // Results checked by hand
+    // ========================================================================
+
+    function automatic result_t error_result(probe_beat_t beat);
+        result_t word;
+        word       = '0;
+        word.error = 1'b1;
+        word.last  = beat.last;
+        word.fiber = beat.fiber;
+        word.tag   = beat.tag;
+        return word;
+    endfunction
+
+    // Result of a beat on a complete fiber from which nothing has been freed
+    function automatic result_t fiber_result(probe_beat_t beat, fiber_image image, bit shrunk);
+        result_t word;
+        word        = error_result(beat);
+        word.error  = 1'b0;
+        word.shrunk = shrunk;
+        for (int i = 0; i < 4; i++) begin
+            foreach (image.coordinate[j]) begin
+                if (beat.key_valid[i] && image.coordinate[j] == int'(beat.key[i])) begin
+                    word.hit[i]   = 1'b1;
+                    word.value[i] = image.value[j];
+                end
+            end
+        end
+        return word;
+    endfunction
+
+    function automatic void push_hand(probe_beat_t beat, result_t slot_empty, result_t fiber_seen, int pass,
+                                      longint not_before);
+        push_probe(beat, not_before);
+        hand_words.push_back('{slot_empty: slot_empty, fiber_seen: fiber_seen, pass: pass});
+    endfunction
+
+    function automatic void hand_result(int lane, result_t word);
+        hand_word_t want;
+        int         outcome;
+        string      earlier;
+        if (hand_words.size() == 0) begin
+            fail($sformatf("lane %0d result that no probe asked for: %s", lane, model.show(word)));
+            return;
+        end
+        want = hand_words.pop_front();
+        model.words_checked++;
+        if (word === want.slot_empty) begin
+            outcome = 0;
+        end else if (word === want.fiber_seen) begin
+            outcome = 1;
+        end else begin
+            fail($sformatf("lane %0d result %s, expected %s or %s", lane, model.show(word),
+                           model.show(want.slot_empty), model.show(want.fiber_seen)));
+            return;
+        end
+        if (want.slot_empty !== want.fiber_seen && hand_outcome.exists(want.pass) &&
+            hand_outcome[want.pass] != outcome) begin
+            earlier = outcome == 1 ? "empty" : "filled";
+            fail($sformatf("lane %0d result %s: the pass saw its slot %s in an earlier beat", lane, model.show(word),
+                           earlier));
+        end
+        if (want.slot_empty !== want.fiber_seen) begin
+            hand_outcome[want.pass] = outcome;
         end
     endfunction
 
@@ -1042,7 +1125,8 @@ module sfb_tb;
 
     function automatic bit quiet();
         return fill_queued() == 0 && probe_queue.size() == 0 && !probe_busy && model.settled() &&
-               axi_queue.size() == 0 && write_state == AXI_IDLE && read_state == AXI_IDLE;
+               hand_words.size() == 0 && axi_queue.size() == 0 && write_state == AXI_IDLE &&
+               read_state == AXI_IDLE;
     endfunction
 
     // Everything sent has been answered, then nothing more arrives for a while.
@@ -2018,6 +2102,75 @@ module sfb_tb;
         wait_settled(1000);
         check_all_credit_back();
         check_lane_registers(1'b1);
+
+        // Shrink beside a full write buffer
+        // Every trial moves the lane's tail by an odd number of words, so each offset meets both banks.
+        for (int trial = 0; trial < 16; trial++) begin
+            shrink_beside_fill(3, 3 + trial / 2, 21, 1'b0);
+        end
+        for (int trial = 0; trial < 10; trial++) begin
+            shrink_beside_fill(6, trial / 2 - 1, 11, 1'b1);
+        end
+        check_all_credit_back();
+        check_lane_registers(1'b1);
+    endtask
+
+    // Fiber X in slot 0 is the lane's oldest, with coordinates 10, 12, 14 and up, so its words 0 and 1 end at
+    // 24 and 40. The first beat of a shrink pass, keys 12 and 28, moves the window off word 0 at edge A while a
+    // fill beat is taken every cycle: those of fiber Y in slot 1 from A - offset, or X's own, the last of them
+    // at A - offset. A buffered write may hold the window's read one cycle, so the credit may come one late.
+    task automatic shrink_beside_fill(int lane, int offset, int stream_beats, bit own_stream);
+        fiber_image  fiber_x;
+        fiber_image  fiber_y;
+        fiber_image  stream;
+        longint      stream_start;
+        longint      shrink_edge;
+        longint      freed;
+
+        // Fibers
+        fiber_x = make_fiber(0, own_stream ? WORD_ENTRIES * stream_beats : 80, 10, 2, 2);
+        fiber_y = make_fiber(1, WORD_ENTRIES * stream_beats, 1000, 1, 5);
+        stream  = own_stream ? fiber_x : fiber_y;
+        if (!own_stream) begin
+            push_fiber(lane, fiber_x);
+            wait_fill_done(100);
+            lead();
+        end
+
+        // Fill stream and shrink pass
+        stream_start = edge_now + 4;
+        shrink_edge  = stream_start + offset + (own_stream ? stream_beats - 1 : 0);
+        for (int b = 0; b < stream_beats; b++) begin
+            push_fill(stream.beat(lane, b), 1'b0, NO_SLOT, b == 0 ? stream_start : 0);
+        end
+        push_probe(make_probe('{12, 28}, 0, take_tag(), 1'b0, 1'b1), shrink_edge);
+        push_probe(make_probe('{16'hFFFE}, 0, take_tag(), 1'b1, 1'b1), shrink_edge + 10);
+
+        // Credit of word 0
+        while (edge_now < shrink_edge) begin
+            tick();
+        end
+        freed = model.lane[lane].credit_predicted;
+        while (edge_now < shrink_edge + CREDIT_LIMIT + 1) begin
+            tick();
+        end
+
+        if (slot_first_edge[lane][stream.slot] != stream_start || probe_last_edge != shrink_edge) begin
+            fail($sformatf("fill from edge %0d and shrink beat at edge %0d, planned %0d and %0d",
+                           slot_first_edge[lane][stream.slot], probe_last_edge, stream_start, shrink_edge));
+        end
+        if (model.lane[lane].credit_seen < freed) begin
+            fail($sformatf("lane %0d: shrink beat at edge %0d beside fill from edge %0d, word 0 not freed by edge %0d",
+                           lane, shrink_edge, stream_start, edge_now));
+        end
+
+        // Retire both
+        wait_fill_done(100);
+        if (!own_stream) begin
+            lead();
+            push_probe(make_probe('{fiber_y.coordinate[0]}, 1, take_tag(), 1'b1, 1'b1), 0);
+        end
+        wait_settled(500);
     endtask
 
     // ========================================================================
@@ -2216,6 +2369,47 @@ module sfb_tb;
         check_lane_registers(1'b1);
         expect_read(ADDR_CTRL, 32'h1, "CTRL after core reset");
         expect_read(ADDR_ID, ID_VALUE, "ID after core reset");
+
+        // PROBE_STALL across the release
+        for (int length = CORE_RESET_CYCLES; length < 2 * CORE_RESET_CYCLES; length++) begin
+            for (int phase = 0; phase < 2; phase++) begin
+                for (int k = 0; k < 4; k++) begin
+                    probe_stall_across_release(length, phase, 2 * k + 1 - phase);
+                end
+            end
+        end
+    endtask
+
+    // probe_valid rises at edge rise of the release, counted from the last edge with rst_n low, and its beat
+    // waits for probe_ready. The cycles before edge PROBE_READY_EDGE must not count as stalls.
+    task automatic probe_stall_across_release(int length, bit phase, int rise);
+        longint release_edge;
+
+        // Reset with the probe beat waiting
+        wait_settled(200);
+        while ((axi_edge ^ 1'((length + 1) % 2)) != phase) begin
+            tick();
+        end
+        rst_n_next = 1'b0;
+        tick();
+        release_edge = edge_now + length - 1;
+        push_probe(make_probe('{100, 200}, 12, take_tag(), 1'b1, 1'b0), release_edge + rise);
+        idle(length - 1);
+        rst_n_next = 1'b1;
+
+        // Counter 30 cycles later
+        while (edge_now < release_edge + 30) begin
+            tick();
+        end
+        if (core_release_edge != release_edge || probe_last_edge != release_edge + PROBE_READY_EDGE) begin
+            fail($sformatf("core reset of %0d cycles ended at edge %0d, probe beat taken at edge %0d, expected %0d",
+                           length, core_release_edge, probe_last_edge, release_edge + PROBE_READY_EDGE));
+        end
+        expect_read(ADDR_PROBE_STALL, 32'h0,
+                    $sformatf("PROBE_STALL, reset of %0d cycles, phase %0d, valid from edge %0d", length, phase, rise));
+        if (probe_stall_count != 0) begin
+            fail($sformatf("bench counted %0d probe stalls across the release", probe_stall_count));
+        end
     endtask
 
     // An AXI transfer, an AXI reset placed offset cycles in, then an access in the first axi cycle after it.
@@ -2772,6 +2966,120 @@ module sfb_tb;
         wait_settled(300);
         check_all_credit_back();
         check_lane_registers(1'b1);
+
+        // First beat for a draining slot
+        // The draining fiber retires, and the beat opens a new fiber with no credit back and no fill error.
+        image = make_fiber(3, 24, 4000, 1, 5);
+        for (int i = 0; i < NUM_LANES; i++) begin
+            lane_image[i][3] = copy_fiber(image);
+            push_fill(lane_image[i][3].beat(i, 0), 1'b0, 3, 0);
+            push_fill(lane_image[i][3].beat(i, 1), 1'b0, NO_SLOT, 0);
+        end
+        wait_fill_done(200);
+        lead();
+        word_keys(image, 0, keys);
+        push_single(keys, 3, 1'b1, 1'b1);
+        wait_settled(300);
+
+        image = make_fiber(3, 5, 9000, 1, 4);
+        for (int i = 0; i < NUM_LANES; i++) begin
+            lane_image[i][3] = copy_fiber(image);
+            push_fill(lane_image[i][3].beat(i, 0), 1'b0, NO_SLOT, 0);
+        end
+        wait_settled(300);
+        lead();
+        push_single('{image.coordinate[2]}, 3, 1'b1, 1'b0);
+        wait_settled(300);
+        check_lane_registers(1'b1);
+        push_single('{image.coordinate[4]}, 3, 1'b1, 1'b1);
+        wait_settled(300);
+        check_all_credit_back();
+
+        // Passes ahead of their fill
+        model.hand[2] = 1'b1;
+        pass_before_fill(1'b0);
+        pass_before_fill(1'b1);
+        for (int earlier = 8; earlier <= 12; earlier += 2) begin
+            pass_held_behind(earlier);
+        end
+        model.hand[2] = 1'b0;
+        check_all_credit_back();
+        check_lane_registers(1'b1);
+    endtask
+
+    // The first fill beat of slot 5 in lane 2 is taken at edge F and a one-beat pass on the slot at F + 1, with
+    // its key in the fifth word. The rest of the fill comes 30 cycles later.
+    task automatic pass_before_fill(bit shrink);
+        fiber_image  image;
+        probe_beat_t beat;
+        result_t     retired;
+        longint      start;
+        int          pass;
+
+        // Fill and pass
+        image = make_fiber(5, 48, 6000, 2, 6);
+        start = edge_now + 4;
+        push_fill(image.beat(2, 0), 1'b0, NO_SLOT, start);
+        for (int b = 1; b < image.beats(); b++) begin
+            push_fill(image.beat(2, b), 1'b0, NO_SLOT, start + 30);
+        end
+        beat = make_probe('{image.coordinate[4 * WORD_ENTRIES + 3]}, 5, take_tag(), 1'b1, shrink);
+        pass = ++hand_passes;
+        push_hand(beat, error_result(beat), fiber_result(beat, image, shrink), pass, start + 1);
+        wait_settled(400);
+        if (slot_first_edge[2][5] != start || probe_last_edge != start + 1) begin
+            fail($sformatf("first fill beat at edge %0d and probe at edge %0d, planned %0d and %0d",
+                           slot_first_edge[2][5], probe_last_edge, start, start + 1));
+        end
+
+        // Retire the fiber
+        // A shrink that saw the fiber has drained it already, and then the slot is empty.
+        beat    = make_probe('{image.coordinate[0]}, 5, take_tag(), 1'b1, 1'b1);
+        retired = shrink && hand_outcome[pass] == 1 ? error_result(beat) : fiber_result(beat, image, 1'b1);
+        push_hand(beat, retired, retired, ++hand_passes, 0);
+        wait_settled(400);
+        check_all_credit_back();
+    endtask
+
+    // Some one-beat passes on an empty slot, then a pass of three beats on slot 5, wait in lane 2 with its
+    // res_ready low. The first fill beat of slot 5 is taken after the three beats, then res_ready rises.
+    task automatic pass_held_behind(int earlier);
+        fiber_image  image;
+        probe_beat_t beat;
+        int          keys[3];
+        int          pass;
+
+        // Pass held in the lane
+        image = make_fiber(5, 48, 7000, 2, 6);
+        res_low_mask[2] = 1'b1;
+        for (int p = 0; p < earlier; p++) begin
+            beat = make_probe('{100 + p}, 9, take_tag(), 1'b1, 1'b0);
+            push_hand(beat, error_result(beat), error_result(beat), ++hand_passes, 0);
+        end
+        keys = '{image.coordinate[1], image.coordinate[4 * WORD_ENTRIES + 2],
+                 image.coordinate[5 * WORD_ENTRIES + 5]};
+        pass = ++hand_passes;
+        foreach (keys[k]) begin
+            beat = make_probe('{keys[k]}, 5, take_tag(), k == 2, 1'b0);
+            push_hand(beat, error_result(beat), fiber_result(beat, image, 1'b0), pass, 0);
+        end
+        wait_probe_done(200);
+
+        // Fill, then res_ready
+        idle(2);
+        for (int b = 0; b < image.beats(); b++) begin
+            push_fill(image.beat(2, b), 1'b0, NO_SLOT, 0);
+        end
+        wait_fill_done(100);
+        idle(4);
+        res_low_mask[2] = 1'b0;
+        wait_settled(600);
+
+        // Retire the fiber
+        beat = make_probe('{image.coordinate[0]}, 5, take_tag(), 1'b1, 1'b1);
+        push_hand(beat, fiber_result(beat, image, 1'b1), fiber_result(beat, image, 1'b1), ++hand_passes, 0);
+        wait_settled(400);
+        check_all_credit_back();
     endtask
 
     // ========================================================================
@@ -2826,6 +3134,7 @@ module sfb_tb;
         random_fiber_limit    = 0;
         random_pass_percent   = 30;
         next_tag              = 0;
+        hand_passes           = 0;
         for (int i = 0; i < NUM_LANES; i++) begin
             result_count[i]     = 0;
             result_last_edge[i] = 0;
