@@ -46,8 +46,10 @@ module sfb_probe_broadcast #(
 
     // A lane's probe_room falls at edge t and ready_reg follows at t + 1, so
     // the beats accepted at t and t + 1 still reach that lane. The lane takes
-    // up to three. Stall counting starts with port_active, which rises with
-    // the first ready_reg after reset, so the release cycles are not counted.
+    // up to three. Stall counting starts with port_active, one edge after the
+    // first ready_reg after reset, so the release cycles are not counted. A
+    // stall needs ready_reg low, so counting from that first ready_reg itself
+    // would count nothing more, and port_active stays off the lanes' room path.
     always_ff @(posedge clk) begin
         if (!probe_reset_n) begin
             ready_reg        <= 1'b0;
@@ -56,7 +58,7 @@ module sfb_probe_broadcast #(
             probe_stall      <= 1'b0;
         end else begin
             ready_reg        <= &lane_probe_room;
-            port_active      <= port_active | (&lane_probe_room);
+            port_active      <= port_active | ready_reg;
             lane_probe_valid <= probe_accept;
             probe_stall      <= probe_valid && !ready_reg && port_active;
         end
