@@ -24,7 +24,7 @@ sfb_lane,cell_area_um2,3872.1
 sfb_lane,core_area_um2,17895.4
 sfb_lane,die_area_um2,18580.8
 sfb_lane,excepted_endpoints,0
-sfb_lane,exceptions,1
+sfb_lane,exceptions,2
 sfb_lane,hold_slack_ns,0.009465
 sfb_lane,period_ns,0.937
 sfb_lane,power_mw,36.5483
