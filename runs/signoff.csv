@@ -40,7 +40,7 @@ sfb_lane_eco,cell_area_um2,3872.1
 sfb_lane_eco,core_area_um2,17895.4
 sfb_lane_eco,die_area_um2,18580.8
 sfb_lane_eco,excepted_endpoints,0
-sfb_lane_eco,exceptions,1
+sfb_lane_eco,exceptions,2
 sfb_lane_eco,hold_slack_ns,0.009465
 sfb_lane_eco,period_ns,0.909
 sfb_lane_eco,power_mw,37.041
