@@ -108,6 +108,8 @@ TR13b  sfb       TR13 routed, route ECO of 48464ec       routed     +2.3       0
 TE4    sfb       TR13 database, rounds 1-3, 62c16dc      routed     +3.2 (SS)  0           +0.7 (FF)  0         0    638 changes (1.90%); flat +2.9
 TR13c  sfb       TR13 routed, route ECO of f363ac2       routed     +5.1       0           +1.2 (FF)  0         n/a  flat +2.4, all 4 pass
 TE5    sfb       TR13b database, rounds 1-3, 48464ec     routed     +3.9 (SS)  0           +1.9 (FF)  0         n/a  426 changes (1.27%); flat +3.1
+R9     sfb_lane  438f24e, lane mends, make signoff       routed     +11.4(SS)  0           +4.7 (FF)  0         0    53.3%; SIGNOFF PASS
+E3     sfb_lane  R9 database, round 1, 438f24e           routed     +3.2 (SS)  0           +4.7 (FF)  0         0    909 ps; 33 swaps; SIGNOFF PASS
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records

@@ -95,14 +95,18 @@ with its 10% derate, so the placement figures are estimates.
 | Top at 909 ps before any ECO | within reach of 4% of instances | TR13b on the E2 views: setup -25.6 ps, 75 endpoints, TNS -643.6 ps, 567 instances on their paths (1.69%). Earlier (scalar views): TR12c: setup -26.1 ps, 545 endpoints, TNS -6,639 ps, 6,142 of 33,348 instances on their paths (18.4%, an upper estimate); TR12: -28.0 ps, 553 endpoints, 18.5%; TR9c: setup -22.2 ps, 466 endpoints, TNS -6,981 ps, 5,647 of 33,090 instances on their paths (17.1%, an upper estimate); TR8: setup -22.1 ps, 454 endpoints, TNS -6,617 ps, 5,477 cells on their paths (16.7%, an upper estimate); TR5: -22.0 ps, 423 endpoints, 15.3% | run TE5's round 1; `scripts/eco_headroom.tcl` on runs TR12c, TR12, TR9c, TR8, TR5 |
 | Top ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed | TE5 (three rounds on TR13b, on the E2 views): setup +3.9 ps at SS, hold +1.9 ps at FF in the flow, 426 changes as the goal counts them (1.27%; 342 distinct instances: 194 resized, 148 swapped, 84 moved), SLVT 9.1% (3.0% of the block); flat timing passes in all four sessions (+3.1 ps at func SS, hold +5.0 ps at FF), scan shift simulation (37 chains) and target checks pass; sign-off run not finished when this was written. TE4 (the same on TR13): +3.2 ps, 638 changes, flat timing passing in all four sessions. Earlier, not signed off: not signed off: TE3 (three rounds on TR12c, on the ECO lane's views with the lane's own input checks) setup -14.6 ps at SS (7 fill and probe endpoints into `u_lane_7` and `u_lane_6`, TNS -46.4 ps), hold +1.6 ps at FF, 1,319 of 33,348 instances changed (3.96%: 1,136 swaps, 183 resizes), SLVT 12.4%. TE2 (the same rounds on the ECO lane's first views) read +3.0 ps, but flat timing read -14.2 ps: those views carried loose input checks. TE1 (round 1 on TR2b): -31.4 ps | runs TE5 (`make signoff`, commit 48464ec) and TE4 (commit 62c16dc), Yarrow-SFB Top ECO, sections 9 and 10; run TE3: `signoff run signoff/sfb_eco.toml --only slack,electrical,routing,frozen,equiv,goals` (setup -14.6 ps at SS, hold +1.1 ps at FF; electrical, routing, frozen and equiv pass; the change-count goal fails at 1,400 against 1,333, since it counts the 81 resized and moved cells twice: 1,319 distinct instances), flat timing -0.6 ps at func SS (one result queue endpoint; the view's checks at the 100 ps pin slew read the fill paths 16 ps worse than flat) and passing in the other three sessions, scan shift and target checks pass; TE2 and TE1: Yarrow-SFB Top ECO, sections 7 and 1 to 6 |
 
-Each level's mutation run leaves one survivor, listed here as a weakness of the bench. In the
-lane, mutant 28 lets a closing shrink also apply the shrink-free update to the pointer table; the
-closing update takes priority for the credit, and the moved start is used only as the address of
-an unused read, so the ports cannot show it without breaking streamer rule P3. In the top, the
-probe broadcast's lane-valid register with its reset stuck inactive is not visible at the ports
-under the specification's rules, because that register loads `probe_valid` only through a ready
-register that the same reset clears, and a reset of at least the minimum length keeps the
-synchronizer's output low until then.
+The mutation runs leave survivors, listed here as weaknesses of the bench. In the lane's run
+(run R9's sign-off, commit 438f24e: 29 of 30, 19 of 20 in control logic), mutant 28 lets a closing
+shrink also apply the shrink-free update to the pointer table; the closing update takes priority
+for the credit, and the moved start is used only as the address of an unused read, so the ports
+cannot show it without breaking streamer rule P3. Mutant 90 holds `go` at 1 in the lane search's
+wait term, so a beat in error also waits a cycle when a forced buffer write meets its window; such
+a beat reads no bank, and the one cycle falls under the specification's exemption for a fill write
+to the same bank, so no rule of the specification tells the two apart at the ports. In the top's
+run (29 of 30, 20 of 20), the probe broadcast's lane-valid register with its reset stuck inactive
+is not visible at the ports under the specification's rules, because that register loads
+`probe_valid` only through a ready register that the same reset clears, and a reset of at least
+the minimum length keeps the synchronizer's output low until then.
 
 The lane's hold margin at FF is 9.5 ps. Flat timing can read hold inside a block a few picoseconds
 worse than the block alone. On run TR2 flat timing read setup -82.1 ps into `u_lane_7` against
