@@ -2113,6 +2113,13 @@ module sfb_tb;
         end
         check_all_credit_back();
         check_lane_registers(1'b1);
+
+        // Beats in error beside a full write buffer
+        for (int trial = 0; trial < 2; trial++) begin
+            error_beside_fill(5 * trial, trial, 8);
+        end
+        check_all_credit_back();
+        check_lane_registers(1'b1);
     endtask
 
     // Fiber X in slot 0 is the lane's oldest, with coordinates 10, 12, 14 and up, so its words 0 and 1 end at
@@ -2170,6 +2177,70 @@ module sfb_tb;
             lead();
             push_probe(make_probe('{fiber_y.coordinate[0]}, 1, take_tag(), 1'b1, 1'b1), 0);
         end
+        wait_settled(500);
+    endtask
+
+    // Fiber X in slot 0 as in shrink_beside_fill, and one-beat passes on it with keys 30 and 28, out of order,
+    // every fifth cycle from edge A + offset + 4 while fiber Y in slot 1 takes a fill beat every cycle from edge A.
+    // A pass start reads both banks, so a full write buffer waits, and the next fill word for its bank forces it
+    // out in the cycle in which the beat is compared, at every second pass in the bank of X's word 0. A beat in
+    // error needs no bank and must resolve at once, so LANE_STALL of the lane must not rise.
+    task automatic error_beside_fill(int lane, int offset, int passes);
+        localparam int SPACING = 5;
+        fiber_image  fiber_x;
+        fiber_image  fiber_y;
+        longint      stream_start;
+        longint      stream_end;
+        longint      first_pass;
+        logic [31:0] stall_before;
+        logic [31:0] stall_after;
+
+        // Fibers
+        fiber_x = make_fiber(0, 80, 10, 2, 2);
+        fiber_y = make_fiber(1, WORD_ENTRIES * (SPACING * passes + 8), 1000, 1, 5);
+        push_fiber(lane, fiber_x);
+        wait_fill_done(100);
+        lead();
+        read_counter(lane_address(lane, LANE_STALL), stall_before);
+
+        // Fill stream and passes in error
+        stream_start = edge_now + 4;
+        stream_end   = stream_start + fiber_y.beats() - 1;
+        first_pass   = stream_start + offset + 4;
+        for (int b = 0; b < fiber_y.beats(); b++) begin
+            push_fill(fiber_y.beat(lane, b), 1'b0, NO_SLOT, b == 0 ? stream_start : 0);
+        end
+        for (int p = 0; p < passes; p++) begin
+            push_probe(make_probe('{30, 28}, 0, take_tag(), 1'b1, 1'b0), first_pass + SPACING * p);
+        end
+
+        for (int p = 0; p < passes; p++) begin
+            while (edge_now < first_pass + SPACING * p) begin
+                tick();
+            end
+            if (probe_last_edge != first_pass + SPACING * p) begin
+                fail($sformatf("lane %0d: pass in error at edge %0d, planned %0d", lane, probe_last_edge,
+                               first_pass + SPACING * p));
+            end
+        end
+        wait_fill_done(100);
+        if (slot_first_edge[lane][1] != stream_start || slot_last_edge[lane][1] != stream_end) begin
+            fail($sformatf("lane %0d: fill from edge %0d to %0d, planned %0d to %0d", lane, slot_first_edge[lane][1],
+                           slot_last_edge[lane][1], stream_start, stream_end));
+        end
+
+        // Stall count
+        wait_settled(500);
+        read_counter(lane_address(lane, LANE_STALL), stall_after);
+        if (stall_after != stall_before) begin
+            fail($sformatf("LANE_STALL[%0d] rose by %0d while %0d beats in error met fill from edge %0d",
+                           lane, stall_after - stall_before, passes, stream_start));
+        end
+
+        // Retire both
+        lead();
+        push_probe(make_probe('{16'hFFFE}, 0, take_tag(), 1'b1, 1'b1), 0);
+        push_probe(make_probe('{fiber_y.coordinate[0]}, 1, take_tag(), 1'b1, 1'b1), 0);
         wait_settled(500);
     endtask
 

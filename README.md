@@ -99,10 +99,13 @@ The mutation runs leave survivors, listed here as weaknesses of the bench. In th
 (run R9's sign-off, commit 438f24e: 29 of 30, 19 of 20 in control logic), mutant 28 lets a closing
 shrink also apply the shrink-free update to the pointer table; the closing update takes priority
 for the credit, and the moved start is used only as the address of an unused read, so the ports
-cannot show it without breaking streamer rule P3. Mutant 90 holds `go` at 1 in the lane search's
-wait term, so a beat in error also waits a cycle when a forced buffer write meets its window; such
-a beat reads no bank, and the one cycle falls under the specification's exemption for a fill write
-to the same bank, so no rule of the specification tells the two apart at the ports. In the top's
+cannot show it without breaking streamer rule P3. Mutant 90 holds `go` at 1 in the first of the four copies of the lane search's
+wait term, the copy that takes both freshly read banks as not passed. There the older word counts
+as passed only when it comes from the window register, and a forced write into its bank needs a
+read of that bank in the cycle before, which marks the word fresh, so the mutant changes no output
+from a state that reset can reach; the tool's proof did not finish within its minute. The walk run
+checks that a beat in error never counts a stall beside such a write, which catches the same
+mutation made in all four copies. In the top's
 run (29 of 30, 20 of 20), the probe broadcast's lane-valid register with its reset stuck inactive
 is not visible at the ports under the specification's rules, because that register loads
 `probe_valid` only through a ready register that the same reset clears, and a reset of at least
