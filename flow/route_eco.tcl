@@ -473,8 +473,13 @@ proc clock_pin_of {inst} {
 # Buffers that drive a clock pin's net, nearest first: the buffer that
 # drives the pin, then upwards only while a buffer drives nothing but the
 # next one (a feed chain), up to ten. A buffer that drives a branch of the
-# tree is left out, since it moves every register below it.
-proc clock_chain {iterm} {
+# tree is left out for setup, since it moves every register below it. For
+# hold the chain goes on through branches: on run TR14 the two endpoints
+# left under 0 ps at FF (probe_valid into the probe broadcast's lane-valid
+# register, a west_data register into a lane_fill_data register) had their
+# own feed buffers at SLVT already, and the branch buffer six levels up
+# clocks both 2.8 ps earlier. The score still holds every path it moves.
+proc clock_chain {iterm {branches 0}} {
     set chain {}
     set net [$iterm getNet]
     while {[llength $chain] < 10} {
@@ -488,7 +493,7 @@ proc clock_chain {iterm} {
             }
         }
         if {$source eq "" || ![string match BUF* [[$source getMaster] getName]]} break
-        if {[llength $chain] && $loads != 1} break
+        if {[llength $chain] && $loads != 1 && !$branches} break
         lappend chain $source
         set net [[$source findITerm A] getNet]
     }
@@ -519,10 +524,12 @@ proc clock_pass {} {
                 # The capture clock later for setup and earlier for hold, the
                 # launch clock the other way
                 if {$capture ne "" && [clock_pin_of $capture] ne ""} {
-                    lappend todo [list [clock_chain [clock_pin_of $capture]] [expr {$setup ? "slower" : "faster"}]]
+                    lappend todo [list [clock_chain [clock_pin_of $capture] [expr {!$setup}]] \
+                                      [expr {$setup ? "slower" : "faster"}]]
                 }
                 if {$launch ne "" && [clock_pin_of $launch] ne ""} {
-                    lappend todo [list [clock_chain [clock_pin_of $launch]] [expr {$setup ? "faster" : "slower"}]]
+                    lappend todo [list [clock_chain [clock_pin_of $launch] [expr {!$setup}]] \
+                                      [expr {$setup ? "faster" : "slower"}]]
                 }
             }
         }
