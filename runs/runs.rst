@@ -110,6 +110,11 @@ TR13c  sfb       TR13 routed, route ECO of f363ac2       routed     +5.1       0
 TE5    sfb       TR13b database, rounds 1-3, 48464ec     routed     +3.9 (SS)  0           +1.9 (FF)  0         n/a  426 changes (1.27%); flat +3.1
 R9     sfb_lane  438f24e, lane mends, make signoff       routed     +11.4(SS)  0           +4.7 (FF)  0         0    53.3%; SIGNOFF PASS
 E3     sfb_lane  R9 database, round 1, 438f24e           routed     +3.2 (SS)  0           +4.7 (FF)  0         0    909 ps; 33 swaps; SIGNOFF PASS
+TR14   sfb       438f24e, lane mends, make signoff       placement  -4.4       -6.5        n/a        n/a       n/a  8 endpoints
+TR14   sfb       same run, tree stage                    tree       -71.2      -222.3      +11.9(FF)  n/a       n/a  2,926 hold buffers
+TR14   sfb       same run, global route                  global     -12.9      -51.4       +13.6(FF)  0         n/a  0 pins over a limit
+TR14   sfb       same run, detailed route, route ECO     routed     +5.0       0           -2.7 (FF)  0         7    guard shorts; 1 slew pin
+TR14b  sfb       TR14 routed, route ECO of a2fa396       routed     +5.1       0           +1.5 (FF)  0         n/a  1 slew pin (323.7 ps)
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records
