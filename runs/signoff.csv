@@ -7,7 +7,7 @@ sfb,cell_area_um2,4823.71
 sfb,core_area_um2,222522
 sfb,die_area_um2,224689
 sfb,excepted_endpoints,162
-sfb,exceptions,7
+sfb,exceptions,8
 sfb,hold_slack_ns,0.00258
 sfb,max_delays_ns,12.9523
 sfb,period_ns,0.937
