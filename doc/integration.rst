@@ -206,19 +206,17 @@ Every timing, power and IR figure in these notes rests on the SRAM's typical-onl
 =========================  ====================================================================  ======================================
 Item                       Base revision                                                         ECO revision
 =========================  ====================================================================  ======================================
-Lane                       SIGNOFF PASS (run R4; rebuilt on a new machine by ``make signoff``    SIGNOFF PASS (run E2: E1's netlist with
-                           with the same netlist, run R8), scan shift simulation and target      the table views), 89 cells swapped to
-                           checks passing                                                        SLVT (0.33%)
-Top                        Rebuilt on a new machine by ``make signoff``: run TR13b (commit       Run TE5 on TR13b: setup +3.9 ps at SS,
-                           48464ec): SIGNOFF PASS, setup +2.3 ps at SS and hold +0.44 ps at FF.  hold +1.9 ps at FF on the views, 426 of
-                           Run TR13c (commit f363ac2, one more swap on the same route) meets     1,345 changes (1.27%); sign-off run not
-                           setup +5.1 ps in the flow                                             finished
-Flat timing                TR13b fails at func SS by 0.7 ps (a lane 7 output into the probe      TE5 passes in all four sessions (+3.1
-                           broadcast); TR13c passes in all four sessions                         ps at func SS)
+Lane                       SIGNOFF PASS (run R9, the mended RTL), scan shift simulation and      SIGNOFF PASS (run E3), 33 cells
+                           target checks passing                                                 swapped to another threshold (0.12%)
+Top                        Run TR14b: setup +5.05 ps at SS and hold +1.55 ps at FF in sign-off.  Not made on this layout
+                           Its sign-off fails on electrical, one pin at 323.7 ps against its
+                           320 ps slew limit. Scan shift simulation and target checks pass
+Flat timing                TR14b passes in all four sessions (setup +3.9 ps at func SS, hold     Not run
+                           +1.5 ps at FF)
 Hand-off                   ``make handoff`` gathers the build folder's lane and top and names    ``make handoff-eco`` likewise, from
                            their runs by netlist (runs/handoff_runs.txt)                         build/sfb_lane_eco and build/sfb_eco
 =========================  ====================================================================  ======================================
 
-The top of earlier runs (TR2 to TR12c) came from another machine, on which the same stages gave a different placement; the last of them, TR12c, was signed off there (SIGNOFF PASS, commit 8a16dcd). Figures in sections 4 to 11 that name TR2 or R4 rest on those runs.
+Runs R9 and TR14b are the layout of the RTL with the mends of commits 1615598 and 438f24e. Figures in sections 4 to 11 that name earlier runs (R4, TR2 to TR13c) rest on the RTL before those mends, whose layouts are recorded in runs/.
 
 The following were not run. The top's LVS traces metal and vias to the pins of the cells and lanes and does not check inside the lanes, which are checked in the lane's own sign-off. The top's DRC deck runs on 463 of the die's 2,312 windows. No timing, IR or DRC analysis of the block inside the chip was made, and the bump lattice of section 5 has not been confirmed.
