@@ -26,7 +26,7 @@ top sign-off and ECO steps were stopped. Commit a2fa396 lets the route ECO's clo
 those registers' clocks through the tree's branches; its route ECO on TR14's detailed route (run
 TR14b) meets setup +5.1 ps at SS and hold +1.5 ps at FF, and one pin stays over its slew limit
 (323.7 ps against 320 ps, a 203 um net from a BUFx6f, which a route ECO of flavor swaps cannot
-mend). Its whole sign-off run on TR14b fails on that pin alone among the checks that ended (electrical; slack passes in both modes at every corner, setup +5.05 ps at SS, hold +1.55 ps at FF, and drc, lvs, ir 1.50% and the RTL-level checks pass); its flat timing, scan shift simulation and target checks pass. The top's ECO revision has not been made on this layout. Earlier
+mend). Its whole sign-off run on TR14b gives SIGNOFF FAIL on that pin alone (electrical; 29 checks pass, among them slack in both modes at every corner, setup +5.05 ps at SS, hold +1.55 ps at FF, routing with 0 violations, drc, lvs, ir 1.50%, levels and the RTL-level checks); its flat timing, scan shift simulation and target checks pass. The top's ECO revision has not been made on this layout. Earlier
 layouts, of the RTL before the mends, are recorded in runs/: the top's base revision was signed
 off on run TR12c and run TR13b, and its ECO revision met 909 ps in the flow on run TE5.
 The RTL is frozen (Yarrow-SFB Specification, section 16), and the mends above are its only
@@ -71,7 +71,7 @@ with its 10% derate, so the placement figures are estimates.
 | Keep-out 25 x 25 um | no cells, no M1 to M5 | 0 cells, 0 nets with M1 to M5 inside | `scripts/check_targets.tcl` on runs TR8, TR5 |
 | SLVT share | at most 32% of cells | lane 2.5%, top 9.1%, block 3.4% | `scripts/check_targets.tcl` on runs R9 and TR14b |
 | Static IR drop | 0.75% lane, 2.25% top | lane 0.47% (run R9's sign-off); top 1.50% (sign-off run on TR14b) | runs R9, TR14b |
-| Top `signoff run` | SIGNOFF PASS | TR14b: fails on electrical (`place30489/A` at 323.7 ps against 320 ps at SS, both modes); slack passes at every corner and mode (setup +5.05 ps at func SS, hold +1.55 ps at FF), and drc, lvs, grid, ir (1.50%), power, clocks, constrained, sdc, exceptions, equiv, gatesim, bench, coverage and mutants pass; routing, levels and goals had not ended when this was written. Earlier RTL: SIGNOFF PASS on TR13b (30 passed) and TR12c (29 passed) | `signoff run signoff/sfb.toml -j 12` on run TR14b, commit a2fa396; runs TR13b, TR12c |
+| Top `signoff run` | SIGNOFF PASS | TR14b: fails on electrical (`place30489/A` at 323.7 ps against 320 ps at SS, both modes); slack passes at every corner and mode (setup +5.05 ps at func SS, hold +1.55 ps at FF), and routing (0 violations), drc, lvs, grid, ir (1.50%), power (308.5 mW), levels, goals, record, clocks, constrained, sdc, exceptions, equiv, gatesim, bench, coverage and mutants pass (SIGNOFF FAIL, 29 passed). Earlier RTL: SIGNOFF PASS on TR13b (30 passed) and TR12c (29 passed) | `signoff run signoff/sfb.toml -j 12` on run TR14b, commit a2fa396; runs TR13b, TR12c |
 | Flat timing | setup and hold 0 ps | TR14b: passes in all four sessions: setup +3.9 ps at func SS, hold +1.5 ps at func FF and at shift FF; register group means 5.2 ps apart at SS (`u_lane_7`'s at 618.0 ps, the top's at 618.3 ps) | `make flat-timing` on run TR14b |
 | Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `make scan-shift-top` on run TR14b |
 | Top target checks | SLVT, channels, keep-out, layers, pin edges | pass (SLVT 9.1% of the top, 3.4% of the block; channels 1.73 um; keep-out clean; nothing above M7; 0 of 1,404 ports off their edge) | `make check-targets-top` on run TR14b |
@@ -212,7 +212,7 @@ Open (signoff/pending lists each miss with its figure):
 - the top on the mended RTL: run TR14b meets setup and hold in the flow, but one pin stays over
   its slew limit (323.7 ps against 320 ps), which the route ECO's flavor swaps cannot mend; the
   route stage's repair or the slew repair of flow/route_repair.tcl (an ECO route that costs a
-  detailed route of the whole top) would. Its sign-off run (`signoff run signoff/sfb.toml -j 12` at commit a2fa396) fails on electrical alone among the checks that ended; its routing, levels and goals checks had not ended when this was written;
+  detailed route of the whole top) would. Its sign-off run (`signoff run signoff/sfb.toml -j 12` at commit a2fa396) gives SIGNOFF FAIL on electrical alone (29 checks pass);
 - the top's ECO revision on the new layout (the rounds of runs TE4 and TE5 ran on the earlier
   RTL's layout), the hand-off of both revisions and release 1.0;
 - a complete `make signoff` of one commit: on commit 438f24e its lane steps passed (the lane's
