@@ -87,7 +87,17 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 	ROUTE_STEP=global $(call stage,sfb,flow/route.tcl,route)
 	ROUTE_STEP=detail $(call stage,sfb,flow/route.tcl,route_detail)
 
-$(TOP)/eco.stamp: $(TOP)/5_route.odb $(LANE_HANDOFF) $(LANE)/6_final.v flow/route_eco.tcl flow/sfb/clock_balance.tcl $(TOP_SDC) \
+# Slew repair on the detailed route (flow/route_repair.tcl): a buffer for
+# each pin that the routed wires take over its slew limit, and the margin
+# guards taken off. Its detailed route runs only where a pin is mended.
+$(TOP)/repair.stamp: $(TOP)/5_route.odb $(LANE_HANDOFF) flow/route_repair.tcl $(TOP_SDC) $(BACKEND_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/5_repair.odb: $(TOP)/repair.stamp
+	REPAIR_STEP=extract $(call stage,sfb,flow/route_repair.tcl,route_repair_extract)
+	$(call stage,sfb,flow/route_repair.tcl,route_repair)
+
+$(TOP)/eco.stamp: $(TOP)/5_repair.odb $(LANE_HANDOFF) $(LANE)/6_final.v flow/route_eco.tcl flow/sfb/clock_balance.tcl $(TOP_SDC) \
                   $(BACKEND_COMMON) FORCE
 	$(call stamp)
 
@@ -104,9 +114,10 @@ $(TOP)/final.stamp: $(TOP)/5_eco.odb $(LANE)/6_final.gds $(LANE_HANDOFF) flow/fi
 $(TOP_FINAL) &: $(TOP)/final.stamp
 	$(call stage,sfb,flow/finish.tcl,finish)
 
-.PHONY: top-scan-stitch top-cts top-route top-route-eco top-final
+.PHONY: top-scan-stitch top-cts top-route top-route-repair top-route-eco top-final
 top-scan-stitch: $(TOP)/stitched.odb
 top-cts:         $(TOP)/4_cts.odb
 top-route:       $(TOP)/5_route.odb
+top-route-repair: $(TOP)/5_repair.odb
 top-route-eco:   $(TOP)/5_eco.odb
 top-final:       $(TOP_FINAL)

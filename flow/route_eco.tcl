@@ -3,7 +3,12 @@
 # ============================================================================
 
 source flow/setup.tcl
-read_db $build/5_route.odb
+
+# The lane's input is its detailed route; the top's is the slew repair of
+# flow/route_repair.tcl on its detailed route, which has also taken off the
+# route stage's guards in the end lanes' margins
+set eco_input [dict get {sfb_lane 5_route sfb 5_repair} $design]
+read_db $build/$eco_input.odb
 
 # ----------------------------------------------------------------------------
 # Extraction, in a session of its own
@@ -15,50 +20,11 @@ read_db $build/5_route.odb
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/5_route.spef
+    write_spef $build/$eco_input.spef
     exit
 }
 
 set block [ord::get_db_block]
-
-# ----------------------------------------------------------------------------
-# The route stage's guards in the end lanes' margins
-# ----------------------------------------------------------------------------
-
-# The route stage obstructs u_lane_0's west margin and u_lane_7's east
-# margin (1.08 um inside each outline) on M2 to M6 to keep the strip nets
-# off the lanes' own obstructions. The guard is not in the lanes' abstract or
-# layout: the lanes' obstructions start at the margin's inner edge. Run
-# TR12's detailed route left four M6 line ends of u_counters nets in
-# u_lane_0's west margin, 0.12 to 0.38 um into the guard and 0.70 um or more
-# from the lane's obstruction, and reported them as shorts with the guard.
-# The guards come off here, so that the database holds the floorplan's
-# obstructions, the channels' and the lanes' abstracts only, and sign-off's
-# routing check judges those wires against the lane's own obstruction.
-if {$design eq "sfb"} {
-    set lanes [lsort -integer -index 0 [lmap inst [$block getInsts] {
-        expr {[[$inst getMaster] getName] eq "sfb_lane"
-              ? [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
-              : [continue]}
-    }]]
-    set edge [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
-    lassign [lindex $lanes 0] west_x1 - y1 y2
-    lassign [lindex $lanes end] - east_x2
-    set guards [list [list $west_x1 $y1 [expr {$west_x1 + $edge}] $y2] \
-                     [list [expr {$east_x2 - $edge}] $y1 $east_x2 $y2]]
-    set removed 0
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $guards} {
-            odb::dbObstruction_destroy $obstruction
-            incr removed
-        }
-    }
-    if {$removed != 10} {
-        utl::error FLW 137 "$removed margin guards found, 10 expected (M2 to M6 in two margins)"
-    }
-    utl::info FLW 138 "$removed margin guards taken off"
-}
 
 # ----------------------------------------------------------------------------
 # Slow and fast corners
@@ -100,8 +66,8 @@ proc report_corners {stage} {
 set reports $build/reports
 file mkdir $reports
 
-read_spef -corner slow $build/5_route.spef
-read_spef -corner fast $build/5_route.spef
+read_spef -corner slow $build/$eco_input.spef
+read_spef -corner fast $build/$eco_input.spef
 
 puts "\n== Slack before the swaps, extracted parasitics"
 report_corners routed

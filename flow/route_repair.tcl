@@ -20,17 +20,20 @@
 # detailed router route them again. Load and fanout misses are listed and
 # left: the route stage's estimate has had none on the runs so far.
 #
-# Not in the make chain. Probe G5 ran it on run TR7's routed database: it
-# found the 34 pins over a limit that the final stage reports, laid 34
-# buffers (at most 8.5 um from their planned places) and 68 nets lost their
-# wire; but the incremental global route of a session that loads a routed
-# database gives every net a guide, and the detailed router then assigned
-# tracks to every wire of the top and began a full pass (10% of its first
-# iteration in 6 min 40 s at 4 threads), so the stage costs about one more
-# detailed route of the whole top. The probe was stopped there. Run as:
+# Probe G5 ran it on run TR7's routed database: it found the 34 pins over a
+# limit that the final stage reports, laid 34 buffers (at most 8.5 um from
+# their planned places) and 68 nets lost their wire; but the incremental
+# global route of a session that loads a routed database gives every net a
+# guide, and the detailed router then assigned tracks to every wire of the
+# top and began a full pass, so the stage costs up to one more detailed
+# route of the whole top. Where no pin stands over a limit, the stage routes
+# nothing. In the make chain from run TR15 on (run TR14b's route ECO, whose
+# swaps change no wire, left one pin over its limit: place30489/A at
+# 323.7 ps against 320 ps). Two sessions, as the route ECO:
 #   REPAIR_STEP=extract DESIGN=sfb openroad -exit -no_init flow/route_repair.tcl
 #   DESIGN=sfb openroad -exit -no_init flow/route_repair.tcl
-# which writes build/sfb/5_repair.odb for the route ECO to take.
+# which write build/sfb/5_route.spef and build/sfb/5_repair.odb, which the
+# route ECO takes.
 
 source flow/setup.tcl
 if {$design ne "sfb"} {
@@ -55,6 +58,45 @@ set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set reports $build/reports
 file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# The route stage's guards in the end lanes' margins
+# ----------------------------------------------------------------------------
+
+# The route stage obstructs u_lane_0's west margin and u_lane_7's east
+# margin (1.08 um inside each outline) on M2 to M6 to keep the strip nets
+# off the lanes' own obstructions. The guard is not in the lanes' abstract or
+# layout: the lanes' obstructions start at the margin's inner edge. Run
+# TR12's detailed route left four M6 line ends of u_counters nets in
+# u_lane_0's west margin, 0.12 to 0.38 um into the guard and 0.70 um or more
+# from the lane's obstruction, and reported them as shorts with the guard.
+# The guards come off here, ahead of this stage's detailed route (which
+# would otherwise work those markers again), so that the database holds the
+# floorplan's obstructions, the channels' and the lanes' abstracts only, and
+# sign-off's routing check judges those wires against the lane's own
+# obstruction.
+set lanes [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "sfb_lane"
+          ? [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+          : [continue]}
+}]]
+set edge [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+lassign [lindex $lanes 0] west_x1 - y1 y2
+lassign [lindex $lanes end] - east_x2
+set guards [list [list $west_x1 $y1 [expr {$west_x1 + $edge}] $y2] \
+                 [list [expr {$east_x2 - $edge}] $y1 $east_x2 $y2]]
+set removed 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $guards} {
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+    }
+}
+if {$removed != 10} {
+    utl::error FLW 137 "$removed margin guards found, 10 expected (M2 to M6 in two margins)"
+}
+utl::info FLW 138 "$removed margin guards taken off"
 
 # ----------------------------------------------------------------------------
 # Slow and fast corners
@@ -289,7 +331,9 @@ utl::info FLW 147 "[dict size $rerouted] nets to route again"
 
 global_route {*}$route_flags -end_incremental -congestion_report_file $reports/repair_congestion.rpt
 
-set_thread_count 8
+# The router's result depends on its thread count: 12, as in the route
+# stage's detailed route of the top
+set_thread_count 12
 detailed_route -output_drc $reports/repair_drc.rpt -verbose 1
 
 # ----------------------------------------------------------------------------
