@@ -136,9 +136,14 @@ if {$round_step eq "edit"} {
     puts "\n== Slack after the sizing, routed parasitics"
     report_corners sizing
 
-    # Buffering: a path that still misses setup gets one repeater on its
-    # slowest wire, halfway between the driver and that load, for that load
-    # alone. On TR12c after round 1, the worst path (the probe tag into
+    # Buffering: a path that still stands below the sizing's margin gets one
+    # repeater on its slowest wire, halfway between the driver and that load,
+    # for that load alone. The margin, not 0 ps, because the detailed route
+    # moves resized cells' wires: on run TE6 the one path left below it
+    # (u_lane_1's res_valid into port 1's result queue, +4.9 ps on this
+    # estimate) read -21.7 ps once routed, since its resized AO21 and the
+    # nine-load net before it came back longer, and round 3's swaps left it
+    # at -6.1 ps. On TR12c after round 1, the worst path (the probe tag into
     # u_lane_7, 20 repeaters, all SLVT) spent 75 ps on its last stage, a
     # BUFx16f driving three loads over the south strip. The new net has no
     # extraction in this session, so the result is read on the global route's
@@ -166,7 +171,7 @@ if {$round_step eq "edit"} {
     set repeaters 0
     set buffered {}
     foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
-                      -endpoint_path_count 1 -slack_max 0] {
+                      -endpoint_path_count 1 -slack_max $setup_margin] {
         set worst_wire 0.0
         set worst_load ""
         set worst_driver ""
