@@ -2,13 +2,14 @@
 # sfb_round1.tcl: top ECO round 1, threshold swaps at 909 ps
 # ============================================================================
 
-# Round 3 runs the same swaps on round 2's routed database: eco/sfb_round3.tcl
-# sets swap_round to 3 and sources this script.
+# Rounds 3 and 5 run the same swaps on the routed database of round 2 and of
+# round 4: eco/sfb_round3.tcl and eco/sfb_round5.tcl set swap_round and
+# source this script.
 if {![info exists swap_round]} {
     set swap_round 1
 }
-set swap_input  [dict get {1 0_base 3 2_round2} $swap_round]
-set swap_output [dict get {1 1_round1 3 3_round3} $swap_round]
+set swap_input  [dict get {1 0_base 3 2_round2 5 4_round4} $swap_round]
+set swap_output [dict get {1 1_round1 3 3_round3 5 5_round5} $swap_round]
 set round_name  round$swap_round
 
 source eco/sfb_eco_setup.tcl

@@ -10,6 +10,19 @@
 # are routed again. A detailed route on the routed top works the whole die
 # again from the guides that every net keeps (probes B2 and B3, Yarrow-SFB
 # Top Closure, section 13), about an hour and a half.
+#
+# Round 4 runs the same edits on round 3's database and round 2's
+# extraction (eco/sfb_round4.tcl sets edit_round to 4 and sources this
+# script), writing 4_edit.odb and 4_round4.odb.
+if {![info exists edit_round]} {
+    set edit_round 2
+}
+set edit_input  [dict get {2 1_round1 4 3_round3} $edit_round]
+set edit_spef   [dict get {2 0_base 4 2_round2} $edit_round]
+set prior_name  [dict get {2 round1 4 round3} $edit_round]
+set edit_name   round$edit_round
+set edit_db     ${edit_round}_edit
+set edit_output ${edit_round}_$edit_name
 
 source eco/sfb_eco_setup.tcl
 
@@ -22,20 +35,20 @@ set reports $eco_build/reports
 file mkdir $reports
 
 proc check_change_limit {step} {
-    global block eco_build reports change_limit
-    set counts [count_changes $block $eco_build/base_cells.txt $reports/round2_changes.rpt]
+    global block eco_build reports change_limit edit_name
+    set counts [count_changes $block $eco_build/base_cells.txt $reports/${edit_name}_changes.rpt]
     set changed [dict get $counts kinds]
     utl::info FLW 151 [format "after %s: %d of at most %d changes as the goal counts them, %d distinct instances (%d added, %d resized, %d swapped, %d moved)" \
         $step $changed $change_limit [dict get $counts changed] [dict get $counts added] [dict get $counts resized] \
         [dict get $counts swapped] [dict get $counts moved]]
     if {$changed > $change_limit} {
-        utl::error FLW 152 "$step takes the ECO past its limit of $change_limit changes, see $reports/round2_changes.rpt"
+        utl::error FLW 152 "$step takes the ECO past its limit of $change_limit changes, see $reports/${edit_name}_changes.rpt"
     }
     return $changed
 }
 
 if {$round_step eq "edit"} {
-    read_db $eco_build/1_round1.odb
+    read_db $eco_build/$edit_input.odb
     set block [ord::get_db_block]
 
     # The detailed router takes its layers when it first loads the design, and
@@ -47,9 +60,10 @@ if {$round_step eq "edit"} {
     read_eco_sdc
     set_flow_parasitics
 
-    # Round 1 swapped flavors only, so the base extraction still holds
-    read_spef -corner slow $eco_build/0_base.spef
-    read_spef -corner fast $eco_build/0_base.spef
+    # Rounds 1 and 3 swapped flavors only, so the extraction that they read
+    # still holds
+    read_spef -corner slow $eco_build/$edit_spef.spef
+    read_spef -corner fast $eco_build/$edit_spef.spef
 
     # The constraints set each port's budget from the clock arrivals that they
     # read, so they are read again once the wires are loaded (as in the flow's
@@ -57,35 +71,35 @@ if {$round_step eq "edit"} {
     # hold -5.1 ps at FF on the probe input ports (TNS -166.7 ps).
     read_eco_sdc
 
-    puts "\n== Slack after round 1 at $eco_period ps"
-    report_corners round1
-    report_headroom round1
+    puts "\n== Slack after $prior_name at $eco_period ps"
+    report_corners $prior_name
+    report_headroom $prior_name
 
     # ------------------------------------------------------------------------
     # Change limit
     # ------------------------------------------------------------------------
 
-    set counts       [count_changes $block $eco_build/base_cells.txt $reports/round2_before.rpt]
+    set counts       [count_changes $block $eco_build/base_cells.txt $reports/${edit_name}_before.rpt]
     set change_limit [expr {int(floor(0.04 * [dict get $counts base]))}]
     # Counted as the sign-off goal counts them (eco/sfb_round1.tcl)
     set changed_before [dict get $counts kinds]
-    utl::info FLW 150 [format "round 2 starts with %d of %d changes used" $changed_before $change_limit]
+    utl::info FLW 150 [format "round %d starts with %d of %d changes used" $edit_round $changed_before $change_limit]
 
     # ------------------------------------------------------------------------
     # Nothing to repair
     # ------------------------------------------------------------------------
 
-    # Where round 1 met setup at SS, this round makes no edit and its detailed
-    # route does not run: that route works the whole top again and moved
-    # long strip nets by up to 18 ps on run TE3, more than any margin that
-    # round 1 leaves. 2_edit.edits holds the number of new, resized and moved
-    # cells for the detail step.
-    file delete $eco_build/2_edit.edits
+    # Where the round before (1 or 3) met setup at SS, this round makes no
+    # edit and its detailed route does not run: that route works the whole
+    # top again and moved long strip nets by up to 18 ps on run TE3, more
+    # than any margin that the swaps leave. 2_edit.edits (4_edit.edits) holds
+    # the number of new, resized and moved cells for the detail step.
+    file delete $eco_build/$edit_db.edits
     set round1_setup [worst_slack -max -scene slow]
     if {$round1_setup >= 0.0} {
-        utl::info FLW 163 [format "round 1 left setup at SS at %+.1f ps: round 2 makes no edit" $round1_setup]
-        write_db $eco_build/2_edit.odb
-        set file [open $eco_build/2_edit.edits w]
+        utl::info FLW 163 [format "%s left setup at SS at %+.1f ps: round %d makes no edit" $prior_name $round1_setup $edit_round]
+        write_db $eco_build/$edit_db.odb
+        set file [open $eco_build/$edit_db.edits w]
         puts $file 0
         close $file
         exit
@@ -139,11 +153,15 @@ if {$round_step eq "edit"} {
     # Buffering: a path that still stands below the sizing's margin gets one
     # repeater on its slowest wire, halfway between the driver and that load,
     # for that load alone. The margin, not 0 ps, because the detailed route
-    # moves resized cells' wires: on run TE6 the one path left below it
-    # (u_lane_1's res_valid into port 1's result queue, +4.9 ps on this
-    # estimate) read -21.7 ps once routed, since its resized AO21 and the
-    # nine-load net before it came back longer, and round 3's swaps left it
-    # at -6.1 ps. On TR12c after round 1, the worst path (the probe tag into
+    # moves the wires of resized and moved cells, which this estimate reads
+    # as they were: on run TE6 (at 0 ps), u_lane_1's res_valid into port 1's
+    # result queue stood at +10.1 ps here and at -6.1 ps once routed (its
+    # resized AO21 and the nine-load net before it came back longer), which
+    # round 3's swaps could not mend, every cell on it being SLVT already.
+    # With the margin (run TE6b), one path of port 0
+    # at +4.9 ps gets a repeater; the port 1 path, above the margin, none,
+    # which is why round 4 makes these edits again on routed wires. On
+    # TR12c after round 1, the worst path (the probe tag into
     # u_lane_7, 20 repeaters, all SLVT) spent 75 ps on its last stage, a
     # BUFx16f driving three loads over the south strip. The new net has no
     # extraction in this session, so the result is read on the global route's
@@ -212,7 +230,7 @@ if {$round_step eq "edit"} {
         incr repeaters
         insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $load_name] \
             -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-            -buffer_name eco2_repeater_$repeaters -net_name eco2_net_$repeaters
+            -buffer_name eco${edit_round}_repeater_$repeaters -net_name eco${edit_round}_net_$repeaters
         lappend buffered $load_name
         utl::info FLW 160 [format "repeater %d before %s, at (%.1f, %.1f) um, on a wire of %.1f ps from %s" \
             $repeaters $load_name [expr {double($x) / $micron}] [expr {double($y) / $micron}] \
@@ -300,7 +318,7 @@ if {$round_step eq "edit"} {
     }
     utl::info FLW 154 "[dict size $rerouted] nets to route again"
 
-    global_route {*}$route_flags -end_incremental -congestion_report_file $reports/round2_congestion.rpt
+    global_route {*}$route_flags -end_incremental -congestion_report_file $reports/${edit_name}_congestion.rpt
 
     # Slack on the base extraction, which still holds each resized cell's
     # nets as routed before (a new net carries no wire here). The global
@@ -311,9 +329,9 @@ if {$round_step eq "edit"} {
     report_corners edit
     report_headroom edit
     report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
-        -format full_clock_expanded -fields {capacitance slew fanout} -digits 1 > $reports/round2_edit_setup_SS.rpt
+        -format full_clock_expanded -fields {capacitance slew fanout} -digits 1 > $reports/${edit_name}_edit_setup_SS.rpt
 
-    set counts [count_changes $block $eco_build/base_cells.txt $reports/round2_changes.rpt]
+    set counts [count_changes $block $eco_build/base_cells.txt $reports/${edit_name}_changes.rpt]
     utl::info FLW 155 [format "changed against the base: %d changes as the goal counts them, of at most %d (%.2f%% of %d instances); %d distinct instances: %d added, %d removed, %d resized, %d swapped, %d moved" \
         [dict get $counts kinds] $change_limit \
         [expr {100.0 * [dict get $counts kinds] / [dict get $counts base]}] [dict get $counts base] \
@@ -322,11 +340,11 @@ if {$round_step eq "edit"} {
         [dict get $counts swapped] [dict get $counts moved]]
     # Legalization moves some resized cells, and each such move counts again
     if {[dict get $counts kinds] > $change_limit} {
-        utl::error FLW 152 "legalization takes the ECO past its limit of $change_limit changes, see $reports/round2_changes.rpt"
+        utl::error FLW 152 "legalization takes the ECO past its limit of $change_limit changes, see $reports/${edit_name}_changes.rpt"
     }
 
-    write_db $eco_build/2_edit.odb
-    set file [open $eco_build/2_edit.edits w]
+    write_db $eco_build/$edit_db.odb
+    set file [open $eco_build/$edit_db.edits w]
     puts $file $edited
     close $file
     exit
@@ -336,25 +354,25 @@ if {$round_step eq "edit"} {
 # Detailed route
 # ----------------------------------------------------------------------------
 
-read_db $eco_build/2_edit.odb
+read_db $eco_build/$edit_db.odb
 set block [ord::get_db_block]
 
-set file [open $eco_build/2_edit.edits]
+set file [open $eco_build/$edit_db.edits]
 set edited [string trim [read $file]]
 close $file
 if {![string is integer -strict $edited]} {
-    utl::error FLW 164 "$eco_build/2_edit.edits holds no count: '$edited'"
+    utl::error FLW 164 "$eco_build/$edit_db.edits holds no count: '$edited'"
 }
 
 if {$edited == 0} {
     # The edit step made no edit: the wires and fill of round 1 stand
-    utl::info FLW 165 "round 2 made no edit: no detailed route"
+    utl::info FLW 165 "round $edit_round made no edit: no detailed route"
 } else {
     # The router's result depends on its thread count, which is fixed here as
     # in the flow's route stage
     set_thread_count 8
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-    detailed_route -output_drc $reports/round2_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/${edit_name}_drc.rpt -verbose 1
 
     # ------------------------------------------------------------------------
     # Fill and supplies
@@ -369,7 +387,7 @@ if {$edited == 0} {
     global_connect
 }
 
-write_db $eco_build/2_round2.odb
+write_db $eco_build/$edit_output.odb
 
 # ----------------------------------------------------------------------------
 # Results on a fresh extraction
@@ -385,16 +403,16 @@ set_layer_rc -layer M8 -resistance 8.4e-03
 set_layer_rc -layer M9 -resistance 8.9e-03
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_build/2_round2.spef
-read_spef -corner slow $eco_build/2_round2.spef
-read_spef -corner fast $eco_build/2_round2.spef
+write_spef $eco_build/$edit_output.spef
+read_spef -corner slow $eco_build/$edit_output.spef
+read_spef -corner fast $eco_build/$edit_output.spef
 read_eco_sdc
 
-puts "\n== Slack after round 2, extracted parasitics"
-report_corners round2
-report_headroom round2
+puts "\n== Slack after $edit_name, extracted parasitics"
+report_corners $edit_name
+report_headroom $edit_name
 
-set counts [count_changes $block $eco_build/base_cells.txt $reports/round2_changes.rpt]
+set counts [count_changes $block $eco_build/base_cells.txt $reports/${edit_name}_changes.rpt]
 set change_limit [expr {int(floor(0.04 * [dict get $counts base]))}]
 lassign [slvt_share $block] slvt cells
 utl::info FLW 156 [format "changed against the base: %d changes as the goal counts them, of at most %d (%.2f%% of %d instances); %d distinct instances: %d added, %d removed, %d resized, %d swapped, %d moved; SLVT %d of %d cells (%.1f%%, limit 32%%)" \
@@ -404,8 +422,8 @@ utl::info FLW 156 [format "changed against the base: %d changes as the goal coun
     [dict get $counts added] [dict get $counts removed] [dict get $counts resized] \
     [dict get $counts swapped] [dict get $counts moved] $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/round2_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${edit_name}_electrical.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
-    -format full_clock_expanded -fields {capacitance slew fanout} -digits 1 > $reports/round2_setup_SS.rpt
+    -format full_clock_expanded -fields {capacitance slew fanout} -digits 1 > $reports/${edit_name}_setup_SS.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack \
-    -format full_clock_expanded -fields {capacitance slew fanout} -digits 1 > $reports/round2_hold_FF.rpt
+    -format full_clock_expanded -fields {capacitance slew fanout} -digits 1 > $reports/${edit_name}_hold_FF.rpt

@@ -112,7 +112,7 @@ signoff-lane-eco: $(LANE_ECO_FINAL) $(LANE_ECO_HANDOFF)
 # folder of its own
 TOP_ECO        := build/sfb_eco
 TOP_ECO_COMMON := eco/sfb_eco_setup.tcl eco/sfb_lane_eco_setup.tcl eco/sfb_eco.sdc $(TOP_SDC) $(STAGE_COMMON)
-TOP_ECO_LAST   := $(TOP_ECO)/3_round3.odb
+TOP_ECO_LAST   := $(TOP_ECO)/5_round5.odb
 
 # The frozen top is the base chain's final database in build/sfb, which make
 # rebuilds first when its inputs change, as for the lane.
@@ -170,6 +170,31 @@ $(TOP_ECO)/round3.stamp: $(TOP_ECO)/2_round2.odb $(TOP_ECO)/2_round2.spef $(TOP_
 $(TOP_ECO)/3_round3.odb: $(TOP_ECO)/round3.stamp
 	$(call top_eco_stage,eco/sfb_round3.tcl,round3)
 
+# Round 4: round 2's edits on round 3's database and round 2's extraction,
+# so that they start from routed wires; no edit and no route where round 3
+# met setup
+$(TOP_ECO)/round4_edit.stamp: $(TOP_ECO)/3_round3.odb $(TOP_ECO)/2_round2.spef $(TOP_ECO)/base_cells.txt \
+                              eco/sfb_round4.tcl eco/sfb_round2.tcl $(TOP_ECO_COMMON) FORCE
+	$(call stamp)
+
+$(TOP_ECO)/4_edit.odb $(TOP_ECO)/4_edit.edits &: $(TOP_ECO)/round4_edit.stamp
+	ROUND_STEP=edit $(call top_eco_stage,eco/sfb_round4.tcl,round4_edit)
+
+$(TOP_ECO)/round4.stamp: $(TOP_ECO)/4_edit.odb $(TOP_ECO)/4_edit.edits eco/sfb_round4.tcl eco/sfb_round2.tcl \
+                         $(TOP_ECO_COMMON) FORCE
+	$(call stamp)
+
+$(TOP_ECO)/4_round4.odb $(TOP_ECO)/4_round4.spef &: $(TOP_ECO)/round4.stamp
+	ROUND_STEP=detail $(call top_eco_stage,eco/sfb_round4.tcl,round4)
+
+# Round 5: the swaps on round 4's routed database and extraction
+$(TOP_ECO)/round5.stamp: $(TOP_ECO)/4_round4.odb $(TOP_ECO)/4_round4.spef $(TOP_ECO)/base_cells.txt \
+                         eco/sfb_round5.tcl eco/sfb_round1.tcl $(TOP_ECO_COMMON) FORCE
+	$(call stamp)
+
+$(TOP_ECO)/5_round5.odb: $(TOP_ECO)/round5.stamp
+	$(call top_eco_stage,eco/sfb_round5.tcl,round5)
+
 # ----------------------------------------------------------------------------
 # Final files
 # ----------------------------------------------------------------------------
@@ -183,10 +208,11 @@ $(TOP_ECO)/final.stamp: $(TOP_ECO_LAST) $(TOP_ECO)/base_cells.txt $(LANE_ECO)/6_
 $(TOP_ECO_FINAL) &: $(TOP_ECO)/final.stamp
 	ECO_INPUT=$(TOP_ECO_LAST) $(call top_eco_stage,eco/sfb_finish.tcl,finish)
 
-.PHONY: top-eco-round1 top-eco-round2-edit top-eco signoff-top-eco \
+.PHONY: top-eco-round1 top-eco-round2-edit top-eco-round3 top-eco signoff-top-eco \
         flat-timing-eco scan-shift-top-eco check-targets-top-eco
 top-eco-round1: $(TOP_ECO)/1_round1.odb
 top-eco-round2-edit: $(TOP_ECO)/2_edit.odb
+top-eco-round3: $(TOP_ECO)/3_round3.odb
 top-eco:        $(TOP_ECO_FINAL)
 
 # As signoff-lane-eco, on seven cores, as the base top's sign-off beside it
