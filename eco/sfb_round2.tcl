@@ -185,9 +185,14 @@ if {$round_step eq "edit"} {
         return 0
     }
 
+    # The paths are read first and the repeaters inserted after: an insertion
+    # invalidates the paths that find_timing_paths returned, and reading the
+    # next one then crashed (signal 11 in PathExpanded::expand; probe EC1,
+    # round 4 on run TE6's database, where more than one endpoint stood
+    # below the margin)
     set micron  [$block getDefUnits]
-    set repeaters 0
-    set buffered {}
+    set plans {}
+    set planned {}
     foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
                       -endpoint_path_count 1 -slack_max $setup_margin] {
         set worst_wire 0.0
@@ -217,7 +222,7 @@ if {$round_step eq "edit"} {
             continue
         }
         set load_name [get_full_name $worst_load]
-        if {$load_name in $buffered} continue
+        if {$load_name in $planned} continue
         set from [pin_xy $worst_driver]
         set to   [pin_xy $worst_load]
         if {$from eq "" || $to eq ""} continue
@@ -227,14 +232,20 @@ if {$round_step eq "edit"} {
             utl::warn FLW 159 "$load_name: the wire's midpoint lies over a lane, not buffered"
             continue
         }
+        lappend planned $load_name
+        lappend plans [list $load_name $x $y $worst_wire [get_full_name $worst_driver]]
+    }
+
+    set repeaters 0
+    foreach plan $plans {
+        lassign $plan load_name x y worst_wire driver_name
         incr repeaters
         insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $load_name] \
             -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
             -buffer_name eco${edit_round}_repeater_$repeaters -net_name eco${edit_round}_net_$repeaters
-        lappend buffered $load_name
         utl::info FLW 160 [format "repeater %d before %s, at (%.1f, %.1f) um, on a wire of %.1f ps from %s" \
             $repeaters $load_name [expr {double($x) / $micron}] [expr {double($y) / $micron}] \
-            $worst_wire [get_full_name $worst_driver]]
+            $worst_wire $driver_name]
     }
     check_change_limit buffering
 
