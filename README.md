@@ -237,9 +237,9 @@ SIGNOFF PASS is signed off. `scripts/install_tools.sh` checks them.
 |---|---|
 | `make test` | the CI test: lock, design, bench, coverage and mutants, the four-state reset simulation, the lane through global placement and the top through synthesis, `signoff run --early` on the placed lane and the top's netlist, the floorplan check on the placed lane and on the top's floorplan (made on the placed lane's abstract, in build/sfb_ci), each with its planted faults |
 | `make lane-place`, `make top-place` | one level through global placement, in build/ |
-| `make lane-final lane-views`, `make top-final` | a level through scan stitching, clock tree, routing, route ECO and GDS, and the lane's hand-off views |
+| `make lane-final lane-views`, `make top-final` | a level through scan stitching, clock tree, routing, the top's slew repair, route ECO and GDS, and the lane's hand-off views |
 | `make lane-eco`, `make signoff-lane-eco` | the lane's 1,100 MHz ECO on a copy of its routed database, with GDS and views in build/sfb_lane_eco, and its `signoff run` |
-| `make top-eco`, `make signoff-top-eco` | the top's 1,100 MHz ECO on a copy of the base chain's routed top in build/sfb (rebuilt first when its inputs change) with the ECO lane's views: round 1 (threshold swaps), round 2 (sizing with a global route of the changed nets, `make top-eco-round2-edit`, then a detailed route of the whole top, about 70 minutes), round 3 (swaps again on round 2's extraction), final files and GDS in build/sfb_eco; and its `signoff run` |
+| `make top-eco`, `make signoff-top-eco` | the top's 1,100 MHz ECO on a copy of the base chain's routed top in build/sfb (rebuilt first when its inputs change) with the ECO lane's views: round 1 (threshold swaps), round 2 (sizing and repeaters with a global route of the changed nets, `make top-eco-round2-edit`, then a detailed route of the whole top, about 30 minutes at 8 threads), round 3 (swaps again on round 2's extraction, `make top-eco-round3`), rounds 4 and 5 (round 2's edits and round 3's swaps again, on routed wires; nothing where round 3 met setup), final files and GDS in build/sfb_eco; and its `signoff run` |
 | `make flat-timing-eco`, `make scan-shift-top-eco`, `make check-targets-top-eco` | the own checks on the ECO top with its ECO lanes, at 909 ps |
 | `make check-eco-changes`, `make check-eco-changes-fault` | the ECO's changed instances against the 4% limit, and the planted fault that must fail it |
 | `make signoff` | both levels rebuilt to GDS, the four-state reset simulation with its planted fault, `signoff run` on each, the own checks below, then the ECO revision of both levels with its sign-off runs and checks; fails unless every level of both revisions gives SIGNOFF PASS and every check passes |
@@ -251,7 +251,7 @@ SIGNOFF PASS is signed off. `scripts/install_tools.sh` checks them.
 | `make handoff`, `make handoff-eco` | the hand-off views of the base or ECO revision (GDS, LEF, Liberty, netlists, SPEF, SDC, pin orders) in build/handoff/, from the final files as they stand, with a MANIFEST. With `HANDOFF_BUILD=yes` the revision is built first. Each level's run is found by its final netlist's sha256 in runs/handoff_runs.txt, which gets a row for every recorded run |
 | `openroad -python -exit -no_init scripts/crossing_nets.py` | the routed top's wires across the lane row, by layer and place (build/sfb/reports/crossing_nets.txt) |
 | `openroad -python -exit -no_init scripts/rc_calibration.py` | the routed top's wire capacitance and resistance per um on each layer, fitted to its SPEF, against the platform's values that the flow's estimate uses |
-| `REPAIR_STEP=extract DESIGN=sfb openroad -exit -no_init flow/route_repair.tcl`, then the same without `REPAIR_STEP` | a buffer for each pin over a slew limit on the routed top, with an ECO route, written as build/sfb/5_repair.odb; outside the make chain, since its ECO route costs a detailed route of the whole top (probe G5); written for run TR8's database at commit 87cc13b and not run on TR14 |
+| `make top-route-repair` | the slew repair of the routed top (flow/route_repair.tcl, in the chain between the top's detailed route and its route ECO): a repeater for each pin over a slew limit on the detailed route's extraction, the margin guards taken off, and the whole top's detailed router over the changed nets, written as build/sfb/5_repair.odb (run TR15: 2 repeaters, 18 minutes at 12 threads) |
 | `make bumps` | the top's IR source points under the bump pads (signoff/sfb_bumps.toml, generated) |
 | `make model` | the Murphi models, about 10 minutes |
 | `make bench` | the twelve bench runs under `signoff` |
