@@ -115,6 +115,9 @@ TR14   sfb       same run, tree stage                    tree       -71.2      -
 TR14   sfb       same run, global route                  global     -12.9      -51.4       +13.6(FF)  0         n/a  0 pins over a limit
 TR14   sfb       same run, detailed route, route ECO     routed     +5.0       0           -2.7 (FF)  0         7    guard shorts; 1 slew pin
 TR14b  sfb       TR14 routed, route ECO of a2fa396       routed     +5.1       0           +1.5 (FF)  0         n/a  1 slew pin (323.7 ps)
+TR15   sfb       TR14 routed, slew repair of 6a08cc0     routed     +5.1       0           +1.5 (FF)  0         0    SIGNOFF PASS; flat +3.9
+TE6    sfb       TR15 database, rounds 1-3, 6a08cc0      routed     -6.1 (SS)  -6.1        +1.6 (FF)  0         n/a  776 changes (2.31%)
+TE6b   sfb       TR15 database, rounds 1-5, f7c05ec      routed     +4.1 (SS)  0           +1.8 (FF)  0         n/a  870 changes (2.59%)
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records
@@ -132,7 +135,7 @@ The runs that decided something are recorded in their own files:
 * M7 over the lanes, the lane's view against flat timing, the headroom at 909 ps and the closure
   runs (probe G1, runs TR3 and on): Yarrow-SFB Top Closure;
 * the lane's timing ECO at 909 ps (run E1): Yarrow-SFB Lane ECO;
-* the top's timing ECO at 909 ps (runs TE1 to TE3): Yarrow-SFB Top ECO.
+* the top's timing ECO at 909 ps (runs TE1 to TE6b): Yarrow-SFB Top ECO.
 
 A routed run that is recorded also gets a row in runs/handoff_runs.txt with the sha256 of its final
 netlist, by which ``make handoff`` names the run of each level in its manifest.
