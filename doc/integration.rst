@@ -208,15 +208,18 @@ Item                       Base revision                                        
 =========================  ====================================================================  ======================================
 Lane                       SIGNOFF PASS (run R9, the mended RTL), scan shift simulation and      SIGNOFF PASS (run E3), 33 cells
                            target checks passing                                                 swapped to another threshold (0.12%)
-Top                        Run TR14b: setup +5.05 ps at SS and hold +1.55 ps at FF in sign-off.  Not made on this layout
-                           Its sign-off fails on electrical, one pin at 323.7 ps against its
-                           320 ps slew limit. Scan shift simulation and target checks pass
-Flat timing                TR14b passes in all four sessions (setup +3.9 ps at func SS, hold     Not run
-                           +1.5 ps at FF)
+Top                        SIGNOFF PASS (run TR15: setup +5.05 ps at SS, hold +1.55 ps at FF,    SIGNOFF PASS (run TE6b: setup +4.1 ps
+                           no pin over a limit). Scan shift simulation and target checks pass    at SS, hold +1.8 ps at FF, 870
+                                                                                                 changes, 2.59%). Scan shift simulation
+                                                                                                 and target checks pass
+Flat timing                TR15 passes in all four sessions (setup +3.9 ps at func SS, hold      TE6b passes in all four sessions
+                           +1.5 ps at FF)                                                        (setup +4.2 ps at func SS, hold +1.8
+                                                                                                 ps at FF)
 Hand-off                   ``make handoff`` gathers the build folder's lane and top and names    ``make handoff-eco`` likewise, from
-                           their runs by netlist (runs/handoff_runs.txt)                         build/sfb_lane_eco and build/sfb_eco
+                           their runs by netlist (runs/handoff_runs.txt): TR15 and R9            build/sfb_lane_eco and build/sfb_eco:
+                                                                                                 TE6b and E3
 =========================  ====================================================================  ======================================
 
-Runs R9 and TR14b are the layout of the RTL with the mends of commits 1615598 and 438f24e. Figures in sections 4 to 11 that name earlier runs (R4, TR2 to TR13c) rest on the RTL before those mends, whose layouts are recorded in runs/.
+Runs R9, E3, TR15 and TE6b are the layout of the RTL with the mends of commits 1615598 and 438f24e. Figures in sections 4 to 11 that name earlier runs (R4, TR2 to TR13c) rest on the RTL before those mends, whose layouts are recorded in runs/.
 
 The following were not run. The top's LVS traces metal and vias to the pins of the cells and lanes and does not check inside the lanes, which are checked in the lane's own sign-off. The top's DRC deck runs on 463 of the die's 2,312 windows. No timing, IR or DRC analysis of the block inside the chip was made, and the bump lattice of section 5 has not been confirmed.

@@ -621,3 +621,104 @@ TE5's whole sign-off run (``signoff run signoff/sfb_eco.toml -j 7`` in ``make si
 finished when this was written. It reads the pending list of commit 48464ec, whose sfb_eco rows
 describe TE3, so a check that now passes under such a row fails as a stale row. The ECO revision
 is to be made again on TR13c's base (commit f363ac2).
+
+11. Runs TE6 and TE6b: the ECO revision on TR15, and rounds 4 and 5
+===================================================================
+
+The top's ECO revision was made again on run TR15, the base of the mended RTL (Yarrow-SFB Top
+Closure, section 19), with the ECO lane of run E3. The rounds ran by hand, with the make recipes'
+commands, in TR15's folder (build/sfb_eco from TR15's final files).
+
+**Run TE6** (rounds 1 to 3, the scripts of commit 6a08cc0):
+
+.. code-block:: text
+
+   0_base     slow  setup WNS   -22.3 TNS    -1111.6   hold WNS    34.2 (ps)
+              fast                                      hold WNS     1.5 (ps)
+              193 violating endpoints, 2,196 of 33,633 instances on their paths (6.53%)
+   round 1    [INFO FLW-0131] setup pass 0: 278 endpoints below 3.0 ps, 270 cells to SLVT, WNS -7.1 ps, TNS -7.1 ps
+   round 2    [INFO RSZ-0051] Resized 437 instances: 327 up, 0 up match, 0 down, 110 VT
+   (edit)     sizing     slow  setup WNS     4.9 TNS        0.0 (ps), on the base extraction
+              no repeater (no path below 0 ps); 691 nets to route again
+   round 2    detailed route 31 min at 8 threads: violations 6200, 228, 45, 5, 5, 0
+   (detail)   round2     slow  setup WNS   -21.7 TNS     -116.8   fast hold WNS 1.6 (ps)
+   round 3    [INFO FLW-0131] setup pass 0: 19 endpoints below 3.0 ps, 24 cells to SLVT, WNS -6.1 ps, TNS -6.1 ps
+              776 changes as the goal counts them (2.31%)
+
+Round 3 left one endpoint: ``u_lane_1``'s ``res_valid`` into the clock gate of port 1's result
+queue (``g_port[1].u_result_queue/g_entry[1].u_gate/u_icg``), 530 um along the north strip to
+the east edge through four BUFx6f, two BUFx12f, an AO21 and an OA211, all SLVT. It read +10.1 ps
+on round 2's estimate and -6.1 ps once routed: round 2 had resized the AO21 (x1 to x2) and the
+BUFx5 before it, legalization moved the AO21, and the nine-load net and the AO21's stage came
+back 16 ps slower than the estimate, which reads the wires of the round before. The round's
+swaps cannot mend a path whose cells are all SLVT, and the clock gate is frozen.
+
+**Changes.** Commit 99e9eb7 lets round 2's buffering step take every path below the sizing's
+10 ps margin, not only those below 0 ps. Commit b74f2da adds rounds 4 and 5: round 4 runs round
+2's edits on round 3's database and round 2's extraction (which round 3's swaps keep true), so
+that sizing and repeaters start from routed wires, and round 5 runs the swaps once more; round 4
+makes no edit and routes nothing where round 3 met setup. Probe EC1, round 4's edit step on
+TE6's database, crashed (signal 11 in ``PathExpanded::expand``) after its first repeater, since
+an insertion invalidates the paths that ``find_timing_paths`` had returned; commit f7c05ec reads
+every path first, and the probe then laid both repeaters and read +10.0 ps on its estimate.
+
+**Run TE6b** (round 1 of TE6; rounds 2 and 3 with the scripts of commit 99e9eb7, rounds 4 and 5
+and the final stage with those of commit f7c05ec; the changes of b74f2da and f7c05ec to round
+2's script leave a round with one repeater as it was):
+
+.. code-block:: text
+
+   round 2    sizing  slow  setup WNS  4.9 (ps); repeater 1 before g_port[0].u_result_queue/place30081/A,
+   (edit)     on a wire of 93.1 ps; edit slow setup WNS 10.1 (ps); 756 changes; 695 nets to route again
+   round 2    detailed route 26 min at 8 threads: violations 6152, 221, 46, 2, 2, 0
+   (detail)   round2     slow  setup WNS   -23.2 TNS     -112.0   fast hold WNS 1.7 (ps)
+   round 3    25 swaps; round3     slow  setup WNS    -6.1 TNS       -6.1 (ps)   (the same endpoint)
+   round 4    [INFO RSZ-0051] Resized 98 instances: 70 up, 0 up match, 0 down, 28 VT
+   (edit)     sizing     slow  setup WNS     2.2 (ps)
+              [INFO FLW-0160] repeater 1 before g_port[1].u_result_queue/wire31721/A, at (453.3, 282.8) um,
+                              on a wire of 57.6 ps from g_port[1].u_result_queue/place29608/Y
+              edit       slow  setup WNS    10.0 (ps); 866 changes; 153 nets to route again
+   round 4    detailed route 23 min at 8 threads: violations 1719, 52, 12, 1, 1, 0
+   (detail)   round4     slow  setup WNS   -10.3 TNS      -18.3   fast hold WNS 1.8 (ps)
+   round 5    [INFO FLW-0131] setup pass 0: 4 endpoints below 3.0 ps, 6 cells to SLVT, WNS 4.1 ps, TNS 0.0 ps
+   final      slow  setup WNS     4.1 TNS        0.0   hold WNS    34.2 (ps)
+              fast  setup WNS   271.0 TNS        0.0   hold WNS     1.8 (ps)
+              [INFO FLW-0140] ECO total: 713 of 33633 instances changed (2.12%): 2 added, 0 removed,
+                              361 resized, 350 swapped, 157 moved
+              870 changes as the goal counts them (2.59%, limit 1,345); SLVT 10.2%
+
+Round 2's one repeater went to a path of port 0 at +4.9 ps; port 1's path stood at +10.1 ps,
+above the margin, and came out of the route at -6.1 ps again. Round 4, on routed wires, sized
+and buffered it, and the other paths that its route moved (-10.3 ps) came back with round 5's six
+swaps.
+
+The own checks of TE6b (``make flat-timing-eco scan-shift-top-eco check-targets-top-eco`` in the
+same folder, with make told not to remake the final files):
+
+.. code-block:: text
+
+   FLAT TIMING PASS (func SS, ECO revision): setup WNS 4.2 ps, hold WNS 29.5 ps; group means 6.6 ps apart
+   FLAT TIMING PASS (func FF, ECO revision): hold WNS 1.8 ps
+   FLAT TIMING PASS (shift SS, ECO revision), FLAT TIMING PASS (shift FF, ECO revision): hold WNS 1.8 ps
+   SCAN SHIFT PASS (sfb): 37 chains, 4082 flops, 1059 shift cycles
+   TARGETS CHECK PASS (sfb, ECO revision): SLVT 10.2% of the top's cells, 3.6% of the block's
+
+TE6b's whole sign-off run (``signoff run signoff/sfb_eco.toml -j 7 --record`` at commit 96fbb45,
+whose pending list has no row left) wrote the revision's first figures to runs/signoff.csv, so
+its record check had nothing to compare:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed   (setup +4.1 ps at func SS, hold +1.8 ps at func and shift FF)
+   PASS  electrical   13 of 13 items passed   (slew/func/SS: worst u_lane_4/fill_data[153] 0.0898 ns, at most 0.1)
+   PASS  frozen       6 of 6 items passed     (logic, ports, pins, pin order, outline and clock tree: 0 changes)
+   PASS  goals        6 of 6 items passed     (eco_changed_cells 870, at most 1345)
+   PASS  lock, size, design, equiv, structure, rtl, bench, coverage, gatesim, mutants, grid,
+         macros, lvs, placement, power (313.2 mW), parasitics, corners, clocks, constrained,
+         exceptions (8), sdc, ir (1.52%), routing (0 violations, 809.7 mm), drc, levels
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sfb_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+With the lane's run E3, TE6b is the ECO revision of the mended RTL, signed off at both levels.
+``make handoff-eco`` assembles it (runs TE6b and E3 by their netlists). The rounds ran by hand on
+TR15; ``make signoff`` of one commit has not run them in its chain.

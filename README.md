@@ -11,25 +11,31 @@ port and register behaviour is [doc/interface.rst](doc/interface.rst), the revie
 [doc/design_review.rst](doc/design_review.rst), and what chip integration needs is
 [doc/integration.rst](doc/integration.rst).
 
-![Routed top, 670.0 x 335.3 um, with its eight lanes; the dark lines between the lanes are the channels' M2-M6 obstructions, the pink verticals M7 over the lanes (run TR14, drawn by the finish stage of commit 438f24e; TR14b has the same wires)](runs/sfb_routed.png)
+![Routed top, 670.0 x 335.3 um, with its eight lanes; the dark lines between the lanes are the channels' M2-M6 obstructions, the pink verticals M7 over the lanes (run TR15, drawn by its finish stage)](runs/sfb_routed.png)
 
-The design is **not signed off** as a whole. The RTL carries the mends of commits 1615598 and
-438f24e (the probe stall count's start after a core reset, a first fill beat for the slot of a
-draining fiber, a shrink beat whose window advance meets a forced buffer write, and a pass that
-meets the opening of its slot), each with a directed test in the bench, and the shift constraints
-now hold the scan flops' SE pins instead of the `scan_en` port. Both levels were laid out again by
-`make signoff` on a clean clone with an empty build folder (Yarrow-SFB Top Closure, section 18).
-The lane (run R9) and its ECO revision at 1,100 MHz (run E3, 33 threshold swaps) give SIGNOFF
-PASS, with their scan shift simulations and target checks passing. The top (run TR14) ended its
-route ECO with setup +5.0 ps at SS but hold -2.7 ps at FF on two endpoints, so that run's
-top sign-off and ECO steps were stopped. Commit a2fa396 lets the route ECO's clock pass reach
-those registers' clocks through the tree's branches; its route ECO on TR14's detailed route (run
-TR14b) meets setup +5.1 ps at SS and hold +1.5 ps at FF, and one pin stays over its slew limit
-(323.7 ps against 320 ps, a 203 um net from a BUFx6f, which a route ECO of flavor swaps cannot
-mend). Its whole sign-off run on TR14b gives SIGNOFF FAIL on that pin alone (electrical; 29 checks pass, among them slack in both modes at every corner, setup +5.05 ps at SS, hold +1.55 ps at FF, routing with 0 violations, drc, lvs, ir 1.50%, levels and the RTL-level checks); its flat timing, scan shift simulation and target checks pass. The top's ECO revision has not been made on this layout. Earlier
-layouts, of the RTL before the mends, are recorded in runs/: the top's base revision was signed
-off on run TR12c and run TR13b, and its ECO revision met 909 ps in the flow on run TE5.
-The RTL is frozen (Yarrow-SFB Specification, section 16), and the mends above are its only
+Both revisions are **signed off** at both levels on the current RTL. Base revision (1,067 MHz): the
+lane's run R9 and the top's run TR15 give SIGNOFF PASS. ECO revision (1,100 MHz): the lane's run E3
+and the top's run TE6b (five rounds on TR15; setup +4.1 ps at SS, hold +1.8 ps at FF in the flow,
+870 changes as the sign-off goal counts them, 2.59%) give SIGNOFF PASS, TE6b's by `signoff run
+signoff/sfb_eco.toml -j 7 --record` at commit 96fbb45 (30 checks). The top's flat timing, scan
+shift simulation and target checks pass on TR15 and on TE6b, and `make handoff` and `make
+handoff-eco` assemble both revisions. The RTL carries the mends of commits 1615598 and 438f24e (the
+probe stall count's start after a core reset, a first fill beat for the slot of a draining fiber, a
+shrink beat whose window advance meets a forced buffer write, and a pass that meets the opening of
+its slot), each with a directed test in the bench, and the shift constraints hold the scan flops'
+SE pins instead of the `scan_en` port. `make signoff` on a clean clone with an empty build folder
+laid out both levels again (Yarrow-SFB Top Closure, section 18): the lane and its ECO revision
+passed there, and the top's detailed route (run TR14) left one pin over its slew limit after the
+route ECO, which flavor swaps cannot mend. Commit 6a08cc0 puts a slew repair stage
+(flow/route_repair.tcl) between the top's detailed route and its route ECO; run TR15 is that stage,
+the route ECO and the finish, run by hand with the make recipe's commands on TR14's detailed route
+(Top Closure, section 19). Its whole sign-off run (`signoff run signoff/sfb.toml -j 7` at commit
+99e9eb7) gives SIGNOFF PASS (30 checks: setup +5.05 ps at SS, hold +1.55 ps at FF, no pin over a
+limit, routing with 0 violations, drc, lvs, ir 1.50%), and its flat timing, scan shift simulation
+and target checks pass. The top's ECO rounds 4 and 5 (commits b74f2da, f7c05ec) make round 2's
+edits again on routed wires, where round 3 leaves setup missed (Yarrow-SFB Top ECO, section 11). No
+`make signoff` of one commit has run to its end with the repair stage and rounds 4 and 5 in its
+chain. The RTL is frozen (Yarrow-SFB Specification, section 16), and the mends above are its only
 changes since.
 
 ## Targets and results
@@ -59,8 +65,8 @@ with its 10% derate, so the placement figures are estimates.
 | Top global route, rebuilt | no overflow | TR14: 0 overflow (856.7 mm); setup -12.9 ps (SS) and hold +13.6 ps (FF) after its repair, 820 hold buffers, 0 pins over a limit on its estimate | run TR14; earlier runs in Yarrow-SFB Top Closure |
 | Top after the clock tree, estimated | setup and hold 0 ps | TR11 (TR12's tree): setup -1.7 ps (SS), hold +11.7 ps (FF), 2,960 hold buffers; TR5: -1.7 ps, +11.1 ps, 1 clock gate copy | runs TR11, TR5 |
 | Top global route | no overflow | 0 overflow; setup -10.7 ps (SS), hold +14.6 ps (FF) after its repair, 562 hold buffers | run TR5 (resistance-aware layers, commit 3db7385) |
-| Top setup and hold, routed (flow extraction) | 0 ps | TR14b: setup +5.1 ps (SS), hold +1.5 ps (FF), one pin over its slew limit (323.7 ps against 320 ps); TR14: setup +5.0 ps, hold -2.7 ps (two endpoints) | run TR14b (route ECO of commit a2fa396 on TR14's detailed route), run TR14 (commit 438f24e) |
-| Top DRC, antenna | no class beyond a stock block's | TR14b: `signoff` drc passes on its 463 windows; the detailed route's last 7 violations were M6 shorts with the route stage's own guard in `u_lane_0`'s west margin, which the route ECO takes off | sign-off run on TR14b; run TR14 |
+| Top setup and hold, routed (flow extraction) | 0 ps | TR15: setup +5.1 ps (SS), hold +1.5 ps (FF), no pin over a slew limit before the route ECO's slew swaps (its repair stage buffered the two pins that TR14's detailed route left over, at 350.3 and 327.8 ps). TR14b: one pin over (323.7 ps); TR14: hold -2.7 ps (two endpoints) | run TR15 (slew repair, route ECO and finish of commit 6a08cc0 on TR14's detailed route), runs TR14b, TR14 |
+| Top DRC, antenna | no class beyond a stock block's | TR15: `signoff` drc passes on its 463 windows, routing check 0 violations; the repair stage's detailed route ended with 0 violations (158, 19, 5, 0 over its passes). TR14's detailed route had left 7 M6 shorts with the route stage's own guard, which the repair stage now takes off | sign-off run on TR15; run TR14 |
 | Lane setup, routed, SS (both modes) | 0 ps | +11.4 ps (func); +3,207 ps (shift) | run R9's sign-off |
 | Lane hold, routed, FF (both modes) | 0 ps | +4.7 ps (both modes) | run R9's sign-off |
 | Lane DRC, antenna | no class beyond a stock block's | drc and routing pass, 0 router violations | run R9's sign-off |
@@ -69,15 +75,15 @@ with its 10% derate, so the placement figures are estimates.
 | Lane target checks | utilization, SLVT, layers, pin edges | pass (53.3%, 2.5% SLVT, nothing above M6) | `make check-targets-lane` on run R9 |
 | Channels between lanes | at most 12 um | 1.728 um (gaps of 1.73 um); from TR8 obstructed on M2 to M6, so no net runs in them below M7 | `scripts/check_targets.tcl` on runs TR8, TR5; `scripts/crossing_nets.py` on TR8 |
 | Keep-out 25 x 25 um | no cells, no M1 to M5 | 0 cells, 0 nets with M1 to M5 inside | `scripts/check_targets.tcl` on runs TR8, TR5 |
-| SLVT share | at most 32% of cells | lane 2.5%, top 9.1%, block 3.4% | `scripts/check_targets.tcl` on runs R9 and TR14b |
-| Static IR drop | 0.75% lane, 2.25% top | lane 0.47% (run R9's sign-off); top 1.50% (sign-off run on TR14b) | runs R9, TR14b |
-| Top `signoff run` | SIGNOFF PASS | TR14b: fails on electrical (`place30489/A` at 323.7 ps against 320 ps at SS, both modes); slack passes at every corner and mode (setup +5.05 ps at func SS, hold +1.55 ps at FF), and routing (0 violations), drc, lvs, grid, ir (1.50%), power (308.5 mW), levels, goals, record, clocks, constrained, sdc, exceptions, equiv, gatesim, bench, coverage and mutants pass (SIGNOFF FAIL, 29 passed). Earlier RTL: SIGNOFF PASS on TR13b (30 passed) and TR12c (29 passed) | `signoff run signoff/sfb.toml -j 12` on run TR14b, commit a2fa396; runs TR13b, TR12c |
-| Flat timing | setup and hold 0 ps | TR14b: passes in all four sessions: setup +3.9 ps at func SS, hold +1.5 ps at func FF and at shift FF; register group means 5.2 ps apart at SS (`u_lane_7`'s at 618.0 ps, the top's at 618.3 ps) | `make flat-timing` on run TR14b |
-| Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `make scan-shift-top` on run TR14b |
-| Top target checks | SLVT, channels, keep-out, layers, pin edges | pass (SLVT 9.1% of the top, 3.4% of the block; channels 1.73 um; keep-out clean; nothing above M7; 0 of 1,404 ports off their edge) | `make check-targets-top` on run TR14b |
+| SLVT share | at most 32% of cells | lane 2.5%, top 9.1%, block 3.4%; ECO revision: top 10.2% (TE6b) | `scripts/check_targets.tcl` on runs R9 and TR15; run TE6b's finish stage |
+| Static IR drop | 0.75% lane, 2.25% top | lane 0.47% (run R9's sign-off); top 1.50% (sign-off run on TR15) | runs R9, TR15 |
+| Top `signoff run` | SIGNOFF PASS | TR15: SIGNOFF PASS (30 passed): setup +5.05 ps at func SS, hold +1.55 ps at FF in both modes, electrical with no pin over a limit, routing (0 violations), drc, lvs, grid, ir (1.50%), power (308.5 mW), levels, goals and record. Its first run, at commit 6a08cc0, failed only because the pending list still held TR14b's slew row. TR14b: SIGNOFF FAIL on that pin alone. Earlier RTL: SIGNOFF PASS on TR13b and TR12c | `signoff run signoff/sfb.toml -j 7` on run TR15, commit 99e9eb7; runs TR14b, TR13b, TR12c |
+| Flat timing | setup and hold 0 ps | TR15: passes in all four sessions: setup +3.9 ps at func SS, hold +1.5 ps at func FF and at shift FF; register group means 5.2 ps apart at SS | `make flat-timing` on run TR15 |
+| Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `make scan-shift-top` on run TR15 |
+| Top target checks | SLVT, channels, keep-out, layers, pin edges | pass (SLVT 9.1% of the top, 3.4% of the block; channels 1.73 um; keep-out clean; nothing above M7; 0 of 1,404 ports off their edge) | `make check-targets-top` on run TR15 |
 | Lane ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed, SLVT at most 32% | E3: SIGNOFF PASS (30 passed), setup +3.2 ps (SS), hold +4.7 ps (FF), 33 of 27,066 instances swapped (0.12%), SLVT 2.6%; change count, scan shift and target checks pass | run E3 (`make signoff`, commit 438f24e) |
-| Top at 909 ps before any ECO | within reach of 4% of instances | TR14b on the base lane views: setup -22.1 ps, 560 endpoints, TNS -5,477.7 ps, 6,090 of 33,631 instances on their paths (18.1%, an upper estimate); the lane R9: -15.7 ps, 51 endpoints, 238 instances (0.88%). On the earlier RTL, TR13b on the ECO lane's table views: -25.6 ps, 75 endpoints, 567 instances (1.69%) | `make eco-headroom` on runs TR14b and R9; run TE5's round 1 |
-| Top ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed | Not made on the current layout. On the layout of the RTL before the mends, run TE5 (three rounds on TR13b) met 909 ps in the flow at setup +3.9 ps (SS) and hold +1.9 ps (FF) with 426 changes as the goal counts them (1.27%), flat timing passing in all four sessions; its sign-off run was not completed | run TE5 (`make signoff`, commit 48464ec), Yarrow-SFB Top ECO, section 10 |
+| Top at 909 ps before any ECO | within reach of 4% of instances | TR15 on the base lane views: setup -22.1 ps, 561 endpoints, 6,099 of 33,633 instances on their paths (18.1%, an upper estimate); the lane R9: -15.7 ps, 51 endpoints, 238 instances (0.88%). On the ECO lane's views (TE6b's round 1): -22.3 ps, 193 endpoints, 2,196 instances on their paths (6.53%); -7.1 ps on one endpoint after round 1's 270 swaps | `make eco-headroom` on runs TR15 and R9; run TE6b's round 1 |
+| Top ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed | TE6b: setup +4.1 ps (SS), hold +1.8 ps (FF) in the flow after five rounds, 870 changes as the goal counts them (2.59% of 33,633), SLVT 10.2%. Its sign-off: SIGNOFF PASS (30 passed; eco_changed_cells 870 of at most 1,345, frozen logic, ports, pins and clock tree, routing 0 violations, drc, lvs, ir 1.52%, power 313.2 mW); flat timing passes in all four sessions (+4.2 ps at func SS, hold +1.8 ps at FF), scan shift (37 chains) and target checks (SLVT 10.2% of the top, 3.6% of the block) pass | run TE6b (rounds 1-5 on TR15, commits 6a08cc0 to f7c05ec), Yarrow-SFB Top ECO, section 11 |
 
 The mutation runs leave survivors, listed here as weaknesses of the bench. In the lane's run
 (run R9's sign-off, commit 438f24e: 29 of 30, 19 of 20 in control logic), mutant 28 lets a closing
@@ -207,22 +213,31 @@ Closed:
 - the lane and its ECO revision laid out again on the mended RTL and signed off (runs R9, E3);
 - the route ECO's clock pass reaches a hold endpoint's clock through the tree's branches (TR14:
   hold -2.7 ps at FF; TR14b: +1.5 ps);
+- the top's slew repair on the routed database in the make chain (commit 6a08cc0), with the
+  margin guards taken off before its detailed route (TR15: 2 repeaters, 18 minutes at 12 threads,
+  no pin over a limit afterwards);
+- the top's base revision on the mended RTL signed off: run TR15 gives SIGNOFF PASS (30 checks),
+  with flat timing, scan shift simulation and target checks passing;
+- the top's ECO rounds 4 and 5, which make round 2's edits again on routed wires (TE6: -6.1 ps
+  after round 3 on a path whose cells were all SLVT; TE6b: +4.1 ps after round 5), and the
+  buffering step no longer reads paths after it has changed the netlist (probe EC1: crash);
+- the top's ECO revision on the mended RTL signed off: run TE6b gives SIGNOFF PASS (30 checks,
+  870 changes, 2.59%), with flat timing, scan shift simulation and target checks passing;
+- both revisions assembled by `make handoff` and `make handoff-eco` (TR15 with R9, TE6b with E3);
 
-Open (signoff/pending lists each miss with its figure):
-- the top on the mended RTL: run TR14b meets setup and hold in the flow, but one pin stays over
-  its slew limit (323.7 ps against 320 ps), which the route ECO's flavor swaps cannot mend; the
-  route stage's repair or the slew repair of flow/route_repair.tcl (an ECO route that costs a
-  detailed route of the whole top) would. Its sign-off run (`signoff run signoff/sfb.toml -j 12` at commit a2fa396) gives SIGNOFF FAIL on electrical alone (29 checks pass);
-- the top's ECO revision on the new layout (the rounds of runs TE4 and TE5 ran on the earlier
-  RTL's layout), the hand-off of both revisions and release 1.0;
+Open (none of these is a sign-off miss: signoff/pending has no row):
+- release 1.0 (`signoff run --release` on each level), not run;
 - a complete `make signoff` of one commit: on commit 438f24e its lane steps passed (the lane's
   sign-off after its record figure was renewed), and the top's steps were stopped at TR14's hold
-  miss; TR14b's route ECO, finish, sign-off and own checks ran by hand on TR14's detailed route;
+  miss; TR14b (route ECO onward) and TR15 (the repair stage onward: route ECO, finish, sign-off
+  and own checks) ran by hand on TR14's detailed route, and the ECO runs TE6 and TE6b on TR15,
+  with the make recipes' commands;
 - the top's rebuild is not repeatable across machines (TR11 and TR13 on the earlier RTL); the
   lane repeats exactly. The cause was not traced;
 - the lane's view reads a lane's output paths up to 3 ps better than flat timing where a lane
   output's BUFx2 drives a long top wire (TR13b); flat timing stays the measure;
-- thin margins at 937 ps: hold +1.5 ps at FF in the flow (TR14b), setup +5.1 ps at SS;
+- thin margins: hold +1.5 ps at FF and setup +5.1 ps at SS at 937 ps (TR15), and setup +4.1 ps at
+  SS and hold +1.8 ps at FF at 909 ps (TE6b);
 - the fill repeater registers still stand in the west (class 5), and the clock balance holds the
   west registers late for the paths into the lanes, which costs hold on the paths into them.
 
