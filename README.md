@@ -217,7 +217,8 @@ Closed:
   margin guards taken off before its detailed route (TR15: 2 repeaters, 18 minutes at 12 threads,
   no pin over a limit afterwards);
 - the top's base revision on the mended RTL signed off: run TR15 gives SIGNOFF PASS (30 checks),
-  with flat timing, scan shift simulation and target checks passing;
+  with flat timing, scan shift simulation and target checks passing; `make top-final` on TR14's
+  detailed route gives TR15's final netlist and DEF byte for byte (Top Closure, section 19);
 - the top's ECO rounds 4 and 5, which make round 2's edits again on routed wires (TE6: -6.1 ps
   after round 3 on a path whose cells were all SLVT; TE6b: +4.1 ps after round 5), and the
   buffering step no longer reads paths after it has changed the netlist (probe EC1: crash);
