@@ -201,7 +201,7 @@ The analysis holds the supply at the bump pads of section 5, so the drop in the 
 12. Status
 ==========
 
-Every timing, power and IR figure in these notes rests on the SRAM's typical-only view, and the top's own timing also rests on the lane's timing model, so all of them are estimates. The state of each revision is given below; the runs are recorded in runs/runs.rst.
+The block is not signed off: no ``make signoff`` run of one commit has passed from a clean checkout, and the top's layouts below were made from the detailed route of the last such run by the make recipes' commands run by hand. Each layout below passes its own level's sign-off run. Every timing, power and IR figure in these notes rests on the SRAM's typical-only view, and the top's own timing also rests on the lane's timing model, so all of them are estimates. The state of each revision is given below; the runs are recorded in runs/runs.rst.
 
 =========================  ====================================================================  ======================================
 Item                       Base revision                                                         ECO revision

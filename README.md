@@ -13,30 +13,23 @@ port and register behaviour is [doc/interface.rst](doc/interface.rst), the revie
 
 ![Routed top, 670.0 x 335.3 um, with its eight lanes; the dark lines between the lanes are the channels' M2-M6 obstructions, the pink verticals M7 over the lanes (run TR15, drawn by its finish stage)](runs/sfb_routed.png)
 
-Both revisions are **signed off** at both levels on the current RTL. Base revision (1,067 MHz): the
-lane's run R9 and the top's run TR15 give SIGNOFF PASS. ECO revision (1,100 MHz): the lane's run E3
-and the top's run TE6b (five rounds on TR15; setup +4.1 ps at SS, hold +1.8 ps at FF in the flow,
-870 changes as the sign-off goal counts them, 2.59%) give SIGNOFF PASS, TE6b's by `signoff run
-signoff/sfb_eco.toml -j 7 --record` at commit 96fbb45 (30 checks). The top's flat timing, scan
-shift simulation and target checks pass on TR15 and on TE6b, and `make handoff` and `make
-handoff-eco` assemble both revisions. The RTL carries the mends of commits 1615598 and 438f24e (the
-probe stall count's start after a core reset, a first fill beat for the slot of a draining fiber, a
-shrink beat whose window advance meets a forced buffer write, and a pass that meets the opening of
-its slot), each with a directed test in the bench, and the shift constraints hold the scan flops'
-SE pins instead of the `scan_en` port. `make signoff` on a clean clone with an empty build folder
-laid out both levels again (Yarrow-SFB Top Closure, section 18): the lane and its ECO revision
-passed there, and the top's detailed route (run TR14) left one pin over its slew limit after the
-route ECO, which flavor swaps cannot mend. Commit 6a08cc0 puts a slew repair stage
-(flow/route_repair.tcl) between the top's detailed route and its route ECO; run TR15 is that stage,
-the route ECO and the finish, run by hand with the make recipe's commands on TR14's detailed route
-(Top Closure, section 19). Its whole sign-off run (`signoff run signoff/sfb.toml -j 7` at commit
-99e9eb7) gives SIGNOFF PASS (30 checks: setup +5.05 ps at SS, hold +1.55 ps at FF, no pin over a
-limit, routing with 0 violations, drc, lvs, ir 1.50%), and its flat timing, scan shift simulation
-and target checks pass. The top's ECO rounds 4 and 5 (commits b74f2da, f7c05ec) make round 2's
-edits again on routed wires, where round 3 leaves setup missed (Yarrow-SFB Top ECO, section 11). No
-`make signoff` of one commit has run to its end with the repair stage and rounds 4 and 5 in its
-chain. The RTL is frozen (Yarrow-SFB Specification, section 16), and the mends above are its only
-changes since.
+The design is **not signed off**. It is signed off when one `make signoff` run of one commit, from
+a clean checkout, gives SIGNOFF PASS at both levels of both revisions and every own check passes,
+and no such run has passed: signoff/pending lists the miss as its `make-signoff` row. The last
+`make signoff` run, at commit 438f24e, passed the lane's branch (runs R9 and E3) and stopped at the
+top's hold miss after its route ECO (run TR14). The top's current layouts were made from TR14's
+detailed route by the make recipes' commands run by hand, with the flow of commits 6a08cc0 to
+f7c05ec (slew repair stage, ECO rounds 4 and 5), which no `make signoff` run has carried: the base
+revision's TR15 and the ECO revision's TE6b.
+
+Each of the current layouts gives SIGNOFF PASS in its level's whole `signoff run`: the lane's R9
+and E3 in `make signoff` at commit 438f24e; the top's TR15 at commit 99e9eb7 (30 checks; setup
++5.05 ps at SS, hold +1.55 ps at FF) and TE6b at commit 96fbb45 (30 checks; setup +4.1 ps at SS,
+hold +1.8 ps at FF at 909 ps; 870 changes of at most 1,345). The top's flat timing, scan shift
+simulation and target checks pass on TR15 and TE6b, and `make handoff` and `make handoff-eco`
+assemble the two revisions from them (runs/handoff_runs.txt). The RTL is frozen (Yarrow-SFB
+Specification, section 16); its only changes since are the port-level mends of commits 1615598 and
+438f24e, each with a directed test in the bench.
 
 ## Targets and results
 
@@ -117,10 +110,10 @@ Closed:
 - Murphi models of the buffet protocol and the lane pipeline (`make model`, outside CI);
 - full RTL of both levels; self-checking testbench with reference model, 12 runs passing;
 - constraints by mode and level; flow through global placement at both levels, both within target;
-- the lane through scan stitching, clock tree, routing, route ECO, GDS and views, signed off
-  (run R4), with its scan shift simulation and target checks passing; rebuilt in an empty build
-  folder on a replaced machine with the same final netlist and signed off again, as is its ECO
-  (run R6);
+- the lane through scan stitching, clock tree, routing, route ECO, GDS and views, with SIGNOFF
+  PASS on the earlier RTL (run R4) and its scan shift simulation and target checks passing;
+  rebuilt in an empty build folder on a replaced machine with the same final netlist and SIGNOFF
+  PASS again, as its ECO revision (run R6);
 - a fill or probe cell that placement moves into the south strip loses the buffers that global
   placement laid for its old place, and `repair_design` buffers its nets anew (run TR7a: -234.9
   ps after placement without this, TR7: -18.3 ps);
@@ -165,7 +158,7 @@ Closed:
 - flat timing of the top passes in both modes at both corners (run TR9c, commit b80bf68);
 - the top's detailed route runs at a fixed 12 threads (TR9c: 1 h 31 min, against 2 h 15 min for
   TR8 at 8); the lane keeps 8;
-- the top's base revision at 1,067 MHz signed off on run TR12c: its whole `signoff run --record`
+- the top's base revision at 1,067 MHz on the earlier RTL, run TR12c: its whole `signoff run --record`
   at commit 8a16dcd gives SIGNOFF PASS (29 checks), with flat timing, scan shift simulation and
   the target checks passing on the same database (Yarrow-SFB Top Closure, section 15);
 - the router fault GRT-0183 kept out of the top's global route: the clock tree's non-default
@@ -189,8 +182,8 @@ Closed:
 - own checks written and seen to fail on planted faults: scan shift simulation, target checks, flat
   timing (`make own-check-faults`), ECO change count (`make check-eco-changes-fault`).
 
-- on a new machine, `make signoff` rebuilt the lane with R4's netlist and signed it off (run R8),
-  and signed off the lane's ECO revision with its new views (run E2);
+- on a new machine, `make signoff` rebuilt the lane with R4's netlist which gave SIGNOFF PASS (run R8),
+  and its ECO revision with its new views gave SIGNOFF PASS (run E2);
 - `make signoff` runs its steps in branches side by side (the lane's sign-off, own checks and ECO
   beside the top's build; the top's sign-off beside the top's ECO), with each branch's log in
   build/logs;
@@ -210,29 +203,27 @@ Closed:
   say so (section 10);
 - `make signoff` runs the four-state reset simulation, with its planted fault, at the resets'
   minimum lengths;
-- the lane and its ECO revision laid out again on the mended RTL and signed off (runs R9, E3);
+- the lane and its ECO revision laid out again on the mended RTL by `make signoff` at commit
+  438f24e, each giving SIGNOFF PASS (runs R9, E3);
 - the route ECO's clock pass reaches a hold endpoint's clock through the tree's branches (TR14:
   hold -2.7 ps at FF; TR14b: +1.5 ps);
 - the top's slew repair on the routed database in the make chain (commit 6a08cc0), with the
   margin guards taken off before its detailed route (TR15: 2 repeaters, 18 minutes at 12 threads,
   no pin over a limit afterwards);
-- the top's base revision on the mended RTL signed off: run TR15 gives SIGNOFF PASS (30 checks),
+- the top's base revision on the mended RTL: run TR15 gives SIGNOFF PASS (30 checks),
   with flat timing, scan shift simulation and target checks passing; `make top-final` on TR14's
   detailed route gives TR15's final netlist and DEF byte for byte (Top Closure, section 19);
 - the top's ECO rounds 4 and 5, which make round 2's edits again on routed wires (TE6: -6.1 ps
   after round 3 on a path whose cells were all SLVT; TE6b: +4.1 ps after round 5), and the
   buffering step no longer reads paths after it has changed the netlist (probe EC1: crash);
-- the top's ECO revision on the mended RTL signed off: run TE6b gives SIGNOFF PASS (30 checks,
+- the top's ECO revision on the mended RTL: run TE6b gives SIGNOFF PASS (30 checks,
   870 changes, 2.59%), with flat timing, scan shift simulation and target checks passing;
 - both revisions assembled by `make handoff` and `make handoff-eco` (TR15 with R9, TE6b with E3);
 
-Open (none of these is a sign-off miss: signoff/pending has no row):
+Open:
+- sign-off: no `make signoff` run of one commit has passed from a clean checkout (signoff/pending,
+  row `make-signoff`), so the design is not signed off;
 - release 1.0 (`signoff run --release` on each level), not run;
-- a complete `make signoff` of one commit: on commit 438f24e its lane steps passed (the lane's
-  sign-off after its record figure was renewed), and the top's steps were stopped at TR14's hold
-  miss; TR14b (route ECO onward) and TR15 (the repair stage onward: route ECO, finish, sign-off
-  and own checks) ran by hand on TR14's detailed route, and the ECO runs TE6 and TE6b on TR15,
-  with the make recipes' commands;
 - the top's rebuild is not repeatable across machines (TR11 and TR13 on the earlier RTL); the
   lane repeats exactly. The cause was not traced;
 - the lane's view reads a lane's output paths up to 3 ps better than flat timing where a lane
