@@ -52,31 +52,29 @@ with its 10% derate, so the placement figures are estimates.
 | Lane count `NUM_LANES` | 8 planned, 6 accepted | 8 (6 lanes would give about 161,000) | run L3, T1 |
 | Lane utilization | 53% | 53.3% routed | run R9 |
 | Lane setup at placement, SS | WNS no worse than -47 ps | +0.4 ps | run L5 |
-| Top setup at placement, SS | WNS no worse than -47 ps | +1.7 ps | run T10 |
-| Top setup at placement, SS, result queues held as bit slices | WNS no worse than -47 ps | -0.1 ps | run TR5 (commit 7f88daa) |
-| Top setup at placement, SS, rebuilt | WNS no worse than -47 ps | TR14: -4.4 ps (8 endpoints, TNS -6.5 ps). Earlier RTL: TR13 -8.7 ps, TR11 -8.3 ps | run TR14 (`make signoff`, commit 438f24e); runs TR13, TR11 |
-| Top global route, rebuilt | no overflow | TR14: 0 overflow (856.7 mm); setup -12.9 ps (SS) and hold +13.6 ps (FF) after its repair, 820 hold buffers, 0 pins over a limit on its estimate | run TR14; earlier runs in Yarrow-SFB Top Closure |
-| Top after the clock tree, estimated | setup and hold 0 ps | TR11 (TR12's tree): setup -1.7 ps (SS), hold +11.7 ps (FF), 2,960 hold buffers; TR5: -1.7 ps, +11.1 ps, 1 clock gate copy | runs TR11, TR5 |
-| Top global route | no overflow | 0 overflow; setup -10.7 ps (SS), hold +14.6 ps (FF) after its repair, 562 hold buffers | run TR5 (resistance-aware layers, commit 3db7385) |
-| Top setup and hold, routed (flow extraction) | 0 ps | TR15: setup +5.1 ps (SS), hold +1.5 ps (FF), no pin over a slew limit before the route ECO's slew swaps (its repair stage buffered the two pins that TR14's detailed route left over, at 350.3 and 327.8 ps). TR14b: one pin over (323.7 ps); TR14: hold -2.7 ps (two endpoints) | run TR15 (slew repair, route ECO and finish of commit 6a08cc0 on TR14's detailed route), runs TR14b, TR14 |
-| Top DRC, antenna | no class beyond a stock block's | TR15: `signoff` drc passes on its 463 windows, routing check 0 violations; the repair stage's detailed route ended with 0 violations (158, 19, 5, 0 over its passes). TR14's detailed route had left 7 M6 shorts with the route stage's own guard, which the repair stage now takes off | sign-off run on TR15; run TR14 |
+| Top setup at placement, SS | WNS no worse than -47 ps | -4.4 ps (8 endpoints, TNS -6.5 ps) | run TR14 (`make signoff`, commit 438f24e), the placement under TR15 and TE6b |
+| Top global route | no overflow | 0 overflow (856.7 mm); setup -12.9 ps (SS) and hold +13.6 ps (FF) after its repair, 820 hold buffers, 0 pins over a limit on its estimate | run TR14 |
+| Top after the clock tree, estimated | setup and hold 0 ps | setup -71.2 ps (SS, TNS -222.3 ps), hold +11.9 ps (FF) after its repair, 2,926 hold buffers; met after the global route and the route ECO (rows below) | run TR14 |
+| Top setup and hold, routed (flow extraction) | 0 ps | setup +5.1 ps (SS), hold +1.5 ps (FF); the slew repair stage buffered the two pins over a limit on the detailed route (350.3 and 327.8 ps), and none is left | run TR15 |
+| Top DRC, antenna | no class beyond a stock block's | `signoff` drc passes on its 463 windows, routing check 0 violations; antenna N/A in sign-off (the kit has no antenna rules) | run TR15's sign-off |
 | Lane setup, routed, SS (both modes) | 0 ps | +11.4 ps (func); +3,207 ps (shift) | run R9's sign-off |
 | Lane hold, routed, FF (both modes) | 0 ps | +4.7 ps (both modes) | run R9's sign-off |
 | Lane DRC, antenna | no class beyond a stock block's | drc and routing pass, 0 router violations | run R9's sign-off |
-| Lane `signoff run` | SIGNOFF PASS | SIGNOFF PASS (29 passed): setup +11.4 ps (SS), hold +4.7 ps (FF), power 36.5 mW, ir 0.47%. Its first run failed only its record check, on the exceptions figure that the shift constraints moved from 1 to 2; renewed, it passed on the same database | `make signoff-lane` in the clone of `make signoff`, commit 438f24e (run R9) |
+| Lane `signoff run` | SIGNOFF PASS | SIGNOFF PASS (29 passed): setup +11.4 ps (SS), hold +4.7 ps (FF), power 36.5 mW, ir 0.47% | `make signoff-lane` in `make signoff`, commit 438f24e (run R9) |
 | Lane scan shift simulation | every chain shifts | 4 chains, 4,405 flops pass | `make scan-shift-lane` on run R9 |
 | Lane target checks | utilization, SLVT, layers, pin edges | pass (53.3%, 2.5% SLVT, nothing above M6) | `make check-targets-lane` on run R9 |
-| Channels between lanes | at most 12 um | 1.728 um (gaps of 1.73 um); from TR8 obstructed on M2 to M6, so no net runs in them below M7 | `scripts/check_targets.tcl` on runs TR8, TR5; `scripts/crossing_nets.py` on TR8 |
-| Keep-out 25 x 25 um | no cells, no M1 to M5 | 0 cells, 0 nets with M1 to M5 inside | `scripts/check_targets.tcl` on runs TR8, TR5 |
+| Channels between lanes | at most 12 um | 1.73 um, obstructed on M2 to M6 so that no net runs in them below M7 | `make check-targets-top` on run TR15; `scripts/crossing_nets.py` on run TR8 |
+| Keep-out 25 x 25 um | no cells, no M1 to M5 | 0 cells, 0 nets with M1 to M5 inside | `make check-targets-top` on run TR15 |
 | SLVT share | at most 32% of cells | lane 2.5%, top 9.1%, block 3.4%; ECO revision: top 10.2% (TE6b) | `scripts/check_targets.tcl` on runs R9 and TR15; run TE6b's finish stage |
 | Static IR drop | 0.75% lane, 2.25% top | lane 0.47% (run R9's sign-off); top 1.50% (sign-off run on TR15) | runs R9, TR15 |
-| Top `signoff run` | SIGNOFF PASS | TR15: SIGNOFF PASS (30 passed): setup +5.05 ps at func SS, hold +1.55 ps at FF in both modes, electrical with no pin over a limit, routing (0 violations), drc, lvs, grid, ir (1.50%), power (308.5 mW), levels, goals and record. Its first run, at commit 6a08cc0, failed only because the pending list still held TR14b's slew row. TR14b: SIGNOFF FAIL on that pin alone. Earlier RTL: SIGNOFF PASS on TR13b and TR12c | `signoff run signoff/sfb.toml -j 7` on run TR15, commit 99e9eb7; runs TR14b, TR13b, TR12c |
+| Top `signoff run` | SIGNOFF PASS | SIGNOFF PASS (30 passed): setup +5.05 ps at func SS, hold +1.55 ps at FF in both modes, electrical with no pin over a limit, routing (0 violations), drc, lvs, grid, ir (1.50%), power (308.5 mW), levels, goals and record | `signoff run signoff/sfb.toml -j 7` on run TR15, commit 99e9eb7 |
 | Flat timing | setup and hold 0 ps | TR15: passes in all four sessions: setup +3.9 ps at func SS, hold +1.5 ps at func FF and at shift FF; register group means 5.2 ps apart at SS | `make flat-timing` on run TR15 |
 | Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `make scan-shift-top` on run TR15 |
 | Top target checks | SLVT, channels, keep-out, layers, pin edges | pass (SLVT 9.1% of the top, 3.4% of the block; channels 1.73 um; keep-out clean; nothing above M7; 0 of 1,404 ports off their edge) | `make check-targets-top` on run TR15 |
 | Lane ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed, SLVT at most 32% | E3: SIGNOFF PASS (30 passed), setup +3.2 ps (SS), hold +4.7 ps (FF), 33 of 27,066 instances swapped (0.12%), SLVT 2.6%; change count, scan shift and target checks pass | run E3 (`make signoff`, commit 438f24e) |
 | Top at 909 ps before any ECO | within reach of 4% of instances | TR15 on the base lane views: setup -22.1 ps, 561 endpoints, 6,099 of 33,633 instances on their paths (18.1%, an upper estimate); the lane R9: -15.7 ps, 51 endpoints, 238 instances (0.88%). On the ECO lane's views (TE6b's round 1): -22.3 ps, 193 endpoints, 2,196 instances on their paths (6.53%); -7.1 ps on one endpoint after round 1's 270 swaps | `make eco-headroom` on runs TR15 and R9; run TE6b's round 1 |
 | Top ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed | TE6b: setup +4.1 ps (SS), hold +1.8 ps (FF) in the flow after five rounds, 870 changes as the goal counts them (2.59% of 33,633), SLVT 10.2%. Its sign-off: SIGNOFF PASS (30 passed; eco_changed_cells 870 of at most 1,345, frozen logic, ports, pins and clock tree, routing 0 violations, drc, lvs, ir 1.52%, power 313.2 mW); flat timing passes in all four sessions (+4.2 ps at func SS, hold +1.8 ps at FF), scan shift (37 chains) and target checks (SLVT 10.2% of the top, 3.6% of the block) pass | run TE6b (rounds 1-5 on TR15, commits 6a08cc0 to f7c05ec), Yarrow-SFB Top ECO, section 11 |
+| Whole rebuild, `make signoff` | SIGNOFF PASS at both levels of both revisions, every own check passing | not passed: the run of commit 438f24e passed the lane's branch (R9, E3) and stopped at the top's hold miss (TR14: -2.7 ps at FF); TR15 and TE6b were made from TR14's detailed route by hand | signoff/pending, row `make-signoff` |
 
 The mutation runs leave survivors, listed here as weaknesses of the bench. In the lane's run
 (run R9's sign-off, commit 438f24e: 29 of 30, 19 of 20 in control logic), mutant 28 lets a closing
@@ -106,119 +104,26 @@ revision.
 
 Closed:
 - specification, interface specification and review table (findings R1 to R12 and S1 to S6);
-- RTL freeze (Yarrow-SFB Specification, section 16);
+- RTL of both levels, frozen (Yarrow-SFB Specification, section 16), with the port-level mends of
+  commits 1615598 and 438f24e; self-checking testbench with reference model, 12 runs passing, with
+  a directed test of each mend (reset_core, errors, walk);
 - Murphi models of the buffet protocol and the lane pipeline (`make model`, outside CI);
-- full RTL of both levels; self-checking testbench with reference model, 12 runs passing;
-- constraints by mode and level; flow through global placement at both levels, both within target;
-- the lane through scan stitching, clock tree, routing, route ECO, GDS and views, with SIGNOFF
-  PASS on the earlier RTL (run R4) and its scan shift simulation and target checks passing;
-  rebuilt in an empty build folder on a replaced machine with the same final netlist and SIGNOFF
-  PASS again, as its ECO revision (run R6);
-- a fill or probe cell that placement moves into the south strip loses the buffers that global
-  placement laid for its old place, and `repair_design` buffers its nets anew (run TR7a: -234.9
-  ps after placement without this, TR7: -18.3 ps);
-- the top's scan stitching, clock tree, routing, route ECO with its clock balance, and GDS with the
-  lanes merged, built by `make top-final` from this checkout (run TR5), with its scan shift
-  simulation passing;
-- whole top runs with every miss on a row of signoff/pending (TR1, TR2b, and TR9c at commit 6a48f52:
-  SIGNOFF OPEN, 27 passed, open only on its routing and electrical rows) and on TR5 and TR8; setup
-  and hold pass in sign-off at every corner and mode on TR5, TR8 and TR9c, and drc on TR8 and TR9c;
-- the cause of the closed M7 over the lanes (the global router blocks its top layer over a macro
-  that obstructs the layer below) and its fix in the route stage (probe G1); TR5 routes 42 mm over
-  and beside the lanes on M7, and has 7 and 6 pins over 320 ps at TT and FF (TR2b: 67 and 62);
-- the result queues held as bit slices at their ports during global placement, so that each queue
-  lies beside its pins and its clock gates drive compact branches (TR5: setup -0.1 ps at
-  placement, -1.7 ps after the tree, one gate copy against 37 on TR2; Yarrow-SFB Top Closure,
-  section 9);
-- resistance-aware layer assignment at the top's global route (probe G3: setup -57.5 ps against
-  -271.6 ps at global route on the same tree);
-- the lane's view carries its registers' mean insertion and a 100 ps data pin slew at SS, and the
-  top's clock balance keeps the best of eight passes (TR2c: register group means within 4.8 ps at
-  SS on TR2's routing; each lane's registers follow its clock pin by 279.8 to 280.1 ps in flat
-  timing, against 279.4 ps in the balance);
-- the route ECO reads the constraints again after the clock balance and gives paths from input
-  ports 10 ps more hold target (flat timing at FF: TR2e +1.0 ps, TR5 +10.7 ps);
-- the route ECO's setup pass reaches cells in bracketed hierarchies;
-- both routed levels timed at 909 ps (`make eco-headroom`), and the lane's ECO at 1,100 MHz signed
-  off (run E1, 89 cells swapped);
-- the top rebuilt on the replaced machine and routed with no router violation, twice: run TR7
-  (flow of commit 4e2b332) and run TR8 (commit 87cc13b), both meeting the flow's own timing after
-  the route ECO (TR8: setup +5.0 ps at SS, hold +5.1 ps at FF); TR7's sign-off slack passes at
-  every corner and mode;
-- the channels between the lanes obstructed on M2 to M6 in the route stage, so that a net crosses
-  the lane row on M7 over the lanes or in the end strips (TR8: no net below M7 in a channel; TR7's
-  global route had `scan_in[34]` there at 454 ps), and a buffer of its own at each lane's `scan_en`
-  pin (TR8: neither `u_lane_0` nor `u_lane_1` over the 100 ps limit; TR7: 138 and 109 ps);
-- slew swaps at the end of the route ECO: the driver of a pin over a slew limit takes a faster
-  flavor unless a hold path through it falls further under its target (TR7's database: 30 pins to
-  20, probe TS1; TR8: 36 to 16);
-- the lane's timing views take each data input's setup and hold check from the lane's own timing
-  with its derates, instead of the nominal checks of `write_timing_model`, which read about 24 ps
-  loose (probe V1 on TR8; run TR9c: view-based setup +5.0 ps against flat +3.1 ps);
-- flat timing of the top passes in both modes at both corners (run TR9c, commit b80bf68);
-- the top's detailed route runs at a fixed 12 threads (TR9c: 1 h 31 min, against 2 h 15 min for
-  TR8 at 8); the lane keeps 8;
-- the top's base revision at 1,067 MHz on the earlier RTL, run TR12c: its whole `signoff run --record`
-  at commit 8a16dcd gives SIGNOFF PASS (29 checks), with flat timing, scan shift simulation and
-  the target checks passing on the same database (Yarrow-SFB Top Closure, section 15);
-- the router fault GRT-0183 kept out of the top's global route: the clock tree's non-default
-  rules come off before it (probes N1, N2; commit 61f7619), and with them off the first repair
-  keeps 40% of each slew limit in hand (probe N3, commit 13e36fe: setup -35.2 ps at global route
-  against -43.7 ps, no pin over a limit on the estimate);
-- slew at the top (class 3, finding C2): run TR12's sign-off electrical check passes at every
-  corner and mode, with no pin over a slew, load or fanout limit (TR9c: 2, 1 and 1 pins);
-- the M6 short in `u_lane_0`'s west margin (class 6): the end lanes' outer margins are obstructed
-  in the global route (commit 61f7619) and the guard comes off in the route ECO (commit 2f17434);
-  TR12's detailed route left no wire within 0.7 um of the lane's obstruction;
-- the finish stage's hold reading: it read the constraints before the SPEF, so the port budgets
-  came from unloaded clock arrivals (TR12: -6.7 ps against -0.05 ps; commit d50d45b);
-- the ECO rounds and final stages read the constraints again once the SPEF is loaded (commit
-  e999dd8; the top's round 1 on TR12c read hold -5.1 ps at FF before, +1.6 ps after);
-- the top's ECO in three rounds in make's chain (swaps; sizing with an ECO route; swaps on the
-  routed result), and flat timing, scan shift and target checks of the ECO top as make targets;
-- the top's floorplan checked in CI with nine planted faults; the hand-off target (`make handoff`)
-  and the integration notes;
-- four-state reset simulation (`make reset-x`), seen to fail with `RESET_X_FAULT=result_valid`;
-- own checks written and seen to fail on planted faults: scan shift simulation, target checks, flat
-  timing (`make own-check-faults`), ECO change count (`make check-eco-changes-fault`).
-
-- on a new machine, `make signoff` rebuilt the lane with R4's netlist which gave SIGNOFF PASS (run R8),
-  and its ECO revision with its new views gave SIGNOFF PASS (run E2);
-- `make signoff` runs its steps in branches side by side (the lane's sign-off, own checks and ECO
-  beside the top's build; the top's sign-off beside the top's ECO), with each branch's log in
-  build/logs;
-- the ECO lane's views give each data input's setup and hold check as a table over the input's
-  own transition, taken from the lane's own timing at each point (TE4: views and flat timing
-  agree to 0.3 ps at func SS, where TE3's scalar views read the fill paths 16 ps worse); the ECO
-  rounds count changes as the sign-off goal does, and round 2 makes no edit where round 1 met setup;
-- the route ECO's clock pass alternates with margin swaps and ends with one (TR13: -1.0 ps to
-  TR13b's +2.3 ps; TR13c: +5.1 ps with flat timing passing in all four sessions);
-
-- the four port-level faults of the lane and the probe port mended (commits 1615598, 438f24e),
-  each with a directed test that fails on the RTL of commit f9d6e2b (bench runs reset_core,
-  errors and walk), and the Interface Specification's open cases worded (sections 4.5, 5, 6, 8
-  and 9);
-- the shift constraints hold the scan flops' SE pins, so that every gated register is timed in
-  shift mode (lane: 6,169 unconstrained endpoints before, none after), and the integration notes
-  say so (section 10);
-- `make signoff` runs the four-state reset simulation, with its planted fault, at the resets'
-  minimum lengths;
-- the lane and its ECO revision laid out again on the mended RTL by `make signoff` at commit
-  438f24e, each giving SIGNOFF PASS (runs R9, E3);
-- the route ECO's clock pass reaches a hold endpoint's clock through the tree's branches (TR14:
-  hold -2.7 ps at FF; TR14b: +1.5 ps);
-- the top's slew repair on the routed database in the make chain (commit 6a08cc0), with the
-  margin guards taken off before its detailed route (TR15: 2 repeaters, 18 minutes at 12 threads,
-  no pin over a limit afterwards);
-- the top's base revision on the mended RTL: run TR15 gives SIGNOFF PASS (30 checks),
-  with flat timing, scan shift simulation and target checks passing; `make top-final` on TR14's
-  detailed route gives TR15's final netlist and DEF byte for byte (Top Closure, section 19);
-- the top's ECO rounds 4 and 5, which make round 2's edits again on routed wires (TE6: -6.1 ps
-  after round 3 on a path whose cells were all SLVT; TE6b: +4.1 ps after round 5), and the
-  buffering step no longer reads paths after it has changed the netlist (probe EC1: crash);
-- the top's ECO revision on the mended RTL: run TE6b gives SIGNOFF PASS (30 checks,
-  870 changes, 2.59%), with flat timing, scan shift simulation and target checks passing;
-- both revisions assembled by `make handoff` and `make handoff-eco` (TR15 with R9, TE6b with E3);
+- constraints by mode and level, with the shift constraints on the scan flops' SE pins
+  (Yarrow-SFB Integration Notes, section 10);
+- the flow of both levels from RTL to GDS and hand-off views in make's chain, with the top's slew
+  repair stage and the ECO revision of both levels (the lane's threshold swaps, the top's five
+  rounds); the causes found in the top's runs and the flow steps that answer them are recorded in
+  Yarrow-SFB Top Closure and Yarrow-SFB Top ECO;
+- the current layouts, each giving SIGNOFF PASS in its level's whole `signoff run`, with its own
+  checks passing: lane R9 and top TR15 (1,067 MHz), lane E3 and top TE6b (1,100 MHz); both
+  revisions assembled by `make handoff` and `make handoff-eco`;
+- repeatability on one machine: the lane rebuilds to the same final netlist in an empty build
+  folder and on a replaced machine (runs R4, R8), and `make top-final` from TR14's detailed route
+  in a second folder gives TR15's final netlist and DEF byte for byte;
+- own checks, each seen to fail on planted faults: four-state reset simulation (`make reset-x`
+  with `RESET_X_FAULT=result_valid`), scan shift simulation, target checks and flat timing
+  (`make own-check-faults`), the ECO change count (`make check-eco-changes-fault`) and the
+  floorplan check in CI (nine faults).
 
 Open:
 - sign-off: no `make signoff` run of one commit has passed from a clean checkout (signoff/pending,
