@@ -840,8 +840,11 @@ Both revisions are delivered, because parts at 8,533 MT/s ship the base revision
 16. RTL freeze
 ==============
 
-The RTL of both levels is frozen at the content of commit e9f85f8, the last change to the RTL,
-with coverage at 100% of lines and branches of the top's bench and the lane signed off on it.
+The RTL of both levels was frozen at the content of commit e9f85f8, with coverage at 100% of
+lines and branches of the top's bench and the lane's sign-off run passing on it. Its only changes
+since are the four port-level mends of commit 1615598, each made for a directed test that fails
+on the frozen RTL, and commit 438f24e, which starts the probe stall count from the probe
+broadcast's ready register with the same counts at the ports.
 After the freeze an RTL change needs a reason from a report, a review finding or a failing test,
 and the commit that makes it names that reason. Changes to the testbench, the constraints and the
 flow are not covered by the freeze.

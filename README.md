@@ -28,8 +28,9 @@ and E3 in `make signoff` at commit 438f24e; the top's TR15 at commit 99e9eb7 (30
 hold +1.8 ps at FF at 909 ps; 870 changes of at most 1,345). The top's flat timing, scan shift
 simulation and target checks pass on TR15 and TE6b, and `make handoff` and `make handoff-eco`
 assemble the two revisions from them (runs/handoff_runs.txt). The RTL is frozen (Yarrow-SFB
-Specification, section 16); its only changes since are the port-level mends of commits 1615598 and
-438f24e, each with a directed test in the bench.
+Specification, section 16); its only changes since are the four port-level mends of commit
+1615598, each with a directed test in the bench, and the probe stall count's start taken from the
+ready register in commit 438f24e.
 
 ## Targets and results
 
@@ -106,7 +107,7 @@ Closed:
 - specification, interface specification and review table (findings R1 to R12 and S1 to S6);
 - RTL of both levels, frozen (Yarrow-SFB Specification, section 16), with the port-level mends of
   commits 1615598 and 438f24e; self-checking testbench with reference model, 12 runs passing, with
-  a directed test of each mend (reset_core, errors, walk);
+  directed tests of the mends (reset_core, errors, walk);
 - Murphi models of the buffet protocol and the lane pipeline (`make model`, outside CI);
 - constraints by mode and level, with the shift constraints on the scan flops' SE pins
   (Yarrow-SFB Integration Notes, section 10);
