@@ -6,7 +6,7 @@ Yarrow-SFB Lane ECO
 ========
 
 The ECO revision runs the lane at 909 ps (1,100 MHz). It starts from the base lane's routed database
-of run R4, which make builds as ``build/sfb_lane/6_final.odb`` and which is signed off at 937 ps.
+of run R4, which make builds as ``build/sfb_lane/6_final.odb`` and which gives SIGNOFF PASS at 937 ps.
 ``make lane-eco`` copies that database and its SPEF into ``build/sfb_lane_eco`` and runs each round,
 the final files, the GDS and the three timing views there. The base stages, RTL and constraints are
 unchanged, so make still rebuilds the base database.

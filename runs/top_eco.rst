@@ -719,6 +719,7 @@ its record check had nothing to compare:
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS sfb_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-With the lane's run E3, TE6b is the ECO revision of the mended RTL, signed off at both levels.
+With the lane's run E3, TE6b is the ECO revision of the mended RTL. TE6b's SIGNOFF PASS comes
+from a sign-off run outside ``make signoff``.
 ``make handoff-eco`` assembles it (runs TE6b and E3 by their netlists). The rounds ran by hand on
 TR15; ``make signoff`` of one commit has not run them in its chain.
