@@ -176,50 +176,51 @@ The ``shift`` constraints set ``scan_en`` = 1 as a case analysis on the SE pin o
 11. Power and IR drop
 =====================
 
-The power figures are given below. Each comes from the testbench's workload run at 937 ps in ``func`` mode at SS, with each SRAM at its typical-only Liberty power plus the specification's 5 mW, so every figure is an estimate.
+The power figures are given below. Each comes from the testbench's workload run in ``func`` mode at SS at the revision's period (937 ps for the base revision, 909 ps for the ECO revision), with each SRAM at its typical-only Liberty power plus the specification's 5 mW, so every figure is an estimate.
 
-====================  ======================================  ======
-Figure                Value                                   Run
-====================  ======================================  ======
-Block                 308.4 mW                                TR2
-Lane                  36.55 mW, of which the banks 32.1 mW    R4
-====================  ======================================  ======
+====================  ======================================  ======================================  ==========
+Figure                Base revision                           ECO revision                            Runs
+====================  ======================================  ======================================  ==========
+Block                 308.7 mW                                313.2 mW                                TR16, TE7
+Lane                  36.5 mW, of which the banks 32.1 mW     37.0 mW, of which the banks 32.4 mW     R10, E4
+====================  ======================================  ======================================  ==========
 
 The static IR drop limit of 3% on each rail is shared between the levels, because their drops add. The shares and the measured drops are given below, also as estimates for the same reason.
 
-=====  =====  ==============  ==============================  ======
-Level  Share  Drop at 0.63 V  Measured                        Run
-=====  =====  ==============  ==============================  ======
-Lane   0.75%  4.7 mV          0.43% (2.7 mV)                  R4
-Top    2.25%  14.2 mV         1.50% on VDD, 1.46% on VSS      TR2
-Total  3%     18.9 mV         1.93%                           R4, TR2
-=====  =====  ==============  ==============================  ======
+=====  =====  ==============  ==============================  ==============================  ==================
+Level  Share  Drop at 0.63 V  Base revision                   ECO revision                    Runs
+=====  =====  ==============  ==============================  ==============================  ==================
+Lane   0.75%  4.7 mV          0.47% on VDD, 0.44% on VSS      0.48% on VDD, 0.45% on VSS      R10, E4
+Top    2.25%  14.2 mV         1.50% on VDD, 1.46% on VSS      1.52% on VDD, 1.48% on VSS      TR16, TE7
+Total  3%     18.9 mV         1.97% on VDD                    2.00% on VDD                    R10, TR16; E4, TE7
+=====  =====  ==============  ==============================  ==============================  ==================
 
-The analysis holds the supply at the bump pads of section 5, so the drop in the package and the bumps lies outside these figures. The ECO revision's power and drop have not been measured, and its own runs will give them.
+The analysis holds the supply at the bump pads of section 5, so the drop in the package and the bumps lies outside these figures.
 
 ==========
 12. Status
 ==========
 
-The block is not signed off: no ``make signoff`` run of one commit has passed from a clean checkout, and the top's layouts below were made from the detailed route of the last such run by the make recipes' commands run by hand. Each layout below passes its own level's sign-off run. Every timing, power and IR figure in these notes rests on the SRAM's typical-only view, and the top's own timing also rests on the lane's timing model, so all of them are estimates. The state of each revision is given below; the runs are recorded in runs/runs.rst.
+The block is not signed off: no ``make signoff`` run of one commit has passed from a clean checkout. The run of commit dc06f44 built the layouts below and passed every step but the ECO top's sign-off, which failed its record check alone (541 ECO changes against the 870 recorded for an earlier layout). Every timing, power and IR figure in these notes rests on the SRAM's typical-only view, and the top's own timing also rests on the lane's timing model, so all of them are estimates. The state of each revision is given below; the runs are recorded in runs/runs.rst.
 
 =========================  ====================================================================  ======================================
 Item                       Base revision                                                         ECO revision
 =========================  ====================================================================  ======================================
-Lane                       SIGNOFF PASS (run R9, the mended RTL), scan shift simulation and      SIGNOFF PASS (run E3), 33 cells
-                           target checks passing                                                 swapped to another threshold (0.12%)
-Top                        SIGNOFF PASS (run TR15: setup +5.05 ps at SS, hold +1.55 ps at FF,    SIGNOFF PASS (run TE6b: setup +4.1 ps
-                           no pin over a limit). Scan shift simulation and target checks pass    at SS, hold +1.8 ps at FF, 870
-                                                                                                 changes, 2.59%). Scan shift simulation
+Lane                       SIGNOFF PASS (run R10), scan shift simulation and target checks       SIGNOFF PASS (run E4), 33 cells
+                           passing                                                               swapped to another threshold (0.12%)
+Top                        SIGNOFF PASS (run TR16: setup +5.07 ps at SS, hold +3.6 ps at FF,     Run TE7: 30 sign-off checks pass
+                           no pin over a limit). Scan shift simulation and target checks pass    (setup +0.78 ps at SS, hold +3.6 ps
+                                                                                                 at FF, 541 changes, 1.60%), record
+                                                                                                 fails as above. Scan shift simulation
                                                                                                  and target checks pass
-Flat timing                TR15 passes in all four sessions (setup +3.9 ps at func SS, hold      TE6b passes in all four sessions
-                           +1.5 ps at FF)                                                        (setup +4.2 ps at func SS, hold +1.8
+Flat timing                TR16 passes in all four sessions (setup +3.5 ps at func SS, hold      TE7 passes in all four sessions
+                           +8.6 ps at FF)                                                        (setup +0.2 ps at func SS, hold +8.6
                                                                                                  ps at FF)
 Hand-off                   ``make handoff`` gathers the build folder's lane and top and names    ``make handoff-eco`` likewise, from
-                           their runs by netlist (runs/handoff_runs.txt): TR15 and R9            build/sfb_lane_eco and build/sfb_eco:
-                                                                                                 TE6b and E3
+                           their runs by netlist (runs/handoff_runs.txt): TR16 and R10           build/sfb_lane_eco and build/sfb_eco:
+                                                                                                 TE7 and E4
 =========================  ====================================================================  ======================================
 
-Runs R9, E3, TR15 and TE6b are the layout of the RTL with the mends of commits 1615598 and 438f24e. Figures in sections 4 to 11 that name earlier runs (R4, TR2 to TR13c) rest on the RTL before those mends, whose layouts are recorded in runs/.
+Runs R10, E4, TR16 and TE7 are the layout of the RTL with the mends of commits 1615598 and 438f24e. Figures in sections 4 to 10 that name earlier runs (R4, TR2 to TR13c) rest on the RTL before those mends, whose layouts are recorded in runs/.
 
 The following were not run. The top's LVS traces metal and vias to the pins of the cells and lanes and does not check inside the lanes, which are checked in the lane's own sign-off. The top's DRC deck runs on 463 of the die's 2,312 windows. No timing, IR or DRC analysis of the block inside the chip was made, and the bump lattice of section 5 has not been confirmed.

@@ -118,6 +118,13 @@ TR14b  sfb       TR14 routed, route ECO of a2fa396       routed     +5.1       0
 TR15   sfb       TR14 routed, slew repair of 6a08cc0     routed     +5.1       0           +1.5 (FF)  0         0    SIGNOFF PASS; flat +3.9
 TE6    sfb       TR15 database, rounds 1-3, 6a08cc0      routed     -6.1 (SS)  -6.1        +1.6 (FF)  0         n/a  776 changes (2.31%)
 TE6b   sfb       TR15 database, rounds 1-5, f7c05ec      routed     +4.1 (SS)  0           +1.8 (FF)  0         n/a  870 changes (2.59%)
+R10    sfb_lane  dc06f44, make signoff                   routed     +11.4(SS)  0           +4.7 (FF)  0         0    R9's netlist; SIGNOFF PASS
+E4     sfb_lane  R10 database, round 1, dc06f44          routed     +3.2 (SS)  0           +4.7 (FF)  0         0    E3's netlist; SIGNOFF PASS
+TR16   sfb       dc06f44, make signoff                   placement  -0.1       -0.1        n/a        n/a       n/a  2 endpoints
+TR16   sfb       same run, tree stage                    tree       -49.3      -121.0      +11.7(FF)  n/a       n/a  3,186 hold buffers
+TR16   sfb       same run, global route                  global     -10.4      -82.6       +13.8(FF)  0         n/a  0 pins over a limit
+TR16   sfb       same run, detailed route to finish      routed     +5.1       0           +4.2 (FF)  0         0    SIGNOFF PASS; flat +3.5
+TE7    sfb       TR16 database, rounds 1-5, dc06f44      routed     +0.8 (SS)  0           +4.2 (FF)  0         0    541 changes (1.60%); flat +0.2
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records
@@ -135,7 +142,9 @@ The runs that decided something are recorded in their own files:
 * M7 over the lanes, the lane's view against flat timing, the headroom at 909 ps and the closure
   runs (probe G1, runs TR3 and on): Yarrow-SFB Top Closure;
 * the lane's timing ECO at 909 ps (run E1): Yarrow-SFB Lane ECO;
-* the top's timing ECO at 909 ps (runs TE1 to TE6b): Yarrow-SFB Top ECO.
+* the top's timing ECO at 909 ps (runs TE1 to TE6b): Yarrow-SFB Top ECO;
+* ``make signoff`` of commit dc06f44 (runs R10, E4, TR16 and TE7): Yarrow-SFB Top Closure,
+  section 20.
 
 A routed run that is recorded also gets a row in runs/handoff_runs.txt with the sha256 of its final
 netlist, by which ``make handoff`` names the run of each level in its manifest.

@@ -11,23 +11,21 @@ port and register behaviour is [doc/interface.rst](doc/interface.rst), the revie
 [doc/design_review.rst](doc/design_review.rst), and what chip integration needs is
 [doc/integration.rst](doc/integration.rst).
 
-![Routed top, 670.0 x 335.3 um, with its eight lanes; the dark lines between the lanes are the channels' M2-M6 obstructions, the pink verticals M7 over the lanes (run TR15, drawn by its finish stage)](runs/sfb_routed.png)
+![Routed top, 670.0 x 335.3 um, with its eight lanes; the dark lines between the lanes are the channels' M2-M6 obstructions, the pink verticals M7 over the lanes (run TR16, drawn by its finish stage)](runs/sfb_routed.png)
 
 The design is **not signed off**. It is signed off when one `make signoff` run of one commit, from
-a clean checkout, gives SIGNOFF PASS at both levels of both revisions and every own check passes,
-and no such run has passed: signoff/pending lists the miss as its `make-signoff` row. The last
-`make signoff` run, at commit 438f24e, passed the lane's branch (runs R9 and E3) and stopped at the
-top's hold miss after its route ECO (run TR14). The top's current layouts were made from TR14's
-detailed route by the make recipes' commands run by hand, with the flow of commits 6a08cc0 to
-f7c05ec (slew repair stage, ECO rounds 4 and 5), which no `make signoff` run has carried: the base
-revision's TR15 and the ECO revision's TE6b.
+a clean checkout, gives SIGNOFF PASS at both levels of both revisions and every own check passes.
+The run of commit dc06f44 (4 h 00 min on 15 cores, runs R10, E4, TR16 and TE7) passed every step
+but the ECO top's sign-off, which failed its record check alone: the new layout needs 541 ECO
+changes, where runs/signoff.csv holds the 870 of the earlier layout TE6b, so the file must be
+renewed with `--record` before a `make signoff` can pass; signoff/pending lists this as its
+`make-signoff` row.
 
-Each of the current layouts gives SIGNOFF PASS in its level's whole `signoff run`: the lane's R9
-and E3 in `make signoff` at commit 438f24e; the top's TR15 at commit 99e9eb7 (30 checks; setup
-+5.05 ps at SS, hold +1.55 ps at FF) and TE6b at commit 96fbb45 (30 checks; setup +4.1 ps at SS,
-hold +1.8 ps at FF at 909 ps; 870 changes of at most 1,345). The top's flat timing, scan shift
-simulation and target checks pass on TR15 and TE6b, and `make handoff` and `make handoff-eco`
-assemble the two revisions from them (runs/handoff_runs.txt). The RTL is frozen (Yarrow-SFB
+The current layouts are the ones that run built: lane R10 and top TR16 at 1,067 MHz, lane E4 and
+top TE7 at 1,100 MHz. The lane's runs repeat R9 and E3 byte for byte. TR16 gives SIGNOFF PASS
+(setup +5.07 ps at SS, hold +3.6 ps at FF), TE7 passes 30 of its sign-off checks (setup +0.78 ps
+at SS, hold +3.6 ps at FF at 909 ps, 541 changes of at most 1,345), and the top's flat timing,
+scan shift simulation and target checks pass on both. The RTL is frozen (Yarrow-SFB
 Specification, section 16); its only changes since are the four port-level mends of commit
 1615598, each with a directed test in the bench, and the probe stall count's start taken from the
 ready register in commit 438f24e.
@@ -45,37 +43,37 @@ with its 10% derate, so the placement figures are estimates.
 | Fill rate in the same phase | at least 7.875 nonzeros a cycle | 8.0 | same |
 | Probe to result latency | at most 8 cycles | 7 | `signoff` bench, +test=latency, commit 96ab0eb |
 | Probe to credit latency | at most 5 cycles | 5 | same |
-| Bench runs on RTL | 12 runs pass | 12 of 12 pass, with the directed tests of the four mends (reset_core, errors, walk) | `signoff run signoff/sfb.toml --only lock,design,bench` at commit 42f8e85; `make test` in the CI replica at the final commit |
-| Line and branch coverage, top | at least 90% | 100% of lines and branches | `signoff run signoff/sfb.toml --only coverage`, commit 438f24e |
-| Mutants caught, top | 85%, and 70% in control logic | 29 of 30, 20 of 20 (one survivor, below) | `signoff run signoff/sfb.toml --only mutants`, commit 438f24e |
-| Mutants caught, lane | 85%, and 70% in control logic | 29 of 30, 19 of 20 (two survivors, below) | run R9's sign-off, commit 438f24e |
+| Bench runs on RTL | 12 runs pass | 12 of 12 pass, with the directed tests of the four mends (reset_core, errors, walk) | run TR16's sign-off in `make signoff`, commit dc06f44; `make test` in the CI replica at the final commit |
+| Line and branch coverage, top | at least 90% | 100% of lines and branches | run TR16's sign-off in `make signoff`, commit dc06f44 |
+| Mutants caught, top | 85%, and 70% in control logic | 29 of 30, 20 of 20 (one survivor, below) | run TR16's sign-off in `make signoff`, commit dc06f44 |
+| Mutants caught, lane | 85%, and 70% in control logic | 29 of 30, 19 of 20 (two survivors, below) | run R10's sign-off in `make signoff`, commit dc06f44 |
 | Cells, whole block | about 200,000 | 213,100 synthesized (8 x 24,327 + top) | run L3, T1 |
 | Lane count `NUM_LANES` | 8 planned, 6 accepted | 8 (6 lanes would give about 161,000) | run L3, T1 |
-| Lane utilization | 53% | 53.3% routed | run R9 |
+| Lane utilization | 53% | 53.3% routed | run R10 (R9's netlist) |
 | Lane setup at placement, SS | WNS no worse than -47 ps | +0.4 ps | run L5 |
-| Top setup at placement, SS | WNS no worse than -47 ps | -4.4 ps (8 endpoints, TNS -6.5 ps) | run TR14 (`make signoff`, commit 438f24e), the placement under TR15 and TE6b |
-| Top global route | no overflow | 0 overflow (856.7 mm); setup -12.9 ps (SS) and hold +13.6 ps (FF) after its repair, 820 hold buffers, 0 pins over a limit on its estimate | run TR14 |
-| Top after the clock tree, estimated | setup and hold 0 ps | setup -71.2 ps (SS, TNS -222.3 ps), hold +11.9 ps (FF) after its repair, 2,926 hold buffers; met after the global route and the route ECO (rows below) | run TR14 |
-| Top setup and hold, routed (flow extraction) | 0 ps | setup +5.1 ps (SS), hold +1.5 ps (FF); the slew repair stage buffered the two pins over a limit on the detailed route (350.3 and 327.8 ps), and none is left | run TR15 |
-| Top DRC, antenna | no class beyond a stock block's | `signoff` drc passes on its 463 windows, routing check 0 violations; antenna N/A in sign-off (the kit has no antenna rules) | run TR15's sign-off |
-| Lane setup, routed, SS (both modes) | 0 ps | +11.4 ps (func); +3,207 ps (shift) | run R9's sign-off |
-| Lane hold, routed, FF (both modes) | 0 ps | +4.7 ps (both modes) | run R9's sign-off |
-| Lane DRC, antenna | no class beyond a stock block's | drc and routing pass, 0 router violations | run R9's sign-off |
-| Lane `signoff run` | SIGNOFF PASS | SIGNOFF PASS (29 passed): setup +11.4 ps (SS), hold +4.7 ps (FF), power 36.5 mW, ir 0.47% | `make signoff-lane` in `make signoff`, commit 438f24e (run R9) |
-| Lane scan shift simulation | every chain shifts | 4 chains, 4,405 flops pass | `make scan-shift-lane` on run R9 |
-| Lane target checks | utilization, SLVT, layers, pin edges | pass (53.3%, 2.5% SLVT, nothing above M6) | `make check-targets-lane` on run R9 |
-| Channels between lanes | at most 12 um | 1.73 um, obstructed on M2 to M6 so that no net runs in them below M7 | `make check-targets-top` on run TR15; `scripts/crossing_nets.py` on run TR8 |
-| Keep-out 25 x 25 um | no cells, no M1 to M5 | 0 cells, 0 nets with M1 to M5 inside | `make check-targets-top` on run TR15 |
-| SLVT share | at most 32% of cells | lane 2.5%, top 9.1%, block 3.4%; ECO revision: top 10.2% (TE6b) | `scripts/check_targets.tcl` on runs R9 and TR15; run TE6b's finish stage |
-| Static IR drop | 0.75% lane, 2.25% top | lane 0.47% (run R9's sign-off); top 1.50% (sign-off run on TR15) | runs R9, TR15 |
-| Top `signoff run` | SIGNOFF PASS | SIGNOFF PASS (30 passed): setup +5.05 ps at func SS, hold +1.55 ps at FF in both modes, electrical with no pin over a limit, routing (0 violations), drc, lvs, grid, ir (1.50%), power (308.5 mW), levels, goals and record | `signoff run signoff/sfb.toml -j 7` on run TR15, commit 99e9eb7 |
-| Flat timing | setup and hold 0 ps | TR15: passes in all four sessions: setup +3.9 ps at func SS, hold +1.5 ps at func FF and at shift FF; register group means 5.2 ps apart at SS | `make flat-timing` on run TR15 |
-| Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `make scan-shift-top` on run TR15 |
-| Top target checks | SLVT, channels, keep-out, layers, pin edges | pass (SLVT 9.1% of the top, 3.4% of the block; channels 1.73 um; keep-out clean; nothing above M7; 0 of 1,404 ports off their edge) | `make check-targets-top` on run TR15 |
-| Lane ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed, SLVT at most 32% | E3: SIGNOFF PASS (30 passed), setup +3.2 ps (SS), hold +4.7 ps (FF), 33 of 27,066 instances swapped (0.12%), SLVT 2.6%; change count, scan shift and target checks pass | run E3 (`make signoff`, commit 438f24e) |
-| Top at 909 ps before any ECO | within reach of 4% of instances | TR15 on the base lane views: setup -22.1 ps, 561 endpoints, 6,099 of 33,633 instances on their paths (18.1%, an upper estimate); the lane R9: -15.7 ps, 51 endpoints, 238 instances (0.88%). On the ECO lane's views (TE6b's round 1): -22.3 ps, 193 endpoints, 2,196 instances on their paths (6.53%); -7.1 ps on one endpoint after round 1's 270 swaps | `make eco-headroom` on runs TR15 and R9; run TE6b's round 1 |
-| Top ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed | TE6b: setup +4.1 ps (SS), hold +1.8 ps (FF) in the flow after five rounds, 870 changes as the goal counts them (2.59% of 33,633), SLVT 10.2%. Its sign-off: SIGNOFF PASS (30 passed; eco_changed_cells 870 of at most 1,345, frozen logic, ports, pins and clock tree, routing 0 violations, drc, lvs, ir 1.52%, power 313.2 mW); flat timing passes in all four sessions (+4.2 ps at func SS, hold +1.8 ps at FF), scan shift (37 chains) and target checks (SLVT 10.2% of the top, 3.6% of the block) pass | run TE6b (rounds 1-5 on TR15, commits 6a08cc0 to f7c05ec), Yarrow-SFB Top ECO, section 11 |
-| Whole rebuild, `make signoff` | SIGNOFF PASS at both levels of both revisions, every own check passing | not passed: the run of commit 438f24e passed the lane's branch (R9, E3) and stopped at the top's hold miss (TR14: -2.7 ps at FF); TR15 and TE6b were made from TR14's detailed route by hand | signoff/pending, row `make-signoff` |
+| Top setup at placement, SS | WNS no worse than -47 ps | -0.1 ps (2 endpoints, TNS -0.1 ps) | run TR16 (`make signoff`, commit dc06f44) |
+| Top global route | no overflow | 0 overflow (867.2 mm); setup -10.4 ps (SS) and hold +13.8 ps (FF) after its repair, 783 hold buffers, 0 pins over a limit on its estimate | run TR16 |
+| Top after the clock tree, estimated | setup and hold 0 ps | setup -49.3 ps (SS, TNS -121.0 ps), hold +11.7 ps (FF) after its repair, 3,186 hold buffers; met after the global route and the route ECO (rows below) | run TR16 |
+| Top setup and hold, routed (flow extraction) | 0 ps | setup +5.1 ps (SS), hold +4.2 ps (FF); no pin over a slew limit after the detailed route, so the slew repair stage added nothing | run TR16 |
+| Top DRC, antenna | no class beyond a stock block's | `signoff` drc passes on its 463 windows, routing check 0 violations; antenna N/A in sign-off (the kit has no antenna rules) | run TR16's sign-off |
+| Lane setup, routed, SS (both modes) | 0 ps | +11.4 ps (func); +3,207 ps (shift) | run R10's sign-off |
+| Lane hold, routed, FF (both modes) | 0 ps | +4.7 ps (both modes) | run R10's sign-off |
+| Lane DRC, antenna | no class beyond a stock block's | drc and routing pass, 0 router violations | run R10's sign-off |
+| Lane `signoff run` | SIGNOFF PASS | SIGNOFF PASS (28 passed; lock N/A, as the clone had no locked limits beside it; `signoff lock` on the clone passes): setup +11.4 ps (SS), hold +4.7 ps (FF), power 36.5 mW, ir 0.47% | run R10 (`make signoff`, commit dc06f44) |
+| Lane scan shift simulation | every chain shifts | 4 chains, 4,405 flops pass | `make scan-shift-lane` on run R10 |
+| Lane target checks | utilization, SLVT, layers, pin edges | pass (53.3%, 2.5% SLVT, nothing above M6) | `make check-targets-lane` on run R10 |
+| Channels between lanes | at most 12 um | 1.73 um, obstructed on M2 to M6 so that no net runs in them below M7 | `make check-targets-top` on run TR16; `scripts/crossing_nets.py` on run TR8 |
+| Keep-out 25 x 25 um | no cells, no M1 to M5 | 0 cells, 0 nets with M1 to M5 inside | `make check-targets-top` on run TR16 |
+| SLVT share | at most 32% of cells | lane 2.5%, top 9.8%, block 3.5%; ECO revision: top 11.4%, block 3.8% | `make check-targets-top` and `check-targets-top-eco` on runs TR16 and TE7 |
+| Static IR drop | 0.75% lane, 2.25% top | lane 0.47%, top 1.50%; ECO revision: top 1.52% | sign-off runs of R10, TR16 and TE7 |
+| Top `signoff run` | SIGNOFF PASS | SIGNOFF PASS (30 passed): setup +5.07 ps at func SS, hold +3.6 ps at FF in both modes, electrical with no pin over a limit, routing (0 violations), drc, lvs, grid, ir (1.50%), power (308.7 mW), levels, goals and record | run TR16 (`make signoff`, commit dc06f44) |
+| Flat timing | setup and hold 0 ps | passes in all four sessions: setup +3.5 ps at func SS, hold +8.6 ps at func and shift FF; register group means 7.1 ps apart at SS | `make flat-timing` on run TR16 |
+| Top scan shift simulation | every chain shifts | 37 chains, 4,082 flops pass | `make scan-shift-top` on run TR16 |
+| Top target checks | SLVT, channels, keep-out, layers, pin edges | pass (SLVT 9.8% of the top, 3.5% of the block; channels 1.73 um; keep-out clean; nothing above M7; 0 of 1,404 ports off their edge) | `make check-targets-top` on run TR16 |
+| Lane ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed, SLVT at most 32% | SIGNOFF PASS (30 passed), setup +3.2 ps (SS), hold +4.7 ps (FF), 33 of 27,066 instances swapped (0.12%), SLVT 2.6%; change count, scan shift and target checks pass | run E4 (E3's netlist, `make signoff`, commit dc06f44) |
+| Top at 909 ps before any ECO | within reach of 4% of instances | setup -22.1 ps, 577 endpoints, 6,500 of 33,891 instances on their paths (19.18%, an upper estimate); the lane: -15.7 ps, 51 endpoints, 238 instances (0.88%) | `make eco-headroom` on runs TR16 and R10 |
+| Top ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed | setup +0.8 ps (SS), hold +4.2 ps (FF) in the flow after round 1's 541 swaps (1.60% of 33,891; rounds 2 to 5 made no edit), SLVT 11.4%. In `make signoff` its sign-off failed the record check alone (eco_changed_cells 541, recorded as TE6b's 870); its 30 other checks passed (setup +0.78 ps at SS, hold +3.6 ps at FF, goals, frozen, routing 0 violations, drc, lvs, ir 1.52%, power 313.2 mW). Flat timing passes in all four sessions (setup +0.2 ps at func SS, hold +8.6 ps at FF); scan shift and target checks pass | run TE7 (`make signoff`, commit dc06f44); Yarrow-SFB Top Closure, section 20 |
+| Whole rebuild, `make signoff` | SIGNOFF PASS at both levels of both revisions, every own check passing | not passed: in 4 h 00 min every step passed but the ECO top's sign-off, on its record check (above) | `make signoff`, commit dc06f44; signoff/pending, row `make-signoff` |
 
 The mutation runs leave survivors, listed here as weaknesses of the bench. In the lane's run
 (run R9's sign-off, commit 438f24e: 29 of 30, 19 of 20 in control logic), mutant 28 lets a closing
@@ -115,12 +113,13 @@ Closed:
   repair stage and the ECO revision of both levels (the lane's threshold swaps, the top's five
   rounds); the causes found in the top's runs and the flow steps that answer them are recorded in
   Yarrow-SFB Top Closure and Yarrow-SFB Top ECO;
-- the current layouts, each giving SIGNOFF PASS in its level's whole `signoff run`, with its own
-  checks passing: lane R9 and top TR15 (1,067 MHz), lane E3 and top TE6b (1,100 MHz); both
-  revisions assembled by `make handoff` and `make handoff-eco`;
+- the current layouts, built by `make signoff` at commit dc06f44 with their own checks passing:
+  lane R10 and top TR16 (1,067 MHz) with SIGNOFF PASS, lane E4 with SIGNOFF PASS and top TE7
+  (1,100 MHz), whose sign-off in that run failed its record check alone; both revisions
+  assembled by `make handoff` and `make handoff-eco`;
 - repeatability on one machine: the lane rebuilds to the same final netlist in an empty build
-  folder and on a replaced machine (runs R4, R8), and `make top-final` from TR14's detailed route
-  in a second folder gives TR15's final netlist and DEF byte for byte;
+  folder, on a replaced machine and in `make signoff` (runs R4, R8, R10), and the top's global
+  placement repeats byte for byte at its 8 threads on one machine;
 - own checks, each seen to fail on planted faults: four-state reset simulation (`make reset-x`
   with `RESET_X_FAULT=result_valid`), scan shift simulation, target checks and flat timing
   (`make own-check-faults`), the ECO change count (`make check-eco-changes-fault`) and the
@@ -128,14 +127,19 @@ Closed:
 
 Open:
 - sign-off: no `make signoff` run of one commit has passed from a clean checkout (signoff/pending,
-  row `make-signoff`), so the design is not signed off;
+  row `make-signoff`), so the design is not signed off. The run of commit dc06f44 failed only the
+  ECO top's record check, whose figures runs/signoff.csv still holds from the earlier layout;
 - release 1.0 (`signoff run --release` on each level), not run;
-- the top's rebuild is not repeatable across machines (TR11 and TR13 on the earlier RTL); the
-  lane repeats exactly. The cause was not traced;
+- the top's rebuild is not repeatable across machines (TR11, TR13, and TR16 against TR14); the
+  lane repeats exactly. TR16's global placement differs from TR14's from its first conjugate
+  gradient iteration, with the same synthesis, floorplan and scan files, and repeats on one
+  machine; why the solver differs between machines was not traced. A new layout moves the
+  recorded figures, so the first `make signoff` on another machine can fail its record checks;
 - the lane's view reads a lane's output paths up to 3 ps better than flat timing where a lane
   output's BUFx2 drives a long top wire (TR13b); flat timing stays the measure;
-- thin margins: hold +1.5 ps at FF and setup +5.1 ps at SS at 937 ps (TR15), and setup +4.1 ps at
-  SS and hold +1.8 ps at FF at 909 ps (TE6b);
+- thin margins: setup +5.07 ps at SS and hold +3.6 ps at FF at 937 ps (TR16's sign-off); setup
+  +0.78 ps at SS in sign-off and +0.2 ps in flat timing at 909 ps (TE7), because the ECO rounds
+  stop editing once a round meets setup;
 - the fill repeater registers still stand in the west (class 5), and the clock balance holds the
   west registers late for the paths into the lanes, which costs hold on the paths into them.
 
@@ -155,7 +159,7 @@ SIGNOFF PASS is signed off. `scripts/install_tools.sh` checks them.
 | `make top-eco`, `make signoff-top-eco` | the top's 1,100 MHz ECO on a copy of the base chain's routed top in build/sfb (rebuilt first when its inputs change) with the ECO lane's views: round 1 (threshold swaps), round 2 (sizing and repeaters with a global route of the changed nets, `make top-eco-round2-edit`, then a detailed route of the whole top, about 30 minutes at 8 threads), round 3 (swaps again on round 2's extraction, `make top-eco-round3`), rounds 4 and 5 (round 2's edits and round 3's swaps again, on routed wires; nothing where round 3 met setup), final files and GDS in build/sfb_eco; and its `signoff run` |
 | `make flat-timing-eco`, `make scan-shift-top-eco`, `make check-targets-top-eco` | the own checks on the ECO top with its ECO lanes, at 909 ps |
 | `make check-eco-changes`, `make check-eco-changes-fault` | the ECO's changed instances against the 4% limit, and the planted fault that must fail it |
-| `make signoff` | both levels rebuilt to GDS, the four-state reset simulation with its planted fault, `signoff run` on each, the own checks below, then the ECO revision of both levels with its sign-off runs and checks; fails unless every level of both revisions gives SIGNOFF PASS and every check passes |
+| `make signoff` | both levels rebuilt to GDS, the four-state reset simulation with its planted fault, `signoff run` on each, the own checks below, then the ECO revision of both levels with its sign-off runs and checks; fails unless every level of both revisions gives SIGNOFF PASS and every check passes (4 h 00 min on 15 cores at commit dc06f44) |
 | `make scan-shift-lane`, `make scan-shift-top` | scan shift simulation of the level's final netlist through every chain |
 | `make check-targets-lane`, `make check-targets-top` | utilization, channels, SLVT share, keep-out, routing layers and pin edges on the routed database |
 | `make flat-timing` | the top with its eight lanes timed flat in both modes at SS and FF |
