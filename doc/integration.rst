@@ -201,7 +201,7 @@ The analysis holds the supply at the bump pads of section 5, so the drop in the 
 12. Status
 ==========
 
-The block is not signed off: no ``make signoff`` run of one commit has passed from a clean checkout. The run of commit dc06f44 built the layouts below and passed every step but the ECO top's sign-off, which failed its record check alone (541 ECO changes against the 870 recorded for an earlier layout). Every timing, power and IR figure in these notes rests on the SRAM's typical-only view, and the top's own timing also rests on the lane's timing model, so all of them are estimates. The state of each revision is given below; the runs are recorded in runs/runs.rst.
+The block is not signed off: no ``make signoff`` run of one commit has passed from a clean checkout. The run of commit dc06f44 built the layouts below and passed every step but the ECO top's sign-off, which failed its record check alone (541 ECO changes against the 870 recorded for an earlier layout); the recorded figures have been renewed since from the run's own layouts. Every timing, power and IR figure in these notes rests on the SRAM's typical-only view, and the top's own timing also rests on the lane's timing model, so all of them are estimates. The state of each revision is given below; the runs are recorded in runs/runs.rst.
 
 =========================  ====================================================================  ======================================
 Item                       Base revision                                                         ECO revision

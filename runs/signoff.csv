@@ -3,37 +3,37 @@ sfb,bench_credit_latency,5
 sfb,bench_fill_rate,8
 sfb,bench_result_latency,7
 sfb,bench_search_rate,32
-sfb,cell_area_um2,4823.71
+sfb,cell_area_um2,4872.1
 sfb,core_area_um2,222522
 sfb,die_area_um2,224689
 sfb,excepted_endpoints,162
 sfb,exceptions,8
-sfb,hold_slack_ns,0.00258
+sfb,hold_slack_ns,0.003616
 sfb,max_delays_ns,12.9523
 sfb,period_ns,0.937
-sfb,power_mw,307.077
-sfb,setup_slack_ns,0.00106
-sfb,synth_cells,17489
-sfb,timed_endpoints,24074
-sfb,wire_length_um,807586
+sfb,power_mw,308.662
+sfb,setup_slack_ns,0.005066
+sfb,synth_cells,17490
+sfb,timed_endpoints,24127
+sfb,wire_length_um,818795
 sfb_eco,bench_credit_latency,5
 sfb_eco,bench_fill_rate,8
 sfb_eco,bench_result_latency,7
 sfb_eco,bench_search_rate,32
-sfb_eco,cell_area_um2,4905.35
+sfb_eco,cell_area_um2,4872.1
 sfb_eco,core_area_um2,222522
 sfb_eco,die_area_um2,224689
-sfb_eco,eco_changed_cells,870
+sfb_eco,eco_changed_cells,541
 sfb_eco,excepted_endpoints,162
 sfb_eco,exceptions,8
-sfb_eco,hold_slack_ns,0.001799
+sfb_eco,hold_slack_ns,0.003616
 sfb_eco,max_delays_ns,12.909
 sfb_eco,period_ns,0.909
-sfb_eco,power_mw,313.166
-sfb_eco,setup_slack_ns,0.0041
+sfb_eco,power_mw,313.224
+sfb_eco,setup_slack_ns,0.000778
 sfb_eco,synth_cells,17490
 sfb_eco,timed_endpoints,24127
-sfb_eco,wire_length_um,809708
+sfb_eco,wire_length_um,818795
 sfb_lane,bench_credit_latency,5
 sfb_lane,bench_fill_rate,8
 sfb_lane,bench_result_latency,7

@@ -17,8 +17,9 @@ The design is **not signed off**. It is signed off when one `make signoff` run o
 a clean checkout, gives SIGNOFF PASS at both levels of both revisions and every own check passes.
 The run of commit dc06f44 (4 h 00 min on 15 cores, runs R10, E4, TR16 and TE7) passed every step
 but the ECO top's sign-off, which failed its record check alone: the new layout needs 541 ECO
-changes, where runs/signoff.csv holds the 870 of the earlier layout TE6b, so the file must be
-renewed with `--record` before a `make signoff` can pass; signoff/pending lists this as its
+changes, where runs/signoff.csv held the 870 of the earlier layout TE6b. runs/signoff.csv now
+holds TR16's and TE7's figures, written by `--record` on their own sign-off runs (SIGNOFF PASS),
+and no `make signoff` has run at a commit holding it; signoff/pending lists this as its
 `make-signoff` row.
 
 The current layouts are the ones that run built: lane R10 and top TR16 at 1,067 MHz, lane E4 and
@@ -72,8 +73,8 @@ with its 10% derate, so the placement figures are estimates.
 | Top target checks | SLVT, channels, keep-out, layers, pin edges | pass (SLVT 9.8% of the top, 3.5% of the block; channels 1.73 um; keep-out clean; nothing above M7; 0 of 1,404 ports off their edge) | `make check-targets-top` on run TR16 |
 | Lane ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed, SLVT at most 32% | SIGNOFF PASS (30 passed), setup +3.2 ps (SS), hold +4.7 ps (FF), 33 of 27,066 instances swapped (0.12%), SLVT 2.6%; change count, scan shift and target checks pass | run E4 (E3's netlist, `make signoff`, commit dc06f44) |
 | Top at 909 ps before any ECO | within reach of 4% of instances | setup -22.1 ps, 577 endpoints, 6,500 of 33,891 instances on their paths (19.18%, an upper estimate); the lane: -15.7 ps, 51 endpoints, 238 instances (0.88%) | `make eco-headroom` on runs TR16 and R10 |
-| Top ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed | setup +0.8 ps (SS), hold +4.2 ps (FF) in the flow after round 1's 541 swaps (1.60% of 33,891; rounds 2 to 5 made no edit), SLVT 11.4%. In `make signoff` its sign-off failed the record check alone (eco_changed_cells 541, recorded as TE6b's 870); its 30 other checks passed (setup +0.78 ps at SS, hold +3.6 ps at FF, goals, frozen, routing 0 violations, drc, lvs, ir 1.52%, power 313.2 mW). Flat timing passes in all four sessions (setup +0.2 ps at func SS, hold +8.6 ps at FF); scan shift and target checks pass | run TE7 (`make signoff`, commit dc06f44); Yarrow-SFB Top Closure, section 20 |
-| Whole rebuild, `make signoff` | SIGNOFF PASS at both levels of both revisions, every own check passing | not passed: in 4 h 00 min every step passed but the ECO top's sign-off, on its record check (above) | `make signoff`, commit dc06f44; signoff/pending, row `make-signoff` |
+| Top ECO revision at 1,100 MHz | SIGNOFF PASS, at most 4% of instances changed | setup +0.8 ps (SS), hold +4.2 ps (FF) in the flow after round 1's 541 swaps (1.60% of 33,891; rounds 2 to 5 made no edit), SLVT 11.4%. In `make signoff` its sign-off failed the record check alone (eco_changed_cells 541, recorded as TE6b's 870); its 30 other checks passed (setup +0.78 ps at SS, hold +3.6 ps at FF, goals, frozen, routing 0 violations, drc, lvs, ir 1.52%, power 313.2 mW). Its sign-off run with `--record` gives SIGNOFF PASS. Flat timing passes in all four sessions (setup +0.2 ps at func SS, hold +8.6 ps at FF); scan shift and target checks pass | run TE7 (`make signoff`, commit dc06f44); Yarrow-SFB Top Closure, section 20 |
+| Whole rebuild, `make signoff` | SIGNOFF PASS at both levels of both revisions, every own check passing | not passed: in 4 h 00 min every step passed but the ECO top's sign-off, on its record check (above); runs/signoff.csv renewed since from TR16's and TE7's sign-off runs | `make signoff`, commit dc06f44; signoff/pending, row `make-signoff` |
 
 The mutation runs leave survivors, listed here as weaknesses of the bench. In the lane's run
 (run R9's sign-off, commit 438f24e: 29 of 30, 19 of 20 in control logic), mutant 28 lets a closing
@@ -128,7 +129,8 @@ Closed:
 Open:
 - sign-off: no `make signoff` run of one commit has passed from a clean checkout (signoff/pending,
   row `make-signoff`), so the design is not signed off. The run of commit dc06f44 failed only the
-  ECO top's record check, whose figures runs/signoff.csv still holds from the earlier layout;
+  ECO top's record check; runs/signoff.csv now holds the run's figures, and no `make signoff` has
+  run at a commit holding them;
 - release 1.0 (`signoff run --release` on each level), not run;
 - the top's rebuild is not repeatable across machines (TR11, TR13, and TR16 against TR14); the
   lane repeats exactly. TR16's global placement differs from TR14's from its first conjugate
