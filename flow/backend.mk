@@ -72,7 +72,7 @@ $(TOP)/stitch.stamp: $(TOP)/placed.odb $(TOP)/synth.v flow/scan_stitch.tcl $(BAC
 $(TOP)/stitched.odb: $(TOP)/stitch.stamp
 	$(call stage,sfb,flow/scan_stitch.tcl,scan_stitch)
 
-$(TOP)/cts.stamp: $(TOP)/stitched.odb $(LANE_HANDOFF) flow/cts.tcl flow/sfb/clock_tree.tcl $(TOP_SDC) \
+$(TOP)/cts.stamp: $(TOP)/stitched.odb $(LANE_HANDOFF) flow/cts.tcl flow/sfb/clock_tree.tcl flow/sfb/clock_spans.tcl $(TOP_SDC) \
                   $(BACKEND_COMMON) FORCE
 	$(call stamp)
 

@@ -144,13 +144,19 @@ proc balance_tree_stages {first output} {
     set nets [list [[$first findITerm $output] getNet]]
     while {[llength $nets]} {
         set level {}
-        foreach net $nets {
+        # The leaf chains that the clock tree stage laid on long wires of a
+        # strip root's tree are passed through: they stand on some paths
+        # only, and are no level of the tree
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
             foreach pin [$net getITerms] {
                 if {![$pin isInputSignal]} continue
                 set inst [$pin getInst]
-                if {[string match clkbuf_* [$inst getName]]
-                    && [string match BUF* [[$inst getMaster] getName]]} {
+                if {![string match BUF* [[$inst getMaster] getName]]} continue
+                if {[string match clkbuf_* [$inst getName]]} {
                     lappend level $inst
+                } elseif {[string match clkleaf_* [$inst getName]]} {
+                    lappend nets [[$inst findITerm Y] getNet]
                 }
             }
         }

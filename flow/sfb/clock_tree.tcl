@@ -297,6 +297,134 @@ set_propagated_clock [all_clocks]
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Long leaf wires
+# ----------------------------------------------------------------------------
+
+# A strip is about 670 um long and 30 um high, and a strip root drives only
+# its branches (a few gates and free buffers in the south strip, about 30 in
+# the north one), so the builder's tree on a root net ends in few leaf nets,
+# and one leaf can span half the strip: a single wire of 170 to 270 um from
+# a leaf buffer to a branch pin, whose slew exceeds the 320 ps limit once
+# routed. Every sink of a strip root's tree that stands more than leaf_span
+# from its net's driver is fed by a chain of clock buffers from that driver
+# instead, one every leaf_span along the strip and one beside the sinks, so
+# that no wire of these trees is longer than that. Sinks that lie within
+# leaf_group of each other share a chain. This runs ahead of the branch
+# delays, which measure each chain's delay with the rest of its branch.
+set leaf_span  60000
+set leaf_group 30000
+
+proc manhattan {a b} {
+    lassign $a xa ya
+    lassign $b xb yb
+    return [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+
+proc leaf_chain {net name sinks} {
+    global leaf_span
+    set source [driver $net]
+    lassign [pin_place $source] x0 y0
+    lassign [centre $sinks] x1 y1
+    # Along the longer side first, which is the strip's length
+    if {abs($x1 - $x0) >= abs($y1 - $y0)} {
+        set points [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
+    } else {
+        set points [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]]
+    }
+    set places {}
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        lassign $from xa ya
+        lassign $to   xb yb
+        set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+        if {$length == 0} continue
+        set steps [expr {max(1, int(ceil($length / double($leaf_span))))}]
+        for {set k 1} {$k <= $steps} {incr k} {
+            set x [expr {$xa + ($xb - $xa) * $k / double($steps)}]
+            set y [expr {$ya + ($yb - $ya) * $k / double($steps)}]
+            if {![in_lane_row $x $y]} {
+                lappend places [list $x $y]
+            }
+        }
+    }
+    foreach pin $sinks {
+        $pin disconnect
+    }
+    set input $net
+    set index 0
+    foreach place $places {
+        set buffer [add_buffer clkleaf_${name}_$index $input {*}$place]
+        set input [clock_net_of $buffer]
+        incr index
+    }
+    foreach pin $sinks {
+        $pin connect $input
+    }
+    return $index
+}
+
+proc in_lane_row {x y} {
+    global row_x1 row_y1 row_x2 row_y2
+    return [expr {$x > $row_x1 && $x < $row_x2 && $y > $row_y1 && $y < $row_y2}]
+}
+
+# The nets of each strip root's tree: its output net and every net below it
+# that a buffer of the builder drives, down to the branch pins. The branch
+# trees below the gates and free buffers are left as built: a chain there
+# would delay some registers of a branch against the others.
+set leaf_chains  0
+set leaf_buffers 0
+set leaf_nets {}
+dict for {name root} $strip_roots {
+    set pending [list [clock_net_of $root]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        lappend leaf_nets $net
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            set inst [$pin getInst]
+            if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend pending [clock_net_of $inst]
+            }
+        }
+    }
+}
+foreach net $leaf_nets {
+    set source [pin_place [driver $net]]
+    set far {}
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && [manhattan $source [pin_place $pin]] > $leaf_span} {
+            lappend far [list [manhattan $source [pin_place $pin]] $pin]
+        }
+    }
+    if {![llength $far]} continue
+    # Farthest first; each group takes the far sinks near its first one
+    set far [lmap pair [lsort -real -decreasing -index 0 $far] {lindex $pair 1}]
+    set group_index 0
+    while {[llength $far]} {
+        set first [lindex $far 0]
+        set group {}
+        set rest  {}
+        foreach pin $far {
+            if {[manhattan [pin_place $first] [pin_place $pin]] <= $leaf_group} {
+                lappend group $pin
+            } else {
+                lappend rest $pin
+            }
+        }
+        set far $rest
+        set name [regsub -all {[^A-Za-z0-9_]+} [$net getName] _]_$group_index
+        set count [leaf_chain $net $name $group]
+        utl::info FLW 150 [format "%s: %d sinks at %.1f um fed by %d buffers" [$net getName] \
+            [llength $group] [expr {[manhattan $source [pin_place $first]] / 1000.0}] $count]
+        incr leaf_chains
+        incr leaf_buffers $count
+        incr group_index
+    }
+}
+utl::info FLW 151 "$leaf_chains leaf chains of $leaf_buffers buffers laid on long clock wires"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Enable wires
 # ----------------------------------------------------------------------------
 
@@ -493,10 +621,6 @@ set feed_span  60000
 set feed_gap   3000
 set feeds      [dict create]
 
-proc in_lane_row {x y} {
-    global row_x1 row_y1 row_x2 row_y2
-    return [expr {$x > $row_x1 && $x < $row_x2 && $y > $row_y1 && $y < $row_y2}]
-}
 
 proc feed {pin tap} {
     global feeds feed_span feed_gap row_y1 row_y2
@@ -675,3 +799,6 @@ for {set pass 0} {$pass < 6} {incr pass} {
 }
 utl::info FLW 86 [format "axi_clk root delayed by %d stages: AXI registers %.1f ps, %d core crossing registers %.1f ps" \
     [delay_count $axi_input] [mean_of $axi_registers] [llength $core_crossing] [mean_of $core_crossing]]
+
+# No wire of the strip root trees longer than leaf_span
+source flow/sfb/clock_spans.tcl
