@@ -22,7 +22,20 @@ holds TR16's and TE7's figures, written by `--record` on their own sign-off runs
 and no `make signoff` has run at a commit holding it; signoff/pending lists this as its
 `make-signoff` row.
 
-The current layouts are the ones that run built: lane R10 and top TR16 at 1,067 MHz, lane E4 and
+`make signoff` at commit b6204cb, run from clean checkouts on two other machines, failed the top's
+sign-off on items beyond that row: clock-net slew (414 ps against 320 ps at
+`clkdelay_clkfree_south_0_A_0/A`), hold at SS (-19.17 ps), port skew at FF (58.7 ps against
+46.85 ps) and two record figures. The cause is a leaf net of the south strip root's clock tree
+that runs 181 um from its buffer; this machine's tree stage at that commit (run TR17) repeats run
+TR14's placement and tree and shows the same net. From commit 5067cac the tree stage feeds every
+sink of a strip root's tree that stands over 60 um from its driver by a chain of clock buffers,
+and stops when one stands over 75 um. The first run of that flow (TR18) has its tree (farthest sink
+59.7 um, no clock pin over 150 ps on the estimate but the trunk's M7 crossing of the lane row), but
+its route stage stops with GRT-0183, a fault of the router inside repair_design, so the flow of
+commit 5067cac has no routed top yet, and the misses above are not measured on it. Each stands in
+signoff/pending with its figures.
+
+The layouts below were built by the flow of commit dc06f44: lane R10 and top TR16 at 1,067 MHz, lane E4 and
 top TE7 at 1,100 MHz. The lane's runs repeat R9 and E3 byte for byte. TR16 gives SIGNOFF PASS
 (setup +5.07 ps at SS, hold +3.6 ps at FF), TE7 passes 30 of its sign-off checks (setup +0.78 ps
 at SS, hold +3.6 ps at FF at 909 ps, 541 changes of at most 1,345), and the top's flat timing,
@@ -127,6 +140,12 @@ Closed:
   floorplan check in CI (nine faults).
 
 Open:
+- the top's clock-net slew, hold at SS, port skew at FF and record misses of `make signoff` at
+  commit b6204cb (signoff/pending, rows `sfb:electrical`, `sfb:slack`, `sfb:clocks`,
+  `sfb:record`), answered by the leaf chains of commit 5067cac but not measured on a routed top;
+- the top's route stage on the flow of commit 5067cac stops with GRT-0183 inside its first
+  repair_design at global route (run TR18; signoff/pending, row `top-route-grt0183`), so that flow
+  has no routed top;
 - sign-off: no `make signoff` run of one commit has passed from a clean checkout (signoff/pending,
   row `make-signoff`), so the design is not signed off. The run of commit dc06f44 failed only the
   ECO top's record check; runs/signoff.csv now holds the run's figures, and no `make signoff` has
