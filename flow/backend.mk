@@ -82,9 +82,23 @@ $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 $(TOP)/route.stamp: $(TOP)/4_cts.odb $(LANE_HANDOFF) flow/route.tcl $(TOP_SDC) $(BACKEND_COMMON) FORCE
 	$(call stamp)
 
-# Global and detailed route in two sessions (flow/route.tcl, ROUTE_STEP)
+# Global and detailed route in two sessions (flow/route.tcl, ROUTE_STEP).
+# A global route session that ends with status 3 has written
+# 5_1_resume.odb and 5_1_resume.step after a repair stopped with GRT-0183;
+# a new session resumes from it (ROUTE_RESUME, logs route_resume1.log on),
+# at most three times. Any other failure ends the stage.
 $(TOP)/5_route.odb: $(TOP)/route.stamp
-	ROUTE_STEP=global $(call stage,sfb,flow/route.tcl,route)
+	@rm -f $(TOP)/5_1_resume.odb $(TOP)/5_1_resume.step $(TOP)/logs/route_resume*.log
+	@mkdir -p $(TOP)/logs
+	ROUTE_STEP=global DESIGN=sfb $(OPENROAD_RUN) flow/route.tcl > $(TOP)/logs/route.log 2>&1; status=$$?; log=route; \
+	for pass in 1 2 3; do \
+	    [ $$status -eq 3 ] && [ -s $(TOP)/5_1_resume.step ] || break; \
+	    log=route_resume$$pass; \
+	    echo "global route resumed at repair step $$(cat $(TOP)/5_1_resume.step) (logs/$$log.log)"; \
+	    ROUTE_STEP=global ROUTE_RESUME=$$(cat $(TOP)/5_1_resume.step) DESIGN=sfb $(OPENROAD_RUN) flow/route.tcl \
+	        > $(TOP)/logs/$$log.log 2>&1; status=$$?; \
+	done; \
+	[ $$status -eq 0 ] || { tail -40 $(TOP)/logs/$$log.log; exit 1; }
 	ROUTE_STEP=detail $(call stage,sfb,flow/route.tcl,route_detail)
 
 # Slew repair on the detailed route (flow/route_repair.tcl): a buffer for

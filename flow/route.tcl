@@ -10,8 +10,17 @@ source flow/setup.tcl
 # signal wire on M8 (199 nets), although the layers had been set back to
 # M2-M7 before detailed_route. The lane routes in one session, as before.
 set route_step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "all"}]
+# A resumed global route (ROUTE_RESUME, the top only) starts from the
+# database that an earlier session of the stage wrote when a repair stopped
+# with GRT-0183 (see "Repair on global-route parasitics" below).
+set resume_step [expr {[info exists ::env(ROUTE_RESUME)] ? $::env(ROUTE_RESUME) : 0}]
 if {$route_step eq "detail"} {
     read_db $build/5_1_global.odb
+} elseif {$resume_step > 0} {
+    if {$design ne "sfb" || $route_step ne "global"} {
+        utl::error FLW 162 "ROUTE_RESUME serves the top's global route session alone"
+    }
+    read_db $build/5_1_resume.odb
 } else {
     read_db $build/4_cts.odb
 }
@@ -111,7 +120,9 @@ if {$route_step ne "detail"} {
     # incremental ones included.
     set route_flags [expr {$design eq "sfb" ? {-resistance_aware} : {}}]
 
-    if {$design eq "sfb"} {
+    # A resumed session finds the channels' and margins' obstructions and
+    # the scan_en buffers in its database.
+    if {$design eq "sfb" && $resume_step == 0} {
         # Channels between the lanes
         # The lanes obstruct M1 to M6 from 1.08 um inside each edge, which
         # leaves 3.9 um between two lanes' obstructions, 243 um long, with no
@@ -197,16 +208,66 @@ if {$route_step ne "detail"} {
         utl::info FLW 134 "$enable_buffers lane scan_en pins given a buffer of their own"
     }
 
+    if {$resume_step > 0} {
+        # The stopped repair's cells stand where its own legalisation put
+        # them; this legalises any that it had not reached.
+        detailed_placement
+    }
     pin_access
-    global_route {*}$route_flags -congestion_report_file $reports/congestion.rpt -verbose
+    set congestion_report [expr {$resume_step > 0 ? "congestion_resume$resume_step.rpt" : "congestion.rpt"}]
+    global_route {*}$route_flags -congestion_report_file $reports/$congestion_report -verbose
 
     estimate_parasitics -global_routing
-    puts "\n== Slack at global route"
-    report_corners global
+    puts "\n== Slack at global route[expr {$resume_step > 0 ? ", resumed at repair step $resume_step" : ""}]"
+    report_corners [expr {$resume_step > 0 ? "resumed" : "global"}]
 
     # ----------------------------------------------------------------------------
     # Repair on global-route parasitics
     # ----------------------------------------------------------------------------
+
+    # Each repair on global-route parasitics reroutes the nets that it
+    # changes by the router's incremental mode, inside the repair command
+    # and in the incremental route after it. At the top that rerouting can
+    # stop with GRT-0183, heap underflow in the router's 3D maze routing,
+    # where a changed net's region has no free edge left: run TR18's first
+    # repair_design laid 824 buffers, and its closing incremental route
+    # stopped on net34098 in the south strip (fill repeater wire34099 to
+    # the new load_slew38320 under u_lane_1's fill pins, and wire34098), in
+    # two runs and probe RG1. After such a stop the
+    # router's state in that session is lost: a full global_route there
+    # stops with GRT-0171 and the estimate with EST-0005 (probe RG1). So at
+    # the top each repair step runs in repair_step: on GRT-0183 it writes
+    # the design as it stands to 5_1_resume.odb, names the step in
+    # 5_1_resume.step and ends the session with status 3; the stage's
+    # recipe (flow/backend.mk) then starts a new session with ROUTE_RESUME
+    # set to that step, which routes the whole design afresh (the same
+    # global_route as the first) and runs the steps again from the one that
+    # stopped. The same step stopping twice ends the stage (FLW-0161). The
+    # lane's steps run as plain commands.
+    proc repair_step {step script} {
+        global design build resume_step
+        if {$step < $resume_step} {
+            return
+        }
+        if {$design ne "sfb"} {
+            uplevel #0 $script
+            return
+        }
+        if {[catch {uplevel #0 $script} message options]} {
+            if {![string match *GRT-0183* $message]} {
+                return -options $options $message
+            }
+            if {$step == $resume_step} {
+                utl::error FLW 161 "repair step $step stopped with GRT-0183 again after a full global route"
+            }
+            write_db $build/5_1_resume.odb
+            set file [open $build/5_1_resume.step w]
+            puts $file $step
+            close $file
+            utl::warn FLW 160 "repair step $step stopped with GRT-0183; design written to 5_1_resume.odb for a new session"
+            exit 3
+        }
+    }
 
     # At the top the first repair keeps 40% of each slew limit in
     # hand, ahead of the timing repair, which then times the buffered nets.
@@ -218,11 +279,13 @@ if {$route_step ne "detail"} {
     # 3 pins (probes N3 and N2). The same 40% at the last repair instead,
     # after the timing repair, lost setup and hold (probe G6).
     set design_flags [expr {$design eq "sfb" ? {-slew_margin 40} : {}}]
-    repair_design {*}$design_flags
+    repair_step 1 {
+        repair_design {*}$design_flags
 
-    global_route {*}$route_flags -start_incremental
-    detailed_placement
-    global_route {*}$route_flags -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+        global_route {*}$route_flags -start_incremental
+        detailed_placement
+        global_route {*}$route_flags -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+    }
 
     # The hold margin covers the shift from this estimate to extraction. At the
     # top, run TR2 read hold 5.5 ps at FF here and -9.4 ps once routed and
@@ -240,13 +303,22 @@ if {$route_step ne "detail"} {
     # below left 5.
     set setup_flags [expr {$design eq "sfb" ? {-skip_buffer_removal} : {}}]
 
-    estimate_parasitics -global_routing
-    repair_timing -setup {*}$setup_flags -verbose
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_step 2 {
+        estimate_parasitics -global_routing
+        repair_timing -setup {*}$setup_flags -verbose
+    }
+    repair_step 3 {
+        # A session resumed at this step estimates afresh; otherwise the
+        # setup repair's estimate stands, as before.
+        if {$resume_step == 3} {
+            estimate_parasitics -global_routing
+        }
+        repair_timing -hold -hold_margin $hold_margin -verbose
 
-    global_route {*}$route_flags -start_incremental
-    detailed_placement
-    global_route {*}$route_flags -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+        global_route {*}$route_flags -start_incremental
+        detailed_placement
+        global_route {*}$route_flags -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+    }
 
     # The top's slew and load limits again, after the timing repair, with a
     # share of each slew limit in hand for the shift from this estimate to
@@ -258,12 +330,14 @@ if {$route_step ne "detail"} {
     # GRT-0183, heap underflow in the 3D maze routing of its incremental
     # global route, a fault of this build of the router.)
     if {$design eq "sfb"} {
-        estimate_parasitics -global_routing
-        repair_design -slew_margin 25
+        repair_step 4 {
+            estimate_parasitics -global_routing
+            repair_design -slew_margin 25
 
-        global_route {*}$route_flags -start_incremental
-        detailed_placement
-        global_route {*}$route_flags -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+            global_route {*}$route_flags -start_incremental
+            detailed_placement
+            global_route {*}$route_flags -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+        }
     }
 
     estimate_parasitics -global_routing
