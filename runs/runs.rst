@@ -127,6 +127,7 @@ TR16   sfb       same run, detailed route to finish      routed     +5.1       0
 TE7    sfb       TR16 database, rounds 1-5, dc06f44      routed     +0.8 (SS)  0           +4.2 (FF)  0         0    541 changes (1.60%); flat +0.2
 TR17   sfb       b6204cb, this machine, to global route  tree       -71.2      -222.3      +11.9(FF)  n/a       n/a  TR14's placement and tree; leaf 181 um
 TR18   sfb       5067cac, leaf chains, TR17's placement  tree       -64.5      -210.9      +11.9(FF)  n/a       n/a  2,774 hold buffers; route: GRT-0183
+TR19   sfb       1736403, TR18's tree, route resumed    global     -13.0      -89.4       +14.3(FF)  0         n/a  1 resume; 0 pins over a limit
 =====  ========  ======================================  =========  =========  ==========  =========  ========  ===  ====================
 
 2. Records

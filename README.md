@@ -31,9 +31,12 @@ TR14's placement and tree and shows the same net. From commit 5067cac the tree s
 sink of a strip root's tree that stands over 60 um from its driver by a chain of clock buffers,
 and stops when one stands over 75 um. The first run of that flow (TR18) has its tree (farthest sink
 59.7 um, no clock pin over 150 ps on the estimate but the trunk's M7 crossing of the lane row), but
-its route stage stops with GRT-0183, a fault of the router inside repair_design, so the flow of
-commit 5067cac has no routed top yet, and the misses above are not measured on it. Each stands in
-signoff/pending with its figures.
+its route stage stopped with GRT-0183, a fault of the router inside repair_design. From commit
+1736403 the route stage writes the design after such a stop and resumes in a new session with a
+full global route; run TR19 (TR18's tree) resumed once, reached setup -13.0 ps at SS and hold
++14.3 ps at FF at global route with no pin over a limit, and finished its detailed route with 7
+router violations left. Its route ECO, finish and sign-off have not run, so the misses above are
+not yet measured on a routed top of this flow. Each stands in signoff/pending with its figures.
 
 The layouts below were built by the flow of commit dc06f44: lane R10 and top TR16 at 1,067 MHz, lane E4 and
 top TE7 at 1,100 MHz. The lane's runs repeat R9 and E3 byte for byte. TR16 gives SIGNOFF PASS
@@ -143,9 +146,10 @@ Open:
 - the top's clock-net slew, hold at SS, port skew at FF and record misses of `make signoff` at
   commit b6204cb (signoff/pending, rows `sfb:electrical`, `sfb:slack`, `sfb:clocks`,
   `sfb:record`), answered by the leaf chains of commit 5067cac but not measured on a routed top;
-- the top's route stage on the flow of commit 5067cac stops with GRT-0183 inside its first
-  repair_design at global route (run TR18; signoff/pending, row `top-route-grt0183`), so that flow
-  has no routed top;
+- the router's GRT-0183 stop inside a repair at the top's global route (run TR18), answered from
+  commit 1736403 by a resumed session with a full global route (run TR19: one resume, detailed
+  route done with 7 router violations left); TR19's route ECO, finish and sign-off not run
+  (signoff/pending, row `top-route-grt0183`);
 - sign-off: no `make signoff` run of one commit has passed from a clean checkout (signoff/pending,
   row `make-signoff`), so the design is not signed off. The run of commit dc06f44 failed only the
   ECO top's record check; runs/signoff.csv now holds the run's figures, and no `make signoff` has
